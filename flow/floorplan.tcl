@@ -101,7 +101,7 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # macro rows
 set site_width 0.48
 set max_gap 25.0
-set channel 100.0
+set channel 120.0
 
 set factor_width [microns [[[lindex $factor_banks 0] getMaster] getWidth]]
 set factor_height [microns [[[lindex $factor_banks 0] getMaster] getHeight]]
@@ -116,7 +116,10 @@ set gap [expr {min($spread, $max_gap)}]
 
 # Banks keep to the site grid, and the pitch is rounded down to it so that no gap grows past max_gap.
 set factor_pitch [snap [expr {$factor_width + $gap}] $site_width]
-set train_pitch [snap [expr {$train_width + $gap}] $site_width]
+# The gaps in the training rows are the only low-layer passages between the channel and the spine, so they are
+# wider than the factor row's.
+set train_gap 60.0
+set train_pitch [snap [expr {$train_width + $train_gap}] $site_width]
 
 proc place_row {insts x y orient pitch} {
     global site_width
@@ -164,7 +167,7 @@ proc add_blockage {x1 y1 x2 y2 {max_density ""}} {
     return $blockage
 }
 
-# the gaps in each row are too narrow for a halo, so they are closed
+# no cell stands in the gaps between banks of a row, which stay free for routing
 foreach row [list $factor_banks $lower_row $upper_row] {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
         set left_box [$left getBBox]
