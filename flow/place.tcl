@@ -62,6 +62,9 @@ if {$overflow eq "unknown"} {
 # the buffers of the timing-driven passes join the supplies here
 global_connect
 
+# scan chains, by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 estimate_parasitics -placement
 set summary [list \
     "overflow $overflow" \
