@@ -33,6 +33,9 @@ if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_max_transition 0.5 -clock_path [all_clocks]
+
+    # As in placement, the test controls stay free, so that repair reaches the scan_en net and its buffers.
+    unset_case_analysis [get_ports {test_mode scan_en}]
     estimate_parasitics -placement
 
     set summary [list \
@@ -248,9 +251,11 @@ if {[llength $registers] == 0} {
 }
 
 # gated branches
-# A gate and its registers must fall within the skew budget, and a buffer level behind the weak gate does not
-# fit in it. Each gate is therefore copied once for every 4 registers, and drives them directly as a leaf.
-set gate_group 4
+# A gate ahead of a few hundred registers needs three buffer levels behind it, and its registers then trail
+# the free ones by about 0.4 ns. Each gate is therefore copied once for every 32 registers, beside them, and
+# the tree builder hangs the copies higher up the tap trees by the insertion delay of their own trees.
+set gate_group 32
+set gated_nets {}
 foreach iterm $gates {
     set gate [$iterm getInst]
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -287,6 +292,7 @@ foreach iterm $gates {
     lassign [lindex $places 0] x y
     $gate setLocation [to_dbu $x] [to_dbu $y]
     move_sinks [lindex $groups 0] $gated_net
+    lappend gated_nets $gated_net
     set copies 1
     foreach group [lrange $groups 1 end] place [lrange $places 1 end] {
         set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$copies]
@@ -300,6 +306,7 @@ foreach iterm $gates {
         $copy_net setSigType CLOCK
         [$copy findITerm GCLK] connect $copy_net
         move_sinks $group $copy_net
+        lappend gated_nets $copy_net
         lappend gates [$copy findITerm CLK]
         incr copies
     }
@@ -414,13 +421,12 @@ foreach side {west east} {
 
 # local trees
 set rclk_net [$block findNet rclk]
-set tree_nets $tap_nets
+set tree_nets [concat $tap_nets $gated_nets]
 if {$rclk_net ne "NULL"} {
     lappend tree_nets $rclk_net
 }
 
-# Gates and SRAM leaves go on the same tree as the registers (no insertion delay), since the tree builder
-# would otherwise put them on a shallower tree of their own. Dummy loads stay off because the tree builder finds
+# Dummy loads stay off because the tree builder finds
 # no layout for them with two corners loaded (CTS-0118). The tree's own spacing rule kept global routing in
 # extra iterations for eleven minutes on Metal5 and TopMetal1, so none is applied.
 configure_cts_characterization -max_slew 0.4
@@ -432,10 +438,16 @@ clock_tree_synthesis \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 \
-    -no_insertion_delay \
     -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+# every gate still on the tree
+foreach inst [$block getInsts] {
+    if {[string match *gcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+        error "the tree builder left clock gate [$inst getName] unclocked"
+    }
+}
 
 global_connect
 write_db $tree_out

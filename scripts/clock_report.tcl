@@ -135,7 +135,8 @@ proc verdict {passed message} {
     }
 }
 
-set sinks [concat $registers $gated_registers $gates $sram_pins]
+# A clock gate is a node of the tree, not a sink. Its enable is timed by the gating check.
+set sinks [concat $registers $gated_registers $sram_pins]
 puts "$corner corner, $parasitics: [llength $registers] registers, [llength $gated_registers] gated registers,\
     [llength $gates] clock gates, [llength $sram_pins] SRAM clock pins"
 if {[llength $registers] + [llength $gated_registers] == 0 || [llength $sram_pins] == 0} {
