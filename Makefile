@@ -33,13 +33,15 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts route finish clock-report ci-flow check-floorplan check-floorplan-bad test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts global-route route finish clock-report ci-flow check-floorplan check-floorplan-bad test \
+	four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
+global-route: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.odb
 
@@ -69,7 +71,7 @@ $(OUT)/3_pdn.odb: $(OUT)/3_pdn.stamp
 
 # placement
 $(OUT)/4_place.stamp: $(OUT)/3_pdn.odb FORCE
-	$(call stamp,$(OUT)/3_pdn.odb flow/kit.tcl flow/place.tcl constraints/gunnison_func.sdc,$(GLOBAL_ONLY))
+	$(call stamp,$(OUT)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl constraints/gunnison_func.sdc,$(GLOBAL_ONLY))
 
 $(OUT)/4_place.odb: $(OUT)/4_place.stamp
 	$(call run,env IN=$(OUT)/3_pdn.odb OUT=$@ REPORTS=$(REPORTS) GLOBAL_ONLY=$(GLOBAL_ONLY) $(OPENROAD) flow/place.tcl,$(LOGS)/4_place.log)
@@ -81,12 +83,19 @@ $(OUT)/5_cts.stamp: $(OUT)/4_place.odb FORCE
 $(OUT)/5_cts.odb: $(OUT)/5_cts.stamp
 	$(call run,env IN=$(OUT)/4_place.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/cts.tcl,$(LOGS)/5_cts.log)
 
-# routing
-$(OUT)/5_route.stamp: $(OUT)/5_cts.odb FORCE
-	$(call stamp,$(OUT)/5_cts.odb flow/kit.tcl flow/route.tcl constraints/gunnison_func.sdc,)
+# global route, repair, antennas and fill
+$(OUT)/5_1_grt.stamp: $(OUT)/5_cts.odb FORCE
+	$(call stamp,$(OUT)/5_cts.odb flow/kit.tcl flow/global_route.tcl constraints/gunnison_func.sdc,)
+
+$(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.stamp
+	$(call run,env IN=$(OUT)/5_cts.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(LOGS)/5_1_grt.log)
+
+# detailed route
+$(OUT)/5_route.stamp: $(OUT)/5_1_grt.odb FORCE
+	$(call stamp,$(OUT)/5_1_grt.odb flow/kit.tcl flow/route.tcl constraints/gunnison_func.sdc,)
 
 $(OUT)/5_route.odb: $(OUT)/5_route.stamp
-	$(call run,env IN=$(OUT)/5_cts.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
+	$(call run,env IN=$(OUT)/5_1_grt.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
 
 # final database, GDS and hand-off views
 $(OUT)/6_final.stamp: $(OUT)/5_route.odb FORCE
@@ -146,6 +155,49 @@ test:
 	$(call run,env DB=$(BANKS_ONLY)/2_floorplan.odb $(BANKS_ONLY_AREA) $(CHECK_FLOORPLAN),$(BANKS_ONLY)/check.log)
 	@grep -E '^(PASS|FAIL)' $(BANKS_ONLY)/check.log
 	$(call check_damaged,$(BANKS_ONLY)/2_floorplan.odb,$(BANKS_ONLY)/damaged.odb,$(BANKS_ONLY_AREA))
+
+# own checks
+FOUR_STATE = build/four-state
+ECO_DB ?= $(OUT)/6_final.odb
+
+four-state:
+	scripts/four_state.sh $(FOUR_STATE)
+
+four-state-bad:
+	scripts/four_state.sh --no-reset $(FOUR_STATE)
+
+eco-budget: $(ECO_DB)
+	$(call run,env DB=$(ECO_DB) REPORT=$(REPORTS)/eco_budget.txt $(OPENROAD) scripts/eco_budget.tcl,$(LOGS)/eco_budget.log)
+	@cat $(REPORTS)/eco_budget.txt
+
+eco-budget-bad: $(ECO_DB)
+	@mkdir -p $(LOGS)
+	@if env DB=$(ECO_DB) BUDGET_FRACTION=0.0001 $(OPENROAD) scripts/eco_budget.tcl > $(LOGS)/eco_budget_bad.log 2>&1; then \
+		echo "eco_budget passed with BUDGET_FRACTION=0.0001"; exit 1; fi
+	@grep -E '^FAIL eco budget: [0-9]+ instances moved' $(LOGS)/eco_budget_bad.log || \
+		{ tail -n 20 $(LOGS)/eco_budget_bad.log; echo "eco_budget failed, but not on the budget"; exit 1; }
+
+SCAN_NETLIST ?= $(OUT)/6_final.v
+SCAN_ORDER = $(REPORTS)/scan_chains_order.txt
+SCAN_WORK = $(OUT)/scan_shift
+
+scan-shift:
+	$(call run,$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_WORK) --order $(SCAN_ORDER),$(LOGS)/scan_shift.log)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/scan_shift.log
+
+# one SCD of chain 3 tied low must fail chain 3 alone
+scan-shift-bad:
+	@mkdir -p $(SCAN_WORK)-bad
+	$(PYTHON) scripts/break_scan_link.py $(SCAN_NETLIST) $(SCAN_WORK)-bad/netlist.v --order $(SCAN_ORDER) --chain 3
+	@if $(PYTHON) scripts/scan_shift.py $(SCAN_WORK)-bad/netlist.v $(SCAN_WORK)-bad --order $(SCAN_ORDER) > $(SCAN_WORK)-bad/run.log 2>&1; then \
+		echo "scan shift passed a netlist whose chain 3 is broken"; exit 1; fi
+	@grep -E '^FAIL' $(SCAN_WORK)-bad/run.log
+	@test "$$(grep -Ec '^FAIL chain' $(SCAN_WORK)-bad/run.log)" = 1 && grep -Eq '^FAIL chain 3:' $(SCAN_WORK)-bad/run.log || \
+		{ echo "scan shift failed, but not on chain 3 alone"; exit 1; }
+
+# The sign-off's IR-drop run feeds the grid at the assumed crossings of the chip's TopMetal2 rows.
+power-sources: $(OUT)/3_pdn.odb
+	$(call run,env DB=$(OUT)/3_pdn.odb OUT=signoff/gunnison.power.toml $(OPENROAD) scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 
 signoff: finish clock-report
 	signoff run signoff/gunnison.toml -j $(THREADS)

@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+read_db [require_env IN]
+read_corners
+
+set sdc constraints/gunnison_func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+
+set reports build/gunnison/reports
+if {[info exists ::env(REPORTS)]} {
+    set reports $::env(REPORTS)
+}
+file mkdir $reports
+
+set global_out [require_env OUT]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
+
+proc scene_slack {min_max scene} {
+    return [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]]
+}
+
+proc scene_tns {min_max scene} {
+    return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $min_max]]]
+}
+
+proc write_summary {name lines} {
+    global reports
+    set channel [open $reports/$name w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+# layers
+# TopMetal2 belongs to the chip grid. Holding every clock net above the leaves to Metal5 and TopMetal1 ended
+# global routing with 4002 overflows over the training rows, so the clock routes on the signal layers.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Metal2 and Metal3 carry most of the pin access, and keeping the router off them at global route roughly
+# halves the detailed routing time.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# global route
+set congestion $reports/5_1_congestion.rpt
+set failed [catch {
+    tee -variable router_log [list global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose]
+} message]
+set overflow unknown
+foreach line [split $router_log \n] {
+    regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+if {$failed} {
+    write_db [file rootname $global_out]_failed.odb
+    error "global route left overflow ($overflow); the congestion map is $congestion: $message"
+}
+
+estimate_parasitics -global_routing
+set summary [list \
+    "global_overflow $overflow" \
+    "global_setup_wns_ns [scene_slack max slow]" \
+    "global_setup_tns_ns [scene_tns max slow]" \
+    "global_hold_wns_ns [scene_slack min fast]" \
+    "global_hold_tns_ns [scene_tns min fast]"]
+write_summary 5_1_grt.txt $summary
+
+# repair against the global routes
+# The test controls stay free here as in placement, so that the scan_en buffers are repaired too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+lappend summary \
+    "repaired_setup_wns_ns [scene_slack max slow]" \
+    "repaired_setup_tns_ns [scene_tns max slow]" \
+    "repaired_hold_wns_ns [scene_slack min fast]"
+write_summary 5_1_grt.txt $summary
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+# Fill goes in before detailed routing, where it routes clean. Decap cells break Metal1 spacing on this kit.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db $global_out
