@@ -1,10 +1,15 @@
-include = "signoff/gunnison.limits.toml"
+include = ["signoff/gunnison.limits.toml", "signoff/gunnison.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/gunnison/1_synth.v"
 odb = "build/gunnison/6_final.odb"
 gds = "build/gunnison/6_final.gds"
+
+# power over the streaming part of the workload run, fed at the sources of the included file
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
