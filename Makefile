@@ -104,8 +104,11 @@ $(OUT)/6_final.stamp: $(OUT)/5_route.odb FORCE
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp
 	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
-clock-report: $(OUT)/5_cts.odb
-	$(call run,env DB=$(OUT)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_report.log)
+# insertion and skew on the final database with its extracted parasitics
+clock-report: $(OUT)/6_final.odb
+	$(call run,env DB=$(OUT)/6_final.odb SPEF_SLOW=$(OUT)/6_final_slow.spef SPEF_FAST=$(OUT)/6_final_fast.spef \
+		THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_report.log)
+	@grep -E '^(PASS|FAIL)|^  ' $(LOGS)/clock_report.log
 
 # continuous integration: the flow through global placement, its own checks,
 # then the early sign-off of the placed database
@@ -134,16 +137,27 @@ define check_damaged
 endef
 
 check-floorplan:
+	@mkdir -p $(LOGS)
 	$(call run,env DB=$(OUT)/4_place.odb $(CHECK_FLOORPLAN),$(LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
 
+# A second copy with one link of chain 3 tied back to its own flop must fail on the chains alone.
 check-floorplan-bad:
 	$(call check_damaged,$(OUT)/4_place.odb,$(OUT)/damaged/4_place.odb,)
+	@mkdir -p $(OUT)/damaged-chain
+	$(call run,env IN=$(OUT)/4_place.odb OUT=$(OUT)/damaged-chain/4_place.odb $(OPENROAD) scripts/break_chain.tcl,$(OUT)/damaged-chain/break.log)
+	@if env DB=$(OUT)/damaged-chain/4_place.odb $(CHECK_FLOORPLAN) > $(OUT)/damaged-chain/check.log 2>&1; then \
+		echo "check_floorplan passed $(OUT)/damaged-chain/4_place.odb, whose chain 3 is broken"; exit 1; fi
+	@grep -E '^FAIL' $(OUT)/damaged-chain/check.log
+	@grep -Eq '^FAIL chains: chain 3 ' $(OUT)/damaged-chain/check.log && \
+		test "$$(grep -Ec '^FAIL' $(OUT)/damaged-chain/check.log)" = "$$(grep -Ec '^FAIL (chains|floorplan): ' $(OUT)/damaged-chain/check.log)" || \
+		{ echo "check_floorplan failed, but not on chain 3 alone"; exit 1; }
 
 # The floorplan script on a netlist of the ports and banks alone, at the planned
 # cell area, must pass the check, and fail it once a pin is moved.
 BANKS_ONLY = build/banks-only
 BANKS_ONLY_AREA = CELL_AREA=520000
+BANKS_ONLY_CHECK = $(BANKS_ONLY_AREA) SCAN_CHAINS=none
 BANKS_ONLY_FLOORPLAN = env IN=tests/cases/ports_and_banks.v OUT=$(BANKS_ONLY)/2_floorplan.odb NUM_CLASSES=8 \
 	$(BANKS_ONLY_AREA) $(OPENROAD) flow/floorplan.tcl
 
@@ -152,9 +166,9 @@ test:
 	$(PYTHON) model/factor_model.py
 	@mkdir -p $(BANKS_ONLY)
 	$(call run,$(BANKS_ONLY_FLOORPLAN),$(BANKS_ONLY)/floorplan.log)
-	$(call run,env DB=$(BANKS_ONLY)/2_floorplan.odb $(BANKS_ONLY_AREA) $(CHECK_FLOORPLAN),$(BANKS_ONLY)/check.log)
+	$(call run,env DB=$(BANKS_ONLY)/2_floorplan.odb $(BANKS_ONLY_CHECK) $(CHECK_FLOORPLAN),$(BANKS_ONLY)/check.log)
 	@grep -E '^(PASS|FAIL)' $(BANKS_ONLY)/check.log
-	$(call check_damaged,$(BANKS_ONLY)/2_floorplan.odb,$(BANKS_ONLY)/damaged.odb,$(BANKS_ONLY_AREA))
+	$(call check_damaged,$(BANKS_ONLY)/2_floorplan.odb,$(BANKS_ONLY)/damaged.odb,$(BANKS_ONLY_CHECK))
 
 # own checks
 FOUR_STATE = build/four-state
@@ -167,7 +181,8 @@ four-state-bad:
 	scripts/four_state.sh --no-reset $(FOUR_STATE)
 
 eco-budget: $(ECO_DB)
-	$(call run,env DB=$(ECO_DB) REPORT=$(REPORTS)/eco_budget.txt $(OPENROAD) scripts/eco_budget.tcl,$(LOGS)/eco_budget.log)
+	$(call run,env DB=$(ECO_DB) SPEF_SLOW=$(OUT)/6_final_slow.spef SPEF_FAST=$(OUT)/6_final_fast.spef \
+		REPORT=$(REPORTS)/eco_budget.txt $(OPENROAD) scripts/eco_budget.tcl,$(LOGS)/eco_budget.log)
 	@cat $(REPORTS)/eco_budget.txt
 
 eco-budget-bad: $(ECO_DB)
@@ -199,8 +214,16 @@ scan-shift-bad:
 power-sources: $(OUT)/3_pdn.odb
 	$(call run,env DB=$(OUT)/3_pdn.odb OUT=signoff/gunnison.power.toml $(OPENROAD) scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 
-signoff: finish clock-report
-	signoff run signoff/gunnison.toml -j $(THREADS)
+# Every own check runs, whatever an earlier one gave, and the target fails if any of them or the sign-off fails.
+OWN_CHECKS = check-floorplan check-floorplan-bad clock-report scan-shift scan-shift-bad four-state four-state-bad \
+	eco-budget eco-budget-bad
+
+signoff: finish
+	@status=0; for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	echo "=== signoff"; signoff run signoff/gunnison.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -46,9 +46,14 @@ proc route_details {} {
 
 route_details
 
-# Each repair moves cells, so the router runs again after it.
+# Each repair moves cells, so the router runs again after it. The diodes need free sites, so the fill comes out
+# for the repair and goes back in after it.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
     repair_antennas sg13g2_antennanp
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
     route_details
 }
 set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]

@@ -219,6 +219,204 @@ if {[dict size $above] == 0} {
     report layers 1 "no pin or supply wire above TopMetal1"
 }
 
+# scan chains
+# Returns the input port or the cell pin behind a net, looking through buffers from port buffering and repair.
+proc source_of {net} {
+    set seen {}
+    while {1} {
+        if {$net eq "NULL"} {
+            error "nothing connected"
+        }
+        if {[dict exists $seen [$net getId]]} {
+            error "a loop of buffers at net [$net getName]"
+        }
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1} {
+            error "net [$net getName] with [llength $drivers] drivers"
+        }
+        set driver [lindex $drivers 0]
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [list pin $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# clock port of a flop, through clock buffers and clock gates
+proc clock_port {net} {
+    if {[catch {source_of $net} source]} {
+        return "no clock port ($source)"
+    }
+    lassign $source kind driver
+    if {$kind eq "port"} {
+        return $driver
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$driver getMTerm] getName] eq "GCLK"} {
+        return [clock_port [[$inst findITerm CLK] getNet]]
+    }
+    return "[$inst getName] ([[$inst getMaster] getName])"
+}
+
+proc few {names} {
+    set shown [join [lrange $names 0 2] ", "]
+    if {[llength $names] > 3} {
+        append shown " and [expr {[llength $names] - 3}] more"
+    }
+    return $shown
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] $inst
+    }
+}
+
+# A database from before scan insertion, such as the ports-and-banks floorplan, is checked for having no chain at all.
+set scan_chains stitched
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+    set scan_chains $::env(SCAN_CHAINS)
+}
+if {$scan_chains eq "none"} {
+    if {[dict size $scan_flops] == 0} {
+        report chains 1 "no scan flop, as SCAN_CHAINS=none requires"
+    } else {
+        report chains 0 "[dict size $scan_flops] scan flops, but SCAN_CHAINS=none requires none"
+    }
+} elseif {$scan_chains ne "stitched"} {
+    report chains 0 "SCAN_CHAINS is $scan_chains, not stitched or none"
+} else {
+    set failures_before_chains $failures
+    set chain_domains {clk clk clk clk clk clk clk rclk}
+    set chain_of {}
+    set lengths {}
+    set clock_of_net {}
+    set walked 1
+
+    # walk from scan_out back to scan_in
+    for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        if {$port eq "NULL"} {
+            report chains 0 "chain $chain has no scan_out port"
+            set walked 0
+            continue
+        }
+        set net [$port getNet]
+        set from "scan_out\[$chain\]"
+        set members {}
+        set problem ""
+        while {1} {
+            if {[catch {source_of $net} source]} {
+                set problem "breaks at $from, $source"
+                break
+            }
+            lassign $source kind driver
+            if {$kind eq "port"} {
+                if {$driver ne "scan_in\[$chain\]"} {
+                    set problem "reaches port $driver from $from"
+                }
+                break
+            }
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {![dict exists $scan_flops $name] || [[$driver getMTerm] getName] ne "Q"} {
+                set problem "meets [[$driver getMTerm] getName] of $name ([[$inst getMaster] getName]) at $from"
+                break
+            }
+            if {[dict exists $members $name]} {
+                set problem "loops back to $name after [dict size $members] flops"
+                break
+            }
+            if {[dict exists $chain_of $name]} {
+                set problem "joins chain [dict get $chain_of $name] at $name"
+                break
+            }
+            dict set members $name 1
+            dict set chain_of $name $chain
+            set net [[$inst findITerm SCD] getNet]
+            set from "SCD of $name"
+        }
+        lappend lengths [dict size $members]
+        if {$problem ne ""} {
+            report chains 0 "chain $chain $problem"
+            set walked 0
+            continue
+        }
+        if {[dict size $members] == 0} {
+            report chains 0 "chain $chain holds no flop"
+            continue
+        }
+
+        set domain [lindex $chain_domains $chain]
+        set outsiders {}
+        dict for {name unused} $members {
+            set clock [[[dict get $scan_flops $name] findITerm CLK] getNet]
+            set key [expr {$clock eq "NULL" ? "NULL" : [$clock getId]}]
+            if {![dict exists $clock_of_net $key]} {
+                dict set clock_of_net $key [expr {$clock eq "NULL" ? "no clock net" : [clock_port $clock]}]
+            }
+            if {[dict get $clock_of_net $key] ne $domain} {
+                lappend outsiders "$name ([dict get $clock_of_net $key])"
+            }
+        }
+        if {[llength $outsiders]} {
+            report chains 0 "chain $chain holds flops outside $domain,\
+                [llength $outsiders] of [dict size $members]: [few $outsiders]"
+        }
+
+        # The flop on scan_out comes first in the walk. Both sync_2ff and reset_sync name their first
+        # register stage1.
+        set last [lindex [dict keys $members] 0]
+        if {[regexp {stage1_reg(\\?\[\d+\\?\])?$} $last]} {
+            report chains 0 "chain $chain ends on the synchronizer first stage $last"
+        }
+    }
+
+    set clk_lengths [lrange $lengths 0 6]
+    if {$walked && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+        report chains 0 "clk chains 0 to 6 range from [tcl::mathfunc::min {*}$clk_lengths] to\
+            [tcl::mathfunc::max {*}$clk_lengths] flops"
+    }
+
+    set loose [lmap name [dict keys $scan_flops] {expr {[dict exists $chain_of $name] ? [continue] : $name}}]
+    if {[dict size $scan_flops] == 0} {
+        report chains 0 "no scan flop in the database"
+    } elseif {[llength $loose]} {
+        report chains 0 "[llength $loose] of [dict size $scan_flops] scan flops on no chain: [few $loose]"
+    }
+
+    if {$failures == $failures_before_chains} {
+        report chains 1 "[llength $chain_domains] chains, lengths [join $lengths { }], [dict size $scan_flops] scan flops"
+    }
+
+    # scan enable
+    set enable_of_net {}
+    set off_enable {}
+    dict for {name inst} $scan_flops {
+        set net [[$inst findITerm SCE] getNet]
+        set key [expr {$net eq "NULL" ? "NULL" : [$net getId]}]
+        if {![dict exists $enable_of_net $key]} {
+            dict set enable_of_net $key [expr {![catch {source_of $net} source] && $source eq {port scan_en}}]
+        }
+        if {![dict get $enable_of_net $key]} {
+            lappend off_enable $name
+        }
+    }
+    if {[llength $off_enable]} {
+        report chains 0 "SCE pins off scan_en, [llength $off_enable] of [dict size $scan_flops]: [few $off_enable]"
+    } elseif {[dict size $scan_flops]} {
+        report chains 1 "[dict size $scan_flops] SCE pins on scan_en"
+    }
+}
+
 if {$failures} {
     puts "FAIL floorplan: [file tail [require_env DB]] (failed items: $failures)"
     exit 1
