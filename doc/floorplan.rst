@@ -80,10 +80,18 @@ the row leaves about 207 um free at each end.
 The training banks stand in two rows flush with the south and east edges of
 the core. Banks 0 to ceil(``NUM_CLASSES``/2) - 1 form the lower row in MX,
 with their pins facing north, and the rest form the upper row in R0, with
-their pins facing south. Both rows therefore face a channel 100 um high
+their pins facing south. Both rows therefore face a channel 120 um high
 that holds the training accumulator's bank registers. With seven classes
-the upper row has one bank fewer and ends at the same east edge. The gaps
-in these rows are sized like those of the factor row.
+the upper row has one bank fewer and ends at the same east edge.
+
+The gaps in the training rows are 60 um wide. Over a bank only Metal5 and
+TopMetal1 can be routed, so the gaps and the open area west of the rows
+are the only passages on Metal2 to Metal4 between the channel and the
+spine. With 25 um gaps and a 100 um channel, global routing ended with
+3,652 overflows over and between the training banks, and with 60 um gaps
+and a 100 um channel with 106, all of them horizontal, at the west end of
+the channel. The 120 um channel routed without overflow (runs record
+"Training rows: routing passages and channel height").
 
 Macros stay in R0 or MX because their supply pins run upright on Metal4
 and the grid crosses them on Metal5.
@@ -101,20 +109,20 @@ and the grid crosses them on Metal5.
      - 1116.54
    * - training banks 0 to 2
      - MX
-     - 668.64 + 441.6 *k*
+     - 598.56 + 476.64 *k*
      - 11.34
    * - training banks 3 to 5
      - R0
-     - 668.64 + 441.6 (*k* - 3)
-     - 302.68
+     - 598.56 + 476.64 (*k* - 3)
+     - 322.68
 
 Keep-outs and repair room
 -------------------------
 
 Rows are cut 5 um around every bank, which gives each bank a 5 um halo, and
 row pieces narrower than 30 um are dropped. The gaps between banks of a row
-are too narrow for a halo, so each is covered by a hard placement blockage
-over the full bank height.
+are covered by a hard placement blockage over the full bank height, so that
+they stay free for routing.
 
 Free sites are kept for hold and transition repair in the base flow and for
 the flight ECO. In front of the pin edge of every bank, a band 20 um deep
@@ -237,39 +245,45 @@ horizontal leg on Metal5, along the spine, the lane band or the channel.
 A vertical leg may pass over a training bank on TopMetal1, but no tap lies
 over a macro.
 
-The taps stand at the quarter points of the core width. The south taps lie
-at the height of the training channel's centre line, and the north taps
-mirror them about the die centre, which puts them in the lane band below
-the factor banks. With six classes the south-west tap falls just west of
-the channel, in the corner that no macro occupies.
+The taps stand at the quarter points of the core width, on the two
+vertical legs. Each tap lies at the height of the centroid of its
+quadrant's sinks, moved off any macro, so the south taps fall in the spine
+just above the upper training row. The trunk runs from the root buffer
+beside the pin north to the training channel, east along it and north to
+the die centre, with a buffer at most every 600 um.
 
-.. list-table:: clock taps for the current outline (um)
+.. list-table:: clock buffers of the trunk and H-tree for the current outline (um)
    :header-rows: 1
 
-   * - point
+   * - buffer
      - x
      - y
-     - lies in
-   * - clock pin
-     - 19.7
-     - 0
-     - south-west corner
-   * - die centre, end of the trunk
+   * - ``clk_trunk_1``, ``clk_trunk_2`` (channel)
+     - 314.3, 850.3
+     - 262.7
+   * - ``clk_trunk_3`` (die centre)
      - 989.4
      - 659.6
-     - spine
-   * - north-west and north-east taps
+   * - ``clk_branch_west``, ``clk_branch_east``
      - 499.7, 1478.9
-     - 1066.5
-     - lane band
-   * - south-west tap
+     - 659.6
+   * - ``clk_tap_west_north``, ``clk_tap_west_south``
      - 499.7
-     - 252.7
-     - south-west corner, at the height of the channel
-   * - south-east tap
+     - 891.2, 385.3
+   * - ``clk_tap_east_north``, ``clk_tap_east_south``
      - 1478.9
-     - 252.7
-     - training channel
+     - 857.1, 552.0
+
+Below each tap the tool builds a local tree with a fanout of 8 and a
+transition target of 0.4 ns. A clock gate ahead of a few hundred registers
+would need three buffer levels behind it and put its registers about
+0.4 ns after the free ones, so each gate is copied once for every 32 of its
+registers, and each copy is placed at the centroid of its group. The tool
+builds a small tree behind each copy and, since it counts the insertion
+delay of that tree, hangs the copies higher up the tap tree than the free
+registers. The ten gates of the netlist become 150 copies (38 in the
+training accumulator, 32 in the factor engine, 16 in each band buffer and
+8 in each lane).
 
 The SRAM clock pins hang on the register tree of their tap, the factor
 banks on the north taps and the training banks on the south taps, rather
@@ -287,7 +301,7 @@ south-west corner, next to its pins and ``reg_port``.
      - 0.5 ns
    * - insertion delay at the slow corner
      - 3.0 ns
-   * - skew at every corner, over every sink including SRAM clock pins
+   * - skew at every corner, over every register and SRAM clock pin
      - 0.6 ns
    * - fanout of every tree buffer
      - 8
@@ -295,6 +309,12 @@ south-west corner, next to its pins and ``reg_port``.
 The transition limit is far below the base limit of 1.5 ns because the
 SRAM clock pins allow 0.595 ns and because the flight revision, which
 holds every net to 1.0 ns, may not change the tree.
+
+The sinks are the clock pins of the registers and the SRAMs. A clock gate
+is a node of the tree rather than a sink, and the timing of its enable
+against its clock pin is the gating check of the timing analysis.
+``scripts/clock_report.tcl`` measures insertion and skew over the sinks,
+one corner a session, and reports the gate inputs apart.
 
 Timing modes
 ------------
@@ -344,6 +364,37 @@ exists. Each flop keeps its name and connections, ``SCE`` joins
 Until the chains are stitched, each ``SCD`` is driven by the flop's own
 ``Q``. That loads every ``Q`` as a stitched chain will and needs no tie
 cells. In ``func`` the pin is never selected.
+
+Scan chains
+-----------
+
+The chains are stitched by ``flow/scan_stitch.tcl`` right after global
+placement, from the cell locations. Every flop clocked from ``clk``,
+directly or behind a clock gate, goes to chains 0 to 6, and every flop on
+``rclk`` to chain 7, so no chain crosses clocks and none needs a lockup
+latch. The ``clk`` flops are split from west to east into seven bands of
+equal count, and each band is walked up and down in an even number of
+columns, so that each chain starts and ends at the south side near the scan
+ports. A chain never ends on the first stage of a synchronizer. The tie
+cells behind ``scan_out`` are removed and the last ``Q`` of each chain
+drives its port. ``scan_chains.txt`` and ``scan_chains_order.txt`` in the
+reports list the chains.
+
+.. list-table:: chains of the current netlist (4,818 scan flops)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``clk``
+     - 677 each
+   * - 6
+     - ``clk``
+     - 676
+   * - 7
+     - ``rclk``
+     - 80
 
 Placement
 ---------

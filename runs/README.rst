@@ -171,3 +171,84 @@ routing, so none has a DRC count.
      -
      - not run
      - 57.4%
+   * - :doc:`clock_tree_gates`, a gate copy every 32 registers, 60 um gaps, 100 um channel
+     - 38,816 cells
+     - clock tree and repair
+     - -1.617
+     - -8.765
+     - +0.044
+     -
+     - not run
+     - 59%
+   * - :doc:`clock_tree_gates`, a copy every 8 registers
+     - 38,816 cells
+     - clock tree and repair
+     - -1.739
+     - -9.573
+     - +0.032
+     -
+     - not run
+     -
+   * - :doc:`clock_tree_gates`, copies on a second tap tree
+     - 38,816 cells
+     - clock tree and repair
+     - -1.621
+     - -8.270
+     - +0.034
+     -
+     - not run
+     -
+   * - :doc:`clock_tree_gates`, one copy a gate and quadrant at the taps
+     - 38,816 cells
+     - clock tree and repair
+     - -1.467
+     - -6.692
+     - +0.036
+     -
+     - not run
+     -
+   * - :doc:`clock_tree_gates`, two buffers ahead of the free registers
+     - 38,816 cells
+     - clock tree and repair
+     - -2.775
+     - -16.711
+     - +0.035
+     -
+     - not run
+     -
+   * - :doc:`training_rows`, 60 um gaps, 100 um channel
+     - 38,816 cells
+     - global route, failed
+     -
+     -
+     -
+     - 106
+     - not run
+     -
+   * - :doc:`training_rows`, 60 um gaps, 120 um channel, placement
+     - 38,816 cells
+     - placement
+     - -0.495
+     - -2.286
+     - -0.204
+     - 0.099
+     - not run
+     - 57.5%
+   * - :doc:`training_rows`, clock tree and repair
+     - 38,816 cells
+     - clock tree and repair
+     - -0.126
+     - -0.438
+     - +0.034
+     -
+     - not run
+     -
+   * - :doc:`training_rows`, global route and repair
+     - 38,816 cells
+     - global route
+     - -0.213
+     - -2.120
+     - +0.050
+     - 0
+     - not run
+     -
