@@ -105,21 +105,22 @@ proc snake {flops} {
     return $order
 }
 
-# sync_2ff and reset_sync both name their first register stage1, and only they do.
-proc first_stage {name} {
-    return [regexp {\.stage1_reg(\\?\[\d+\\?\])?$} $name]
+# sync_2ff and reset_sync name their registers stage1, stage2 and so on, and only they do.
+proc synchronizer_stage {name} {
+    return [regexp {\.stage\d_reg(\\?\[\d+\\?\])?$} $name]
 }
 
-# Sign-off's crossing check fails a chain whose last flop, the one on scan_out, is a synchronizer's first
-# stage. The nearest flop before it takes the last place instead.
-proc end_off_first_stage {order} {
+# Sign-off's crossing check fails a chain whose last flop, the one on scan_out, is any synchronizer stage but
+# the last, which then feeds a port besides its next stage. No chain ends on a synchronizer register, and the
+# nearest flop before it takes the last place instead.
+proc end_off_synchronizer {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $order $index 0]]} {
+        if {![synchronizer_stage [lindex $order $index 0]]} {
             set last [lindex $order $index]
             return [concat [lreplace $order $index $index] [list $last]]
         }
     }
-    error "scan stitch: every flop of a chain is a synchronizer's first stage"
+    error "scan stitch: every flop of a chain is a synchronizer stage"
 }
 
 # chains 0 to 6 in bands of the clk flops from west to east, chain 7 for rclk
@@ -137,10 +138,10 @@ set chains {}
 for {set band 0} {$band < $band_count} {incr band} {
     set size [expr {$base + ($band < $extra)}]
     set band_flops [lrange $clk_flops $first [expr {$first + $size - 1}]]
-    lappend chains [list clk [end_off_first_stage [snake $band_flops]]]
+    lappend chains [list clk [end_off_synchronizer [snake $band_flops]]]
     incr first $size
 }
-lappend chains [list rclk [end_off_first_stage [snake $rclk_flops]]]
+lappend chains [list rclk [end_off_synchronizer [snake $rclk_flops]]]
 
 # tie-low drivers of scan_out
 # Synthesis drives each scan_out bit through a buffer from a shared tie-low cell. The buffer goes, and the
@@ -262,7 +263,7 @@ foreach inst [$block getInsts] {
 }
 for {set chain 0} {$chain < 8} {incr chain} {
     set last [lindex $chains $chain 1 end 0]
-    if {[first_stage $last]} {
+    if {[synchronizer_stage $last]} {
         error "scan stitch: chain $chain ends on the synchronizer stage $last"
     }
 }

@@ -372,11 +372,11 @@ if {$scan_chains eq "none"} {
                 [llength $outsiders] of [dict size $members]: [few $outsiders]"
         }
 
-        # The flop on scan_out comes first in the walk. Both sync_2ff and reset_sync name their first
-        # register stage1.
+        # The flop on scan_out comes first in the walk. sync_2ff and reset_sync name their registers
+        # stage1, stage2 and so on.
         set last [lindex [dict keys $members] 0]
-        if {[regexp {stage1_reg(\\?\[\d+\\?\])?$} $last]} {
-            report chains 0 "chain $chain ends on the synchronizer first stage $last"
+        if {[regexp {stage\d_reg(\\?\[\d+\\?\])?$} $last]} {
+            report chains 0 "chain $chain ends on the synchronizer stage $last"
         }
     }
 
