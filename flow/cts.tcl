@@ -442,6 +442,32 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The tool can leave a root with more than 8 loads (16 on the rclk tree), so such nets are split behind buffers.
+set split_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} {
+        continue
+    }
+    foreach group [bisect $loads 8] {
+        lassign [centroid $group] x y
+        move_sinks $group [add_buffer clk_split_$split_index $tap_master $x $y $net]
+        incr split_index
+    }
+    puts "[$net getName]: [llength $loads] loads split behind buffers"
+}
+
 # every gate still on the tree
 foreach inst [$block getInsts] {
     if {[string match *gcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
