@@ -73,9 +73,11 @@ write_summary 5_1_grt.txt $summary
 # repair against the global routes
 # The test controls stay free here as in placement, so that the scan_en buffers are repaired too.
 unset_case_analysis [get_ports {test_mode scan_en}]
+# The margins cover the step from these estimates to the sign-off's extraction at the slow corner, where the
+# first routed base read 0.17 ns less setup slack and slews up to 2.4 ns on wires over the upper training row.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
