@@ -1,10 +1,14 @@
 include = ["signoff/gunnison.limits.toml", "signoff/gunnison.power.toml"]
 design = "design.json"
 
+# the flow's output folder (make OUT=build/NAME), for a run with -D build=NAME
+[vars]
+build = "gunnison"
+
 [files]
-synth = "build/gunnison/1_synth.v"
-odb = "build/gunnison/6_final.odb"
-gds = "build/gunnison/6_final.gds"
+synth = "build/$build/1_synth.v"
+odb = "build/$build/6_final.odb"
+gds = "build/$build/6_final.gds"
 
 # power over the streaming part of the workload run, fed at the sources of the included file
 [power]
