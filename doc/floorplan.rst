@@ -230,8 +230,10 @@ moves it.
 
 The pitch of 151.2 um, twice the block's own strap pitch, is the one
 assumed because it feeds every strap at nine points or more over the core
-height, so a strap never depends on a single crossing. The figures are
-estimates until the workload activity of the testbench is used.
+height, so a strap never depends on a single crossing. The figures above are
+estimates with default activity. The sign-off run of the routed base, with
+the workload's activity (43.8 mW at the typical corner) and the crossings
+as its sources, gave 0.08% on VDD and 0.09% on VSS.
 
 Clock tree
 ----------
@@ -284,6 +286,8 @@ delay of that tree, hangs the copies higher up the tap tree than the free
 registers. The ten gates of the netlist become 150 copies (38 in the
 training accumulator, 32 in the factor engine, 16 in each band buffer and
 8 in each lane).
+Where the tool leaves a clock net with more than 8 loads (the root of the
+``rclk`` tree drove 16), the loads are split behind buffers.
 
 The SRAM clock pins hang on the register tree of their tap, the factor
 banks on the north taps and the training banks on the south taps, rather
@@ -375,7 +379,8 @@ directly or behind a clock gate, goes to chains 0 to 6, and every flop on
 latch. The ``clk`` flops are split from west to east into seven bands of
 equal count, and each band is walked up and down in an even number of
 columns, so that each chain starts and ends at the south side near the scan
-ports. A chain never ends on the first stage of a synchronizer. The tie
+ports. A chain never ends on a synchronizer register, which would then
+feed a port besides its next stage. The tie
 cells behind ``scan_out`` are removed and the last ``Q`` of each chain
 drives its port. ``scan_chains.txt`` and ``scan_chains_order.txt`` in the
 reports list the chains.

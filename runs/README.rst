@@ -1,10 +1,11 @@
 Runs
 ====
 
-Figures at placement come from placement parasitics. Setup is at the slow
-corner, hold at the fast corner with ideal clocks, and area is the
-utilization of the core by cells and macros. None of these runs reached
-routing, so none has a DRC count.
+Figures at placement come from placement parasitics, and figures after
+routing from extraction. Setup is at the slow corner, hold at the fast
+corner (with ideal clocks before the tree), and area is the utilization of
+the core by cells and macros. The DRC column gives the router's own count,
+and the sign-off decks for the routed base.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,39 @@ routing, so none has a DRC count.
      - 0
      - not run
      -
+   * - :doc:`routed_base`, first routed base, flow extraction
+     - 38,816 cells
+     - detailed route, stopped at antenna repair
+     - -0.100
+     - -0.209
+     - -0.020
+     - 0
+     - 0 (router)
+     -
+   * - :doc:`routed_base`, first routed base, sign-off
+     - 38,816 cells
+     - GDS, signoff run
+     - -0.269
+     - -0.777
+     - met
+     - 0
+     - 0 (router)
+     -
+   * - :doc:`routed_base`, routed base, flow extraction
+     - 38,816 cells
+     - detailed route, antennas repaired
+     - -0.070
+     - -0.098
+     - -0.031
+     - 0
+     - 0 (router)
+     - 58%
+   * - :doc:`routed_base`, routed base, sign-off
+     - 38,816 cells
+     - GDS, signoff run
+     - -0.241
+     - -0.583
+     - met
+     - 0
+     - see record
+     - 58%

@@ -9,60 +9,78 @@ class's statistics into new factors on chip. It is one flat block,
 `gunnison`, in IHP SG13G2 at 115 MHz with six classes (`NUM_CLASSES` = 6),
 so 12 SRAM macros, and a register port on its own 25 MHz clock.
 
-![placed design](runs/gunnison_placed.png)
+![routed design](runs/gunnison_routed.png)
 
-The picture is the placed design of commit 1893331 (`make place`): factor
-banks along the north edge above their lanes, training banks in two rows
-around the channel in the south-east, and the clock, register and scan
-ports in the south-west corner.
+The picture is the routed base (`make finish OUT=build/rev2`, commit
+76e3916): factor banks along the north edge above their lanes, training
+banks in two rows around the channel in the south-east, and the clock,
+register and scan ports in the south-west corner.
 
-**Status: not signed off.** The design is placed, and a first clock tree
-has been built on it. Setup after the tree (-1.289 ns) and skew (0.698 ns)
-miss, and the first global route overflowed, so no routed database, GDS or
-full `signoff run` exists yet. Every layout, final timing and deck check is
-open.
+**Status: not signed off.** The routed base passes every check of
+`signoff run` but two: setup at the slow corner misses by 0.241 ns on four
+factor-engine endpoints, and 72 pins exceed the 1.5 ns transition limit and
+9 SRAM read-data pins their 64 fF limit. The project's own clock report
+misses the skew and insertion targets at the slow corner. Each miss stands
+in `signoff/pending` with its figure. RTL freeze is declared at commit
+76e3916 (below).
 
 ## Targets
 
-| target | specification | measured | run, commit |
-| --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns | setup WNS +0.169 ns, TNS 0, after placement with ideal clocks | `make place`, 1893331 |
-| hold, slow and fast corners | 40 ps uncertainty | +0.024 ns after the tree and hold repair, placement parasitics | runs/clock_tree.rst, dd84a61 |
-| maximum transition on core nets | 1.5 ns | not measured after routing | open |
-| clock insertion, slow corner | at most 3.0 ns | 2.656 ns, placement parasitics | runs/clock_tree.rst, dd84a61 |
-| clock skew, every corner | at most 0.6 ns | 0.698 ns slow (missed), 0.315 ns fast | runs/clock_tree.rst, dd84a61 |
-| port budgets (pix 3.5 ns, lbl 4.35 ns, reg 18 ns) | in the SDC from the mean clock arrival | SDC accepted by `signoff run --early` on the placed database | `make ci-flow`, a9b78b1 |
-| outline | 3:2 at 53% starting utilization | die 1978.83 x 1319.22 um, core 1958.40 x 1296.54 um, 53.0% | `make place`, 1893331 |
-| routing layers | Metal1 to TopMetal1 | set in the flow; not routed | open |
-| static IR drop | at most 3% a rail | 0.66% VDD, 0.43% VSS, estimate with default activity on an eight-class placement | runs/ir_feed_pitch.rst |
-| pixel interval | at most 525 cycles | 525 | bench `workload`, `signoff run --only bench`, 414a25a |
-| label latency | at most 538 cycles | 531 | bench `workload`, 414a25a |
-| size | about 31,000 cells | 38,816 logic cells at six classes | runs/first_synthesis.rst, a9b78b1 |
+Figures of the routed base come from `signoff run signoff/gunnison.toml
+-D build=rev2` and the project's own checks on `build/rev2`, at commit
+76e3916, with extracted parasitics (runs/routed_base.rst).
 
-Figures at placement rest on placement parasitics and ideal clocks. The IR
-figure is an estimate from OpenROAD's own analysis, not the sign-off run.
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns | setup WNS -0.241 ns, 4 of 10,217 endpoints (missed) | signoff, routed base |
+| hold, slow and fast corners, 40 ps uncertainty | met | passes at every corner | signoff, routed base |
+| maximum transition on core nets | 1.5 ns | 72 pins over, worst 1.856 ns (missed) | signoff, routed base |
+| clock insertion, slow corner | at most 3.0 ns | 3.069 ns (missed) | `make clock-report`, routed base |
+| clock skew, every corner | at most 0.6 ns | 1.262 ns slow (missed), 0.471 ns fast | `make clock-report`, routed base |
+| clock transition | at most 0.5 ns | 0.459 ns | `make clock-report`, routed base |
+| port budgets (pix 3.5 ns, lbl 4.35 ns, reg 18 ns) | met from the mean clock arrival | met | signoff, routed base |
+| outline | 3:2 at 53% starting utilization | die 1978.83 x 1319.22 um (2,610,512 um2), core 1958.40 x 1296.54 um, 53.0% | `make check-floorplan`, routed base |
+| routing layers | Metal1 to TopMetal1 | Metal1 to TopMetal1, no overflow, 0 router violations, 0 antenna violations | signoff, routed base |
+| static IR drop, each rail | at most 3% | 0.08% VDD, 0.09% VSS at 43.8 mW (workload activity, typical corner, fed at the assumed TopMetal2 crossings) | signoff, routed base |
+| scan | eight chains, shift simulation | 677 x 6, 676 and 80 flops; every chain flushes, `A_MEN` low | `make scan-shift`, routed base |
+| pixel interval | at most 525 cycles | 525 | bench `workload` |
+| label latency | at most 538 cycles | 531 | bench `workload` |
+| size | about 31,000 cells | 38,816 logic cells, 48,284 placed standard cells | synthesis, routed base |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, the bit-exact reference model,
-the self-checking testbench runs listed in `design.json`, which pass
-`signoff run --only lock,design,bench,coverage,mutants` (coverage over 90%
-of lines and branches, mutants above both bars), constraints for
-the `func` and `shift` modes, and the flow through detailed placement with
-the designed floorplan, power grid and scan flops.
+Closed: the RTL of every unit at full size, the reference model, the
+testbench, coverage over 90% of lines and branches (in CI), constraints for
+`func` and `shift`, and the flow from synthesis to GDS and hand-off views:
+floorplan, power grid, scan flops, chains stitched by location, clock tree,
+global and detailed routing, antenna repair, fill, extraction, timing
+models and GDS. The routed base passes equivalence, crossings, LVS, the
+router's check, antennas, grid, placement and hold in `signoff run`, and
+the project's scan shift, four-state and floorplan checks.
 
-Open, each listed with its figure in `signoff/pending` or `tb/pending`:
-scan chain stitching and the scan shift simulation, clock skew and setup
-after the tree, routing, GDS, the full `signoff run`, the four-state
-simulation, and the flight revision. RTL freeze has not been declared.
+Open, each in `signoff/pending` with its figure: setup at the slow corner,
+transition and SRAM pin capacitance, clock skew and insertion at the slow
+corner, `runs/signoff.csv`, the planned cell count of the locked limits,
+and the factor engine's accuracy on near-copied bands. A post-route ECO
+stage for the last misses does not work yet (runs/routed_base.rst). The
+flight revision has not been started.
+
+**RTL freeze** is declared at commit 76e3916. The RTL and `design.json`
+have not changed since 414a25a. From here on, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
 
 Known weaknesses: three mutants survive and each still needs a sharper test
 (`pixel_in`'s `wait_select` stuck, bit 4 of the factor engine's `largest`
 inverted, and `credits != 0` stuck at 1 in the frame start, which is likely
-redundant with the band-29 hold). The factor engine loses accuracy on a
-band that nearly copies a wider band (up to 1.7% on a factor word), which
-the specification's error derivation does not yet cover. The factor engine
-(11,461 cells) and the lanes (about 3,450 each) are larger than planned.
+redundant with the band-29 hold). The four-state run is on the RTL, where
+`pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
+unknown enable, so an unreset stream enable would not show there. Icarus
+reads six lines of the RTL only after rewriting them to equal forms, which
+`scripts/four_state.sh` does in copies. The factor engine loses accuracy
+on a band that nearly copies a wider band (up to 1.7% on a factor word).
+The factor engine (11,461 cells) and the lanes (about 3,450 each) are
+larger than planned, and the factor engine spreads over 770 x 550 um
+across two taps, which drives its setup and skew misses.
 
 ## Tools
 
@@ -76,10 +94,12 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | command | does |
 | --- | --- |
 | `make test` | the test command: both model self-checks and the floorplan check on a ports-and-banks netlist, once clean and once with a pin moved, which must fail |
-| `make place` | synthesis, floorplan, scan flop swap, power grid and placement into `build/gunnison/` |
+| `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains into `build/gunnison/` |
+| `make finish` | clock tree, global and detailed routing, extraction, hand-off views and GDS |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the whole flow and `signoff run signoff/gunnison.toml` |
+| `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
+| `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
