@@ -107,6 +107,38 @@ The first tree is the flow's. On the flow's own placement (60 um gaps,
      - +0.024
      - +0.034
 
+Two more trees were tried on the flow's placement (120 um channel), after
+the routed base had shown that the factor engine's gated registers spread
+over 1 ns with extraction and carry its worst setup paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - skew slow
+     - skew fast
+     - gated registers (ns)
+     - setup WNS
+   * - the flow's tree (reference)
+     - 0.790
+     - 0.344
+     - 2.260 to 2.737
+     - -0.126
+   * - gates as plain sinks of the register clusters (``-no_insertion_delay``)
+     - 0.833
+     - 0.379
+     - 2.428 to 2.768
+     - -0.167
+   * - as above, with the gate copies on their own tap tree and two buffers
+       ahead of the free registers
+     - 0.642
+     - 0.296
+     - 2.261 to 2.685
+     - -0.193
+
+The last tree comes nearest the skew target but costs setup after repair,
+so neither was taken into the flow.
+
 Open
 ----
 
