@@ -72,10 +72,16 @@ setup -0.070 ns and hold -0.031 ns at nominal RC.
      - pass, with ``scan_en`` held at 0
    * - placement, macros, grid, routing, antennas, LVS
      - pass
+   * - DRC (main, extra and well rules, without density)
+     - pass, 0 markers, in 61 minutes
+   * - gate simulation, power, IR drop
+     - pass: 43.8 mW over the streaming window, 0.08% drop on VDD and
+       0.09% on VSS
    * - corners, parasitics, clocks, constraints, exceptions, SDC
      - pass
    * - slack
-     - setup -0.241 ns at the slow corner, 4 of 10,217 endpoints; hold passes
+     - setup -0.241 ns at the slow corner, 4 of 10,217 endpoints; hold
+       passes, worst +0.010 ns
    * - electrical
      - 72 pins over 1.5 ns at the slow corner (worst 1.856 ns), 9 SRAM
        read-data pins over 64 fF (worst 92.7 fF)
@@ -130,8 +136,16 @@ iteration, with and without the fill removed. With placement parasitics
 it found nothing to repair. ``repair_design`` ran, but the router then
 stopped on wires left from moved cells (``DRT-1010 Unsupported
 non-orthogonal wire``). Reading the global routes back before the repair
-gave ``EST-0104 inconsistent parasitics state``. No ECO stage is part of
-the flow yet.
+gave ``EST-0104 inconsistent parasitics state``. With the incremental
+global route started ahead of the repair and the extracted parasitics,
+``repair_design`` resized 36 cells and inserted 38 buffers, and 197 nets
+lost their wires, but the router stopped again at DRT-1010 on 44 nets,
+among them untouched port nets such as ``reg_rdata[0]`` and
+``scan_out[7]``::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(41.28, 0.42) end=(40.8, 0.84), layer Metal2 on net reg_rdata[0]
+
+No ECO stage is part of the flow yet.
 
 Not run
 -------
