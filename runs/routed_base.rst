@@ -145,7 +145,30 @@ among them untouched port nets such as ``reg_rdata[0]`` and
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(41.28, 0.42) end=(40.8, 0.84), layer Metal2 on net reg_rdata[0]
 
-No ECO stage is part of the flow yet.
+Destroying the wires of the refused nets and routing again got past it,
+but the router then routed the whole block afresh (11,525 violations in
+its first pass, 0 in the end, 17 minutes in all). That trial database,
+streamed and judged with ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed base
+     - after the repair_design trial
+   * - pins over 1.5 ns, slow corner
+     - 72 (worst 1.856 ns)
+     - 3 (worst 1.509 ns)
+   * - SRAM pins over 64 fF, slow corner
+     - 9 (worst 92.7 fF)
+     - 3 (worst 76.3 fF)
+   * - setup WNS, slow corner
+     - -0.241 ns, 4 endpoints
+     - -0.493 ns, 5 endpoints
+
+The trial mends most of the electrical misses but loses setup in the new
+routing, so it is not part of the flow. No ECO stage is part of the flow
+yet.
 
 Not run
 -------
