@@ -61,9 +61,11 @@ the project's scan shift, four-state and floorplan checks.
 Open, each in `signoff/pending` with its figure: setup at the slow corner,
 transition and SRAM pin capacitance, clock skew and insertion at the slow
 corner, `runs/signoff.csv`, the planned cell count of the locked limits,
-and the factor engine's accuracy on near-copied bands. A post-route ECO
-stage for the last misses does not work yet (runs/routed_base.rst). The
-flight revision has not been started.
+and the factor engine's accuracy on near-copied bands. No post-route ECO
+stage is part of the flow yet. A repair_design trial on the routed
+database mended 69 of the 72 slew pins and 6 of the 9 SRAM pins, but the
+router then rerouted the block and setup fell to -0.493 ns, so it was not
+adopted (runs/routed_base.rst). The flight revision has not been started.
 
 **RTL freeze** is declared at commit 76e3916. The RTL and `design.json`
 have not changed since 414a25a. From here on, an RTL change needs a reason
