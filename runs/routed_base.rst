@@ -98,6 +98,17 @@ with a 1.26 ns edge::
     ...
    10.6632 ^ u_factor_engine.acc[70]_reg/CLK (sg13g2_sdfrbpq_1)
 
+A second whole run with ``--record`` wrote ``runs/signoff.csv`` and ended::
+
+    figures: ... synth_cells=40356 die_area_um2=2.6105e+06 core_area_um2=2.5391e+06 cell_area_um2=7.5478e+05
+      wire_length_um=2.4809e+06 power_mw=43.778 period_ns=8.7 setup_slack_ns=-0.24142 hold_slack_ns=0.010165 ...
+    SIGNOFF FAIL gunnison (not signed off): 27 passed; failed: record; open: slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults
+
+The one failure was the pending row for the record file, which that run
+wrote, and the row has been removed, so the same database now gives
+SIGNOFF OPEN with slack and electrical open.
+
 Own checks on the routed base
 -----------------------------
 
