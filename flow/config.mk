@@ -17,9 +17,9 @@ TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X
 
 # floorplan
-# The outline follows the synthesized cell area until RTL freeze. Setting
-# CELL_AREA (um2) then fixes it.
-CELL_AREA ?=
+# The outline was fixed at RTL freeze from the synthesized cell area below,
+# so later netlists keep the die of 1978.83 x 1319.22 um.
+CELL_AREA ?= 595492
 CORE_UTILIZATION = 53
 UTILIZATION_TOLERANCE = 1
 

@@ -73,3 +73,9 @@ max = 525
 [[goal]]
 figure = "bench_label_latency_cycles"
 max = 538
+
+# outline fixed at RTL freeze: 3:2 at 53% starting utilization, die 1978.83 x 1319.22 um
+[[goal]]
+figure = "die_area_um2"
+min = 2610000
+max = 2611000
