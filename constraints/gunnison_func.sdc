@@ -5,8 +5,8 @@ create_clock -name clk -period $core_period [get_ports clk]
 # register-port clock
 create_clock -name rclk -period 40.0 [get_ports rclk]
 
-# The flight revision reads 0.06 ns of hold uncertainty and a 1.0 ns transition
-# limit from the environment, so one file serves both revisions.
+# HOLD_UNCERTAINTY and MAX_TRANSITION in the environment can change the two
+# figures for a trial. The flight revision states its own in gunnison_flight_*.sdc.
 set hold_uncertainty 0.04
 if {[info exists ::env(HOLD_UNCERTAINTY)]} {
     set hold_uncertainty $::env(HOLD_UNCERTAINTY)

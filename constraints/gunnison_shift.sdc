@@ -3,8 +3,8 @@ set shift_period 40.0
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name rclk -period $shift_period [get_ports rclk]
 
-# The flight revision reads 0.06 ns of hold uncertainty and a 1.0 ns transition
-# limit from the environment, so one file serves both revisions.
+# HOLD_UNCERTAINTY and MAX_TRANSITION in the environment can change the two
+# figures for a trial. The flight revision states its own in gunnison_flight_*.sdc.
 set hold_uncertainty 0.04
 if {[info exists ::env(HOLD_UNCERTAINTY)]} {
     set hold_uncertainty $::env(HOLD_UNCERTAINTY)

@@ -1,0 +1,6 @@
+# The flight revision keeps every base constraint and tightens two limits: hold
+# uncertainty to 0.06 ns and the transition limit on core nets to 1.0 ns.
+source [file join [file dirname [info script]] gunnison_shift.sdc]
+
+set_clock_uncertainty -hold 0.06 [all_clocks]
+set_max_transition 1.0 [current_design]
