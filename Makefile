@@ -218,6 +218,21 @@ power-sources: $(OUT)/3_pdn.odb
 OWN_CHECKS = check-floorplan check-floorplan-bad clock-report scan-shift scan-shift-bad four-state four-state-bad \
 	eco-budget eco-budget-bad
 
+# four-state run on the synthesized netlist
+# The netlist is not a prerequisite, so a copied netlist runs without a synthesis, and a missing one fails the run.
+FOUR_STATE_NETLIST = $(OUT)/1_synth.v
+FOUR_STATE_NETLIST_WORK = $(OUT)/four_state
+
+.PHONY: four-state-netlist four-state-netlist-bad
+
+four-state-netlist:
+	scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) $(FOUR_STATE_NETLIST_WORK)
+
+four-state-netlist-bad:
+	scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --no-reset $(FOUR_STATE_NETLIST_WORK)
+
+OWN_CHECKS += four-state-netlist four-state-netlist-bad
+
 signoff: finish
 	@status=0; for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \

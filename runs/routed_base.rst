@@ -129,6 +129,10 @@ Own checks on the routed base
      - fails as required, on chain 3 alone
    * - ``make four-state``, ``make four-state-bad``
      - pass on the RTL, and fail without a reset as required
+   * - ``make four-state-netlist``, ``make four-state-netlist-bad``
+     - pass on ``1_synth.v``; without a reset 8 of 10 checks miss, against
+       6 on the RTL, because ``pix_ready``, which the RTL keeps low, is
+       unknown in the reset window and on all 1,208 edges after it
    * - ``make clock-report``
      - slow skew 1.262 ns and insertion 3.069 ns miss; fast skew 0.471 ns
        and clock transition 0.459 ns pass

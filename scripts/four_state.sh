@@ -2,20 +2,24 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 WORK             four-state run with both resets, which must pass" >&2
-    echo "       $0 --no-reset WORK  the same run with no reset, which must fail" >&2
+    echo "usage: $0 [--netlist FILE] WORK             four-state run with both resets, which must pass" >&2
+    echo "       $0 [--netlist FILE] --no-reset WORK  the same run with no reset, which must fail" >&2
     exit 2
 }
 
 no_reset=0
-if [ "${1:-}" = "--no-reset" ]; then
-    no_reset=1
-    shift
-fi
+netlist=""
+while [ $# -gt 1 ]; do
+    case "$1" in
+        --no-reset) no_reset=1; shift ;;
+        --netlist) [ $# -gt 2 ] || usage; netlist="$(realpath -m "$2")"; shift 2 ;;
+        *) usage ;;
+    esac
+done
 [ $# -eq 1 ] || usage
 work="$(realpath -m "$1")"
 cd "$(dirname "$0")/.."
-mkdir -p "$work/rtl"
+mkdir -p "$work"
 
 die() {
     echo "FAIL four-state: $*"
@@ -37,15 +41,22 @@ models=(
 )
 bench=tb/four_state_tb.sv
 
-[ -f design.json ] || die "missing design.json"
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#sources[@]} -gt 0 ] || die "design.json lists no RTL files"
-for file in "$bench" "${compile_list[@]}" "${models[@]}"; do
+# The netlist run reads the netlist as written, so it needs neither the RTL nor its rewrites.
+if [ -n "$netlist" ]; then
+    sources=("$netlist")
+else
+    [ -f design.json ] || die "missing design.json"
+    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    [ ${#sources[@]} -gt 0 ] || die "design.json lists no RTL files"
+fi
+for file in "$bench" "${sources[@]}" "${models[@]}"; do
     [ -f "$file" ] || die "missing file $file"
 done
 
 # Icarus 13 reads neither a struct pattern with member names nor an enum ternary without a cast. Those lines are
 # rewritten in copies under the work folder, to the same values, and a line that no longer matches stops the run.
+rewrite_rtl() {
+mkdir -p "$work/rtl"
 python3 - "$work/rtl" <<'EOF' || die "the Icarus rewrites no longer match the RTL"
 import sys
 
@@ -79,17 +90,23 @@ for path, pairs in rewrites.items():
     with open(f"{folder}/{path.split('/')[-1]}", "w") as copy:
         copy.write(text)
 EOF
+}
 
-compile_list=()
-for file in "${sources[@]}"; do
-    case "$file" in
-        rtl/train_accum.sv | rtl/factor_engine.sv) compile_list+=("$work/rtl/$(basename "$file")") ;;
-        *) compile_list+=("$file") ;;
-    esac
-done
+if [ -n "$netlist" ]; then
+    compile_list=("$netlist")
+else
+    rewrite_rtl
+    compile_list=()
+    for file in "${sources[@]}"; do
+        case "$file" in
+            rtl/train_accum.sv | rtl/factor_engine.sv) compile_list+=("$work/rtl/$(basename "$file")") ;;
+            *) compile_list+=("$file") ;;
+        esac
+    done
+fi
 
 # compile
-# The bench comes first so that the RTL, which has no timescale of its own, takes 1ns/1ps from it.
+# The bench comes first so that the RTL or netlist, which has no timescale of its own, takes 1ns/1ps from it.
 if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" \
     "$bench" "${compile_list[@]}" "${models[@]}" > "$work/compile.log" 2>&1; then
     grep -v -e 'sorry: ifnone' -e 'sorry: constant selects' "$work/compile.log" | tail -n 20
@@ -118,6 +135,24 @@ fi
 # Without a reset the run must fail, and by its own verdict rather than a crash or a timeout.
 if [ $status -eq 0 ] || [ $status -eq 124 ] || ! grep -q '^FAIL four-state' "$log"; then
     echo "FAIL no-reset: the run without a reset did not fail on its checks (exit $status), see $log"
+    exit 1
+fi
+
+# Every miss must be a sampled value, and the reset windows must show it.
+unsampled="$(grep -E '^FAIL ' "$log" | grep -v -e '^FAIL four-state' -e ': missed on ' || true)"
+if [ -n "$unsampled" ]; then
+    echo "FAIL no-reset: a check failed without sampling a value, see $log"
+    exit 1
+fi
+if ! grep -Eq '^FAIL [a-z_]+ (low|zero) in (core|port) reset: missed on ' "$log"; then
+    echo "FAIL no-reset: no output was caught unreset inside a reset window, see $log"
+    exit 1
+fi
+
+# On the RTL an unknown stream enable takes the else branch and leaves pix_ready low, so only the netlist
+# can show pix_ready unknown. The netlist run must catch it.
+if [ -n "$netlist" ] && ! grep -q '^FAIL pix_ready known after release: missed on ' "$log"; then
+    echo "FAIL no-reset: pix_ready stayed known in the netlist run without a reset, see $log"
     exit 1
 fi
 echo "PASS no-reset: the run without a reset failed as required (exit $status)"

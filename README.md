@@ -76,9 +76,14 @@ from a report, a review or a failing test, written in its commit.
 Known weaknesses: three mutants survive and each still needs a sharper test
 (`pixel_in`'s `wait_select` stuck, bit 4 of the factor engine's `largest`
 inverted, and `credits != 0` stuck at 1 in the frame start, which is likely
-redundant with the band-29 hold). The four-state run is on the RTL, where
-`pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
-unknown enable, so an unreset stream enable would not show there. Icarus
+redundant with the band-29 hold). On the RTL, `pixel_in`'s
+`if (stream_enable && ...)` takes its else branch on an unknown enable, so
+the RTL four-state run keeps `pix_ready` low without a reset. The same run
+on the synthesized netlist (`make four-state-netlist`) shows `pix_ready`
+unknown on every judged edge without a reset, and every control output
+known with both resets. That run is zero-delay with the kit's cell and SRAM
+models, and in `1_synth.v` the scan outputs are tied low until the chains
+are stitched, so its two scan checks judge nothing on that netlist. Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
 `scripts/four_state.sh` does in copies. The factor engine loses accuracy
 on a band that nearly copies a wider band (up to 1.7% on a factor word).
@@ -103,7 +108,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
-| `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
+| `make scan-shift`, `make four-state`, `make four-state-netlist`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
