@@ -255,3 +255,73 @@ Chains 0 to 6 hold the ``clk`` domain, chain 7 the ``rclk`` domain. Every
 SRAM's ``A_MEN`` is held low while ``test_mode`` is high, and each SRAM has
 its BIST inputs tied inactive and ``A_DLY`` at 1. Scan loads the class
 enables with arbitrary values, so leaving test mode requires a core reset.
+
+Size
+----
+
+The planned size is that of the six-class synthesis of the routed base
+(``make synth``), 38,816 logic cells and 4,834 registers, buffers and tie
+cells aside. The table gives it by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells
+     - registers
+     - SRAM macros
+   * - ``score_lane``, each of six
+     - 3,410 to 3,463 (20,653 in all)
+     - 321
+     - 1
+   * - ``factor_engine``
+     - 11,461
+     - 905
+     - 0
+   * - ``train_accum``
+     - 3,235
+     - 762
+     - 6
+   * - ``pixel_in``
+     - 1,517
+     - 770
+     - 0
+   * - ``reg_file``
+     - 934
+     - 201
+     - 0
+   * - ``label_out``
+     - 458
+     - 84
+     - 0
+   * - ``score_seq``
+     - 389
+     - 100
+     - 0
+   * - ``reg_port``
+     - 153
+     - 77
+     - 0
+   * - ``gunnison`` (top level)
+     - 16
+     - 9
+     - 0
+   * - total
+     - 38,816
+     - 4,834
+     - 12
+
+The first estimate, about 31,000 cells at eight classes, was low. The
+first synthesis (run record *First synthesis and the class count*) put the
+factor engine at 11,461 cells against an estimate of 7,500, and a lane at
+about 3,450 against 3,000. The specification's ceiling on synthesized
+cells is 62,000, twice the first estimate, because the synthesis settings
+alone move the count by about half (38,816 to 62,316 cells at six classes
+in that record). The six-class netlist is within it.
+
+The flat netlist holds 40,356 standard cells, 1,554 buffers and two tie
+cells among them. It has 16 registers fewer than the units, so the
+sign-off's size check counts 38,800 logic cells and 4,818 registers. Scan flops replace
+the flops one for one. Buffering in placement, the clock tree and timing
+repair bring the routed base to 48,284 placed standard cells, fill, tap
+and antenna cells aside (``make eco-budget``).
