@@ -82,7 +82,14 @@ on the synthesized netlist (`make four-state-netlist`) shows `pix_ready`
 unknown on every judged edge without a reset, and every control output
 known with both resets. That run is zero-delay with the kit's cell and SRAM
 models, and in `1_synth.v` the scan outputs are tied low until the chains
-are stitched, so its two scan checks judge nothing on that netlist. Icarus
+are stitched, so its two scan checks judge nothing on that netlist. A probe
+of the same bench on the routed netlist (`6_final.v`, not a target) fails.
+With `scan_en` unknown during the resets, as the bench drives it, no
+register clears, because the reset synchronizers are scan flops whose
+select is then unknown. With `scan_en` low from the start every control
+output passes, but `scan_out[0]`, `[1]` and `[7]` stay unknown, because
+chains 0, 1 and 7 end on data registers (`u_reg_file.access_addr[6]`,
+`u_train_accum.sum[22]`, `u_reg_port.wdata_hold[22]`). Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
 `scripts/four_state.sh` does in copies. The factor engine loses accuracy
 on a band that nearly copies a wider band (up to 1.7% on a factor word).
