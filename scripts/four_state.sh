@@ -17,6 +17,7 @@ while [ $# -gt 1 ]; do
     esac
 done
 [ $# -eq 1 ] || usage
+case "$1" in -*) usage ;; esac
 work="$(realpath -m "$1")"
 cd "$(dirname "$0")/.."
 mkdir -p "$work"
@@ -56,8 +57,8 @@ done
 # Icarus 13 reads neither a struct pattern with member names nor an enum ternary without a cast. Those lines are
 # rewritten in copies under the work folder, to the same values, and a line that no longer matches stops the run.
 rewrite_rtl() {
-mkdir -p "$work/rtl"
-python3 - "$work/rtl" <<'EOF' || die "the Icarus rewrites no longer match the RTL"
+    mkdir -p "$work/rtl"
+    python3 - "$work/rtl" <<'EOF' || die "the Icarus rewrites no longer match the RTL"
 import sys
 
 rewrites = {
