@@ -78,8 +78,12 @@ counted from the mean clock arrival at the block's registers.
      - ``rclk``
      - 18 ns
    * - ``scan_in*``, ``scan_out*``
-     - ``clk`` and ``rclk`` at 25 MHz, in ``shift`` only
+     - ``clk`` and ``rclk`` at 25 MHz, in ``shift``
      - 10 ns
+
+The functional ports keep their budgets in ``shift``. In ``func`` the scan
+ports carry nothing, but keep a quarter of their clock's period (2.175 ns
+on ``clk``, 10 ns on ``rclk``) so that no endpoint is left unconstrained.
 
 Test
 ----

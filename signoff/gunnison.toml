@@ -33,6 +33,8 @@ sdc = ["constraints/gunnison_shift.sdc"]
 max_fanout = 8
 
 # scan ports, the specification's budgets in shift and a quarter period in func
+# These entries follow the locked catch-all, which sets only the driver and load, so they bind the budgets
+# as tighter entries.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
