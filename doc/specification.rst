@@ -321,7 +321,7 @@ in that record). The six-class netlist is within it.
 
 The flat netlist holds 40,356 standard cells, 1,554 buffers and two tie
 cells among them. It has 16 registers fewer than the units, so the
-sign-off's size check counts 38,800 logic cells and 4,818 registers. Scan flops replace
-the flops one for one. Buffering in placement, the clock tree and timing
-repair bring the routed base to 48,284 placed standard cells, fill, tap
-and antenna cells aside (``make eco-budget``).
+sign-off's size check counts 38,800 logic cells and 4,818 registers. Scan
+flops replace the flops one for one. Buffering in placement, the clock
+tree and timing repair bring the routed base to 48,284 placed standard
+cells, fill, tap and antenna cells aside (``make eco-budget``).
