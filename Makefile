@@ -33,7 +33,7 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route finish clock-report ci-flow check-floorplan check-floorplan-bad test \
+.PHONY: synth floorplan pdn place cts global-route route finish clock-report clock-report-grt ci-flow check-floorplan check-floorplan-bad test \
 	four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
 
 synth: $(OUT)/1_synth.v
@@ -71,7 +71,8 @@ $(OUT)/3_pdn.odb: $(OUT)/3_pdn.stamp
 
 # placement
 $(OUT)/4_place.stamp: $(OUT)/3_pdn.odb FORCE
-	$(call stamp,$(OUT)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl constraints/gunnison_func.sdc,$(GLOBAL_ONLY))
+	$(call stamp,$(OUT)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl \
+		constraints/gunnison_func.sdc,$(GLOBAL_ONLY))
 
 $(OUT)/4_place.odb: $(OUT)/4_place.stamp
 	$(call run,env IN=$(OUT)/3_pdn.odb OUT=$@ REPORTS=$(REPORTS) GLOBAL_ONLY=$(GLOBAL_ONLY) $(OPENROAD) flow/place.tcl,$(LOGS)/4_place.log)
@@ -109,6 +110,12 @@ clock-report: $(OUT)/6_final.odb
 	$(call run,env DB=$(OUT)/6_final.odb SPEF_SLOW=$(OUT)/6_final_slow.spef SPEF_FAST=$(OUT)/6_final_fast.spef \
 		THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_report.log)
 	@grep -E '^(PASS|FAIL)|^  ' $(LOGS)/clock_report.log
+
+# the same on the global-routed database with its routes' parasitics
+clock-report-grt: $(OUT)/5_1_grt.odb
+	$(call run,env DB=$(OUT)/5_1_grt.odb SPEF_SLOW=$(OUT)/5_1_grt_slow.spef SPEF_FAST=$(OUT)/5_1_grt_fast.spef \
+		THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_report_grt.log)
+	@grep -E '^(PASS|FAIL)|^  ' $(LOGS)/clock_report_grt.log
 
 # continuous integration: the flow through global placement, its own checks,
 # then the early sign-off of the placed database

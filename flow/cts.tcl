@@ -24,6 +24,61 @@ proc scene_tns {min_max scene} {
     return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $min_max]]]
 }
 
+# clock leaves: the driver, the register and SRAM clock pins it drives, and their latest arrival
+proc clock_leaves {net} {
+    set leaves {}
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match *antennanp* $name]} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} $name]} {
+            lappend leaves {*}[clock_leaves [[$inst findITerm X] getNet]]
+        } elseif {[string match *gcp* $name]} {
+            lappend leaves {*}[clock_leaves [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] && $driver ne ""} {
+        set latest [tcl::mathfunc::max {*}[lmap iterm $sinks {
+            get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+        }]]
+        lappend leaves [list $driver $sinks $latest]
+    }
+    return $leaves
+}
+
+# Moves the sinks behind a new buffer beside their driver, of the driver's own size.
+proc delay_leaf {driver sinks name} {
+    set block [ord::get_db_block]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$driver_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # timing repair against the built tree
 # It runs in a session of its own on the tree's checkpoint. In the session that built the tree, a second read
 # of the SDC crashes in set_load on the supply ports (signal 11), and repair_design then stops with ORD-2018.
@@ -42,6 +97,39 @@ if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
         "tree_setup_wns_ns [scene_slack max slow]" \
         "tree_setup_tns_ns [scene_tns max slow]" \
         "tree_hold_wns_ns [scene_slack min fast]"]
+
+    # latency balancing
+    # The gated registers sit behind a gate and a tree of their own, and trail the free registers and SRAMs by
+    # 0.3 to 0.5 ns. Every leaf net whose sinks clock earlier than the window below the latest leaf therefore
+    # gets a buffer of its driver's size ahead of those sinks, once a round. The buffer stands at the driver, so
+    # the leaf wire and its slew stay as they were.
+    set balance_window 0.30
+    set balance_rounds 5
+    set block [ord::get_db_block]
+    set clock_port_net [[$block findBTerm clk] getNet]
+    set balance_buffers 0
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set leaves [clock_leaves $clock_port_net]
+        set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 2}]]
+        set early {}
+        foreach leaf $leaves {
+            if {[lindex $leaf 2] < $latest - $balance_window} {
+                lappend early $leaf
+            }
+        }
+        puts [format "balance round %d: %d leaf nets, latest %.3f ns, %d earlier than %.3f ns" $round \
+            [llength $leaves] $latest [llength $early] [expr {$latest - $balance_window}]]
+        if {[llength $early] == 0} {
+            break
+        }
+        foreach leaf $early {
+            lassign $leaf driver sinks
+            delay_leaf $driver $sinks balance_${round}_$balance_buffers
+            incr balance_buffers
+        }
+        estimate_parasitics -placement
+    }
+    lappend summary "balance_buffers $balance_buffers"
 
     # The gate copies share their enables, which now fan out past the limit of 8.
     repair_design
@@ -84,21 +172,6 @@ read_corners
 read_sdc $sdc
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc microns {value} {
-    global dbu
-    return [expr {double($value) / $dbu}]
-}
-
-proc to_dbu {value} {
-    global dbu
-    return [expr {round($value * $dbu)}]
-}
-
-proc middle {box} {
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 # floorplan from the macros
 set core [$block getCoreArea]
@@ -166,43 +239,6 @@ proc clear_of_macros {x y} {
     error [format "no place clear of the macros above or below (%.1f, %.1f)" $x $y]
 }
 
-proc location {iterm} {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        return [middle [$iterm getBBox]]
-    }
-    return [middle [[$iterm getInst] getBBox]]
-}
-
-proc centroid {iterms} {
-    set total_x 0.0
-    set total_y 0.0
-    foreach iterm $iterms {
-        lassign [location $iterm] x y
-        set total_x [expr {$total_x + $x}]
-        set total_y [expr {$total_y + $y}]
-    }
-    set count [llength $iterms]
-    return [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
-}
-
-# Splits pins into halves across their longer spread until no group holds more than size.
-proc bisect {iterms size} {
-    if {[llength $iterms] <= $size} {
-        return [list $iterms]
-    }
-    set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set keyed {}
-    foreach iterm $iterms x $xs y $ys {
-        lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
-    }
-    set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
-    set half [expr {([llength $sorted] + 1) / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $size] [bisect [lrange $sorted $half end] $size]]
-}
-
 set site_width 0.48
 set row_height 3.78
 
@@ -252,9 +288,11 @@ if {[llength $registers] == 0} {
 
 # gated branches
 # A gate ahead of a few hundred registers needs three buffer levels behind it, and its registers then trail
-# the free ones by about 0.4 ns. Each gate is therefore copied once for every 32 registers, beside them, and
-# the tree builder hangs the copies higher up the tap trees by the insertion delay of their own trees.
+# the free ones by about 0.4 ns. Each gate is therefore copied once for every 32 registers within 120 um, beside
+# them, and the tree builder hangs the copies higher up the tap trees by the insertion delay of their own trees.
+# Wider groups left leaf wires of 240 um behind a copy and a 0.5 ns tail at the slow corner.
 set gate_group 32
+set gate_extent 120.0
 set gated_nets {}
 foreach iterm $gates {
     set gate [$iterm getInst]
@@ -279,7 +317,7 @@ foreach iterm $gates {
     set groups {}
     set places {}
     if {[llength $sinks]} {
-        foreach group [bisect $sinks $gate_group] {
+        foreach group [bisect $sinks $gate_group $gate_extent] {
             lappend groups $group
             lappend places [centroid $group]
         }

@@ -87,6 +87,11 @@ lappend summary \
     "repaired_setup_tns_ns [scene_tns max slow]" \
     "repaired_hold_wns_ns [scene_slack min fast]"
 write_summary 5_1_grt.txt $summary
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} \
+    -format full_clock_expanded > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
@@ -96,5 +101,8 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+
+# Global-route parasitics for the clock report, which judges the tree on them ahead of detailed routing.
+estimate_parasitics -global_routing -spef_file [file rootname $global_out].spef
 
 write_db $global_out

@@ -28,6 +28,29 @@ proc read_corners {} {
         read_liberty -corner fast $kit_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
     }
     source $kit_platform/setRC.tcl
+
+    # The platform gives Metal5 0.086 fF/um, where the extraction of the routed base gives 0.19, so the long
+    # nets that the router lifts to Metal5 were repaired against half their load. The values below, in
+    # kohm/um and pF/um at nominal RC, are fitted to that extraction and scaled by corner as the finishing
+    # stage scales its SPEF. The cuts take the resistance of the technology LEF.
+    set layer_rc {
+        Metal2 {1.78e-3 1.272e-4}
+        Metal3 {0.81e-3 1.560e-4}
+        Metal4 {0.75e-3 1.441e-4}
+        Metal5 {0.65e-3 1.875e-4}
+        TopMetal1 {0.123e-3 1.023e-4}
+    }
+    set cut_resistance {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3}
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        dict for {layer values} $layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        dict for {cut resistance} $cut_resistance {
+            set_layer_rc -corner $corner -via $cut -resistance $resistance
+        }
+    }
 }
 
 proc require_env {name} {
@@ -35,4 +58,59 @@ proc require_env {name} {
         error "environment variable $name is not set"
     }
     return $::env($name)
+}
+
+# placement geometry
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc middle {box} {
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc location {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [middle [$iterm getBBox]]
+    }
+    return [middle [[$iterm getInst] getBBox]]
+}
+
+proc centroid {iterms} {
+    set total_x 0.0
+    set total_y 0.0
+    foreach iterm $iterms {
+        lassign [location $iterm] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
+}
+
+# Splits pins into halves across their longer spread until no group holds more than size pins or spans more
+# than extent um.
+proc bisect {iterms size {extent 1e9}} {
+    if {[llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $size && max($width, $height) <= $extent} {
+        return [list $iterms]
+    }
+    set wide [expr {$width >= $height}]
+    set keyed {}
+    foreach iterm $iterms x $xs y $ys {
+        lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
+    }
+    set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1] $size $extent] [bisect [lrange $sorted $half end] $size $extent]]
 }
