@@ -37,7 +37,8 @@
       "+test=rewrite +seed=5",
       "+test=resets +seed=6",
       "+test=reset_banks +seed=7",
-      "+test=review +seed=8"
+      "+test=review +seed=8",
+      "+test=accuracy +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

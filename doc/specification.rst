@@ -136,6 +136,45 @@ factor engine reports a range error for a class that breaks this limit
 double precision on its test scenes and prints the classification agreement
 and the largest score error; the agreement must be at least 99%.
 
+Factor accuracy
+---------------
+
+Neighbouring bands correlate strongly, so a band often nearly repeats a
+wider band below it. The factors that the engine writes must then still
+match double-precision factors of the same training pixels, rounded to the
+bank formats, within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bound
+   * - coefficient *c*\ :sub:`jk`
+     - 1 step + 2\ :sup:`-9` of the largest \|\ *c*\ :sub:`jm`\ \| of row *j*
+   * - offset *o*\ :sub:`j`
+     - 2 steps
+   * - log-determinant *g*
+     - 0.1 (6,554 steps)
+   * - label
+     - the same class for at least 99% of the pixels
+
+An error that scales row *j* by 1 + *r* scales *z*\ :sub:`j` by the same
+factor and changes the score by about 2 *r* *z*\ :sub:`j`\ :sup:`2`. For a
+pixel of its own class, where the squares add up to about 30, *r* =
+2\ :sup:`-9` changes the score by at most about 0.12, a quarter of the error
+of the formats alone (Score error against double precision). The one step
+covers the engine's rounding and that of the format. An offset is formed
+from the engine's own row, so one step is allowed beyond its two roundings. A row
+error of 2\ :sup:`-9` is a pivot error of 2\ :sup:`-8`, and 30 independent
+pivot errors of that size move ln \|Σ\| by about 0.02. The bound of 0.1
+also holds for pivot errors of 2\ :sup:`-6`.
+
+The bounds are verified on a near-copy scene of six classes. In each class,
+every odd band repeats the even band below it at a gain of 0.8 to 1.0 with
+3.5 DN of its own noise. Each class is trained on 80 pixels, and 192 further
+pixels are scored. The largest variance of a band divided by its pivot
+(σ\ :sub:`jj`/d\ :sub:`j`) reaches 31,000 in this scene.
+
 Frames and throughput
 ---------------------
 

@@ -50,12 +50,15 @@ module gunnison_tb;
     localparam int TRAIN_BANK = 1;
 
     localparam int MAX_IMAGES = 32;
-    localparam int MAX_PIXELS = 256;
+    localparam int MAX_PIXELS = 1024;
     localparam int SCORING_PIXELS = 64;
     localparam int TRAINING_PIXELS = 40;
     localparam int FIRST_TRAINING_PIXEL = 64;
     localparam int FIRST_FREE_PIXEL = 104;
     localparam int EXPECTED_IMAGE = 8;
+    localparam int COPY_CLASSES = 6;
+    localparam int COPY_TRAINING = 80;
+    localparam int COPY_SCORING = 192;
 
     localparam int RESET_CLK_CYCLES = 8;
     localparam int RESET_RCLK_CYCLES = 4;
@@ -407,6 +410,8 @@ module gunnison_tb;
     bit          stalled;
     logic [31:0] stalled_data;
     bit          cross_check_file;
+    bit          tally_labels;
+    int          label_misses;
 
     function automatic void judge_latency(input longint first_valid);
         longint latency;
@@ -438,6 +443,14 @@ module gunnison_tb;
         label_total++;
         last_label_cycle = cycle;
         label_cycles.push_back(cycle);
+
+        // the accuracy test counts labels of another class instead of failing
+        if (tally_labels) begin
+            expected = label_word(int'(item.pixel), mask_now, images_now, threshold_now);
+            if (expected[2:0] != data[2:0])
+                label_misses++;
+            return;
+        end
 
         low = epoch_now;
         for (int e = epochs.size() - 1; e > low; e--) begin
@@ -1423,6 +1436,127 @@ module gunnison_tb;
         check_factor_close(0, "unequal-spread class");
     endtask
 
+    // near-copy scene: six classes trained and factored on chip, then held to
+    // the specification's factor accuracy against double-precision factors
+    logic [15:0] copy_train [COPY_CLASSES * COPY_TRAINING * BANDS];
+    logic [15:0] copy_pixels [COPY_SCORING * BANDS];
+    logic [15:0] copy_reference [COPY_CLASSES * WORDS];
+
+    task automatic check_copy_bank(input int class_index, input int image);
+        logic [31:0] data;
+        int          base;
+        int          error;
+        int          largest;
+        int          size;
+        bit          wide;
+        int          outside;
+        int          worst;
+        longint      got;
+        longint      expected;
+        outside = 0;
+        worst = 0;
+        reg_write(REG_WIN_ADDR, window_address(FACTOR_BANK, class_index, 0, 1'b1));
+        for (int j = 0; j < band_count; j++) begin
+            base = j * (j + 3) / 2;
+            largest = 0;
+            for (int k = 0; k <= j; k++) begin
+                size = int'($signed(image_word[image * WORDS + base + k]));
+                size = size < 0 ? -size : size;
+                largest = size > largest ? size : largest;
+            end
+            for (int k = 0; k <= j + 1; k++) begin
+                reg_read(REG_WIN_DATA, data);
+                got = longint'($signed(data[15:0]));
+                expected = longint'($signed(image_word[image * WORDS + base + k]));
+                error = int'(got > expected ? got - expected : expected - got);
+                wide = k > j ? error > 2 : 512 * (error - 1) > largest;
+                worst = error > worst ? error : worst;
+                if (wide) begin
+                    outside++;
+                    if (outside <= 3)
+                        fail($sformatf("class %0d word %0d is %0d, double precision gives %0d (largest word of the row %0d)",
+                                       class_index, base + k, got, expected, largest));
+                end
+            end
+        end
+        reg_read(REG_WIN_DATA, data);
+        got = longint'(data[15:0]) << 16;
+        reg_read(REG_WIN_DATA, data);
+        got = longint'($signed(32'(got) | data[15:0]));
+        expected = longint'($signed({image_word[image * WORDS + LOGDET_HIGH], image_word[image * WORDS + LOGDET_LOW]}));
+        if (got - expected > 6554 || expected - got > 6554)
+            fail($sformatf("class %0d log-determinant %0d, double precision gives %0d", class_index, got, expected));
+        note($sformatf("class %0d: largest word error %0d steps, %0d words outside the bound, log-determinant off by %0d",
+                       class_index, worst, outside, got > expected ? got - expected : expected - got));
+        if (outside > 3)
+            fail($sformatf("class %0d has %0d words outside the bound", class_index, outside));
+    endtask
+
+    task automatic test_accuracy();
+        int     result;
+        longint run_cycles;
+        int     first;
+        int     image;
+        int     pixel;
+
+        if (!file_exists({case_dir, "/copy_train.hex"}) || !file_exists({case_dir, "/copy_pixels.hex"}) ||
+            !file_exists({case_dir, "/copy_reference.hex"})) begin
+            fail("near-copy scene files missing");
+            finish_bench();
+        end
+        $readmemh({case_dir, "/copy_train.hex"}, copy_train);
+        $readmemh({case_dir, "/copy_pixels.hex"}, copy_pixels);
+        $readmemh({case_dir, "/copy_reference.hex"}, copy_reference);
+
+        // training and factoring
+        for (int c = 0; c < COPY_CLASSES; c++)
+            clear_training_bank(c);
+        reg_write(REG_CTRL, CTRL_STREAM | CTRL_TRAIN);
+        first = pixel_total;
+        for (int p = 0; p < COPY_CLASSES * COPY_TRAINING; p++) begin
+            pixel = new_pixel();
+            for (int b = 0; b < band_count; b++)
+                band_value[pixel * BANDS + b] = copy_train[p * BANDS + b][11:0];
+        end
+        for (int c = 0; c < COPY_CLASSES; c++)
+            send_training(first + c * COPY_TRAINING, COPY_TRAINING, c, "near-copy training");
+        for (int c = 0; c < COPY_CLASSES; c++) begin
+            factor_class(c, result, run_cycles);
+            if (result != RESULT_DONE)
+                fail($sformatf("ENGINE_RESULT %0d for near-copy class %0d", result, c));
+        end
+        expect_register(REG_DROP_COUNT, 32'h0, 32'hFFFF, "no training pixel dropped");
+
+        // factor words against double precision
+        for (int c = 0; c < COPY_CLASSES; c++) begin
+            image = new_image(0);
+            for (int w = 0; w < WORDS; w++)
+                image_word[image * WORDS + w] = copy_reference[c * WORDS + w];
+            check_copy_bank(c, image);
+            images_now[c] = 8'(image);
+        end
+
+        // labels against those of double-precision factors
+        set_mask(8'((1 << COPY_CLASSES) - 1));
+        reg_write(REG_CTRL, CTRL_STREAM);
+        ready_mode = READY_HIGH;
+        tally_labels = 1'b1;
+        first = pixel_total;
+        for (int p = 0; p < COPY_SCORING; p++) begin
+            pixel = new_pixel();
+            for (int b = 0; b < band_count; b++)
+                band_value[pixel * BANDS + b] = copy_pixels[p * BANDS + b][11:0];
+            queue_pixel(pixel, 1'b0, 0, 0, 0, 0);
+        end
+        wait_labels(COPY_SCORING * 600 + 4000, "near-copy labels");
+        note($sformatf("near-copy labels: %0d of %0d agree with double-precision factors",
+                       label_total - label_misses, label_total));
+        if (label_total != COPY_SCORING)
+            fail($sformatf("%0d near-copy labels of %0d", label_total, COPY_SCORING));
+        if (100 * (label_total - label_misses) < 99 * COPY_SCORING)
+            fail($sformatf("%0d near-copy labels of %0d differ from double precision", label_misses, label_total));
+    endtask
+
     task automatic test_rewrite();
         int          result;
         logic [31:0] status;
@@ -2236,6 +2370,8 @@ module gunnison_tb;
         stalled = 1'b0;
         stalled_data = 32'h0;
         cross_check_file = 1'b0;
+        tally_labels = 1'b0;
+        label_misses = 0;
         ack_sample = 1'b0;
         ack_previous = 1'b0;
         rdata_sample = 32'h0;
@@ -2299,6 +2435,7 @@ module gunnison_tb;
             "review": test_review();
             "resets": test_resets();
             "reset_banks": test_reset_banks();
+            "accuracy": test_accuracy();
             default: fail({"unknown test ", test_name});
         endcase
         finish_bench();
