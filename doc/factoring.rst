@@ -297,8 +297,13 @@ Row by row, for k = 0 to j:
 
    t = \mathrm{round}\Big(\big(\sigma_{jk}\, 2^{31} - \sum_{m<k} L_{jm} L_{km}\big) / 2^{31}\Big)
 
-For k < j the engine stores L\ :sub:`jk` = round(t W\ :sub:`kk` / 2\ :sup:`20`)
-over σ\ :sub:`jk`. For k = j, t is the pivot d\ :sub:`j` in Q22.9. The run
+For k < j the engine stores L\ :sub:`jk` = round(t W'\ :sub:`kk` / 2\ :sup:`29`)
+over σ\ :sub:`jk`, where W'\ :sub:`kk` is W\ :sub:`kk` in Q0.40. The bank holds
+W\ :sub:`kk` in Q0.31, and the engine keeps the nine bits below it for each
+row in a register of its own. A wide band has a pivot near 2\ :sup:`31`, which
+leaves W\ :sub:`kk` only about 20 significant bits in Q0.31 (see Error against
+double precision). The product with the nine low bits is formed first, shifted
+right by 9 in the accumulator, and the product with the bank word is added. For k = j, t is the pivot d\ :sub:`j` in Q22.9. The run
 stops with result 4 if t ≤ 0 and with result 5 if t < 2048 x 2\ :sup:`e`
 (a conditional variance below 4 DN\ :sup:`2`). Otherwise the engine stores
 W\ :sub:`jj` = 1/√d\ :sub:`j` in Q0.31 on the diagonal and adds ln d\ :sub:`j`
@@ -320,7 +325,8 @@ follow, in Q2.30:
    y \leftarrow \mathrm{round}(y c / 2^{31})
 
 The error falls from 2\ :sup:`-5` to 2\ :sup:`-9`, 2\ :sup:`-18` and the
-format's 2\ :sup:`-30`. W\ :sub:`jj` = round(y / 2\ :sup:`9-p`) in Q0.31. A
+format's 2\ :sup:`-30`. W\ :sub:`jj` = round(y / 2\ :sup:`9-p`) in Q0.31, and
+y 2\ :sup:`p` is W\ :sub:`jj` in Q0.40. A
 W\ :sub:`jj` whose coefficient rounds above 32767 is a range error.
 
 .. list-table::
@@ -476,8 +482,11 @@ the log-determinant g is written as g[31:16] and g[15:0].
 Run length
 ~~~~~~~~~~
 
-The figures are from the bench, with a 40-pixel class, a row that accepts a
-write in two cycles of three and no other traffic.
+The figures are from the bench run ``train`` (seed 4), with a 40-pixel class,
+a row that accepts a write in two cycles of three and no other traffic. The
+split into steps was measured with L\ :sub:`jk` formed from W\ :sub:`kk` in
+Q0.31. Forming it in Q0.40 added 2,097 cycles, all in the Cholesky step (the
+run took 69,236 cycles before and 71,333 after).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +500,7 @@ write in two cycles of three and no other traffic.
    * - covariance
      - 22,786
    * - Cholesky factor, square roots, logarithms
-     - 19,820
+     - 21,917
    * - inverse factor
      - 17,691
    * - offsets
@@ -499,12 +508,13 @@ write in two cycles of three and no other traffic.
    * - log-determinant and factor-bank rewrite
      - 5,740
    * - run
-     - 69,286
+     - 71,383
 
 Training of another class and window reads during the run delay it, because
 they come first on the bank port. With 40 pixels of another class and 300
-window reads the same run took 105,922 cycles. A run with a constant band
-stopped at its pivot after 25,649 cycles.
+window reads the same run took 105,922 cycles, measured before the change
+to L\ :sub:`jk`. A run with a constant band in the bench run ``train``
+stops at its pivot after 31,498 cycles.
 
 Error against double precision
 ------------------------------
@@ -535,6 +545,29 @@ up the error of ln \|Σ\|. The reciprocal square root (2\ :sup:`-30`
 relative), the logarithm table (2\ :sup:`-26` a pivot) and the ln 2 constant
 add less than 2\ :sup:`-20`.
 
+A band that nearly repeats a wider band adds one more error. L\ :sub:`jk`
+carries the relative error ε of W'\ :sub:`kk`, and d\ :sub:`j` = σ\ :sub:`jj`
+- Σ L\ :sub:`jm`\ :sup:`2` then moves by up to 2ε σ\ :sub:`jj`, so row j moves
+by up to
+
+.. math::
+
+   \frac{|\delta W_{jj}|}{W_{jj}} \lesssim \varepsilon \frac{\sigma_{jj}}{d_j}
+
+The ratio σ\ :sub:`jj`/d\ :sub:`j` is large exactly when band j nearly repeats
+earlier bands. It reaches 31,000 on the near-copy scene of the specification
+(Factor accuracy) and 2\ :sup:`20` at the range limits (a variance of
+2047.5\ :sup:`2` DN\ :sup:`2` over a pivot of 4 DN\ :sup:`2`). With W\ :sub:`kk`
+in Q0.31, ε reaches 2\ :sup:`-21` for the widest band, whose W\ :sub:`kk` is
+near 2\ :sup:`20`, which gives 1.5% on that scene. In Q0.40, ε is at most
+2\ :sup:`-29`, the error of y, so the row error stays below 2\ :sup:`-9` over
+the whole range, the bound of the specification.
+
+On such a row β\ :sub:`j` is large (up to 166 on the near-copy scene), and the
+bound on δW above is far above what is measured. The roundings take either
+sign, so they move d\ :sub:`j` by about δ times the root of the sum of the
+squared products of the row's weights rather than by δ(1 + β\ :sub:`j`)\ :sup:`2`.
+
 The reference model checks this on six synthetic classes of 40 to 200
 pixels with smooth, correlated spectra and conditional standard deviations
 of 3 to 57 DN:
@@ -545,20 +578,29 @@ of 3 to 57 DN:
    * - figure
      - largest value
    * - coefficient error, 16-bit result
-     - 0.59 x 2\ :sup:`-16`
+     - 0.526 x 2\ :sup:`-16`
    * - coefficient error of W before rounding to 16 bits
-     - 0.18 x 2\ :sup:`-16`
+     - 0.068 x 2\ :sup:`-16`
    * - offset error
      - 0.031 DN
    * - log-determinant error
-     - 2.6 x 10\ :sup:`-5`
+     - 8.1 x 10\ :sup:`-6`
    * - score error over the class's own pixels
      - 1.36
    * - score error of exact factors rounded to the same formats
      - 1.36
 
 The engine therefore adds nothing visible to the score error, which comes
-from the factor-bank formats themselves.
+from the factor-bank formats themselves. The figures are printed by
+``python3 model/factor_model.py``.
+
+On the near-copy scene, ``python3 model/make_copy_case.py`` and the bench run
+``accuracy`` give the same figures. The largest coefficient error is 4 steps,
+every word lies within the specification's bound, the log-determinant is
+within 12 steps of 2\ :sup:`-16`, and all 192 labels agree with those of
+double-precision factors. With L\ :sub:`jk` formed from W\ :sub:`kk` in
+Q0.31, 20 coefficient words of class 5 lay outside the bound, the largest
+71 steps (W\ :sub:`11`, 0.34%), and its log-determinant was 385 steps off.
 
 Range limits
 ------------

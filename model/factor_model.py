@@ -92,7 +92,7 @@ def magnitude(value):
 
 
 def reciprocal_sqrt(pivot):
-    """pivot is d * 2^9 (d >= 4). Returns (W_ii * 2^31, shift, m)."""
+    """pivot is d * 2^9 (d >= 4). Returns (W_ii * 2^31, shift, m, W_ii * 2^40)."""
     shift = 0
     mantissa = pivot
     while mantissa < (1 << 29):
@@ -103,10 +103,11 @@ def reciprocal_sqrt(pivot):
         square = (y * y + (1 << 29)) >> 30
         correction = ((3 << 59) + (1 << 28) - mantissa * square) >> 29
         y = (y * correction + (1 << 30)) >> 31
+    fine = y << shift
     right = 9 - shift
     if right:
         y = (y + (1 << (right - 1))) >> right
-    return y, shift, mantissa
+    return y, shift, mantissa, fine
 
 
 def logarithm(shift, mantissa):
@@ -207,9 +208,11 @@ def _factor_in_place(bank, pixels):
         for column in range(row + 1):
             bank[cross_word(row, column)] = _covariance(bank, pixels, row, column, exponent) & MASK32
 
-    # cholesky, L in Q11.20 and 1/L_ii in Q0.31 on the diagonal
+    # cholesky, L in Q11.20 and 1/L_ii in Q0.31 on the diagonal; L is formed
+    # with 1/L_kk in Q0.40, whose low nine bits the engine keeps aside
     log_multiple = -NUM_BANDS * exponent
     log_fraction = 0
+    fine = [0] * NUM_BANDS
     for row in range(NUM_BANDS):
         for column in range(row + 1):
             acc = (to_signed32(bank[cross_word(row, column)]) << 31) | (1 << 30)
@@ -219,8 +222,8 @@ def _factor_in_place(bank, pixels):
             if not fits_signed(partial, 32):
                 raise _Abort(RESULT_RANGE)
             if column < row:
-                acc = (1 << 19) + partial * to_signed32(bank[cross_word(column, column)])
-                value = acc >> 20
+                acc = (1 << 28) + partial * fine[column]
+                value = acc >> 29
                 if not fits_signed(value, 32):
                     raise _Abort(RESULT_RANGE)
                 bank[cross_word(row, column)] = value & MASK32
@@ -229,7 +232,7 @@ def _factor_in_place(bank, pixels):
                     raise _Abort(RESULT_PIVOT)
                 if partial < (2048 << exponent):
                     raise _Abort(RESULT_RANGE)
-                w, shift, mantissa = reciprocal_sqrt(partial)
+                w, shift, mantissa, fine[row] = reciprocal_sqrt(partial)
                 if round_shift(w, 15 - half) > 32767:
                     raise _Abort(RESULT_RANGE)
                 bank[cross_word(row, row)] = w

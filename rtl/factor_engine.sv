@@ -72,6 +72,8 @@ module factor_engine #(
         EXPONENT,
         CHOL_ISSUE,
         CHOL_WAIT,
+        L_FINE,
+        L_FINE_WAIT,
         L_MAC,
         L_WAIT,
         CHOL_WRITE,
@@ -224,6 +226,7 @@ module factor_engine #(
 
     // reciprocal square root and logarithm
     logic [31:0] y;
+    logic [8:0]  fine [BANDS];
     logic [30:0] mantissa;
     logic [3:0]  norm_shift;
     logic [1:0]  rsqrt_step;
@@ -517,6 +520,11 @@ module factor_engine #(
                     mac_a = 32'(pixels);
                     mac_b = 32'(pixels);
                 end
+                L_FINE: begin
+                    mac_start = 1'b1;
+                    mac_a = 32'($signed(fine[column]));
+                    mac_b = partial;
+                end
                 L_MAC: begin
                     mac_start = 1'b1;
                     mac_a = data_reg;
@@ -659,9 +667,13 @@ module factor_engine #(
                 COV_ISSUE: begin
                     acc_load = 1'b1;
                 end
+                L_FINE: begin
+                    acc_load = 1'b1;
+                    acc_value = 72'd1 << 28;
+                end
                 L_MAC: begin
                     acc_load = 1'b1;
-                    acc_value = 72'd1 << 19;
+                    acc_value = 72'($signed(acc) >>> 9);
                 end
                 RS_SQUARE: begin
                     acc_load = 1'b1;
@@ -894,6 +906,18 @@ module factor_engine #(
     assign log_candidate = {1'b0, log_x} + shifted[32:1];
     assign log_rest = {1'b1, 31'd0} - {1'b0, log_x};
 
+    // W_kk in Q0.40 is W_kk in Q0.31 times 2^9 plus these nine bits, which
+    // L_jk needs because a wide band leaves W_kk only about 20 bits in Q0.31
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int b = 0; b < BANDS; b++) begin
+                fine[b] <= '0;
+            end
+        end else if (state == RS_STORE) begin
+            fine[row] <= 9'(y << norm_shift);
+        end
+    end
+
     // sequence
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1066,10 +1090,20 @@ module factor_engine #(
                             code <= RESULT_RANGE;
                             state <= FINISH;
                         end else if (column != row) begin
-                            state <= L_MAC;
+                            state <= L_FINE;
                         end else begin
                             state <= PIVOT;
                         end
+                    end
+                end
+
+                L_FINE: begin
+                    state <= L_FINE_WAIT;
+                end
+
+                L_FINE_WAIT: begin
+                    if (quiet) begin
+                        state <= L_MAC;
                     end
                 end
 

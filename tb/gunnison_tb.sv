@@ -1101,9 +1101,8 @@ module gunnison_tb;
             end
         end
 
-        // the engine holds W_kk in Q0.31 before it forms L_jk, so a band that
-        // nearly copies a wide one moves the later rows by up to about 1.7%;
-        // words are held to 2% and two steps, the log-determinant to 0.05
+        // a loose check of a whole class; the accuracy test holds words to
+        // the specification's bounds
         wrong = 0;
         word = 0;
         reg_write(REG_WIN_ADDR, window_address(FACTOR_BANK, class_index, 0, 1'b1));
@@ -1399,6 +1398,7 @@ module gunnison_tb;
         clear_training_bank(flat_class);
         send_training(flat_first, 32, flat_class, "constant band");
         factor_class(flat_class, result, run_cycles);
+        note($sformatf("factor run with a constant band took %0d cycles", run_cycles));
         if (result != RESULT_PIVOT)
             fail($sformatf("ENGINE_RESULT %0d after a run with a constant band", result));
         expect_register(REG_CLASS_EN, {24'h0, mask_now}, 32'hFF, "enables after a pivot error");

@@ -62,16 +62,20 @@ the project's scan shift, four-state and floorplan checks.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner,
 transition and SRAM pin capacitance, clock skew and insertion at the slow
-corner, the planned cell count of the locked limits,
-and the factor engine's accuracy on near-copied bands. No post-route ECO
+corner and the planned cell count of the locked limits. No post-route ECO
 stage is part of the flow yet. A repair_design trial on the routed
 database mended 69 of the 72 slew pins and 6 of the 9 SRAM pins, but the
 router then rerouted the block and setup fell to -0.493 ns, so it was not
 adopted (runs/routed_base.rst). The flight revision has not been started.
 
-**RTL freeze** is declared at commit 76e3916. The RTL and `design.json`
-have not changed since 414a25a. From here on, an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+**RTL freeze** is declared at commit 76e3916. From here on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. Since the freeze, the factor engine forms L\_jk from W\_kk in Q0.40
+instead of Q0.31, for the bench run `accuracy` (Factor accuracy in the
+specification). With Q0.31, one class of its near-copy scene had 20
+coefficient words outside the bound, the largest 71 steps off. With Q0.40
+every word is within it, the largest 4 steps off. The routed base and every
+figure of it above predate that change, and `design.json` gained that run.
 
 Known weaknesses: three mutants survive and each still needs a sharper test
 (`pixel_in`'s `wait_select` stuck, bit 4 of the factor engine's `largest`
@@ -80,8 +84,7 @@ redundant with the band-29 hold). The four-state run is on the RTL, where
 `pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
 unknown enable, so an unreset stream enable would not show there. Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
-`scripts/four_state.sh` does in copies. The factor engine loses accuracy
-on a band that nearly copies a wider band (up to 1.7% on a factor word).
+`scripts/four_state.sh` does in copies.
 The factor engine (11,461 cells) and the lanes (about 3,450 each) are
 larger than planned, and the factor engine spreads over 770 x 550 um
 across two taps, which drives its setup and skew misses.
@@ -116,7 +119,7 @@ Each stage is redone only when the content of its inputs changes. Set
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and its pending list |
 | `model/` | the reference model and the vector generator |
-| `tests/cases/` | vectors written by `model/make_cases.py`, and a ports-and-banks netlist |
+| `tests/cases/` | vectors written by `model/make_cases.py` and `model/make_copy_case.py`, and a ports-and-banks netlist |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `scripts/` | the project's own checks |
