@@ -38,7 +38,8 @@
       "+test=resets +seed=6",
       "+test=reset_banks +seed=7",
       "+test=review +seed=8",
-      "+test=accuracy +seed=9"
+      "+test=accuracy +seed=9",
+      "+test=flag_change +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -496,6 +496,7 @@ module gunnison_tb;
         logic [15:0] gap;
         logic [15:0] pixel;
         logic [4:0]  band;
+        logic        flag_change;
     } band_t;
 
     band_t       band_q [$];
@@ -532,6 +533,11 @@ module gunnison_tb;
         end
         pix_valid = source_present;
         pix_data = source_present ? band_q[0].word : 16'h0;
+
+        // a source that breaks the hold rule: the training flag is set while
+        // the band waits and clear in the cycle that takes it
+        if (source_present && band_q[0].flag_change && !pix_ready)
+            pix_data[12] = 1'b1;
     end
 
     function automatic void flush_source();
@@ -554,6 +560,7 @@ module gunnison_tb;
                 item.gap = 16'h0;
             item.pixel = 16'(pixel);
             item.band = 5'(b);
+            item.flag_change = 1'b0;
             band_q.push_back(item);
         end
     endtask
@@ -1200,6 +1207,42 @@ module gunnison_tb;
             fail($sformatf("%0d labels, %0d latencies judged", label_cycles.size(), latency_judged));
         report_stream_figures(4);
         expect_register(REG_LABEL_COUNT, 32'(SCORING_PIXELS), 32'hFFFF_FFFF, "LABEL_COUNT");
+    endtask
+
+    // scoring pixels whose band 29 is offered as training and taken as
+    // scoring, while no label credit is held and then while a pixel waits
+    task automatic test_flag_change();
+        band_t item;
+        start_classes(all_classes, 1'b1);
+        ready_mode = READY_LOW;
+        reg_write(REG_CTRL, CTRL_STREAM);
+        wait_cycles(20);
+
+        // two frames take both credits
+        queue_pixel(0, 1'b0, 0, 0, 0, 0);
+        queue_pixel(1, 1'b0, 0, 0, 0, 0);
+        wait_source_idle(4000, "two pixels");
+        wait_cycles(600);
+
+        for (int p = 2; p < 4; p++) begin
+            queue_pixel(p, 1'b0, 0, 0, 0, 0);
+            item = band_q[band_q.size() - 1];
+            item.flag_change = 1'b1;
+            band_q[band_q.size() - 1] = item;
+        end
+        wait_source_idle(4000, "pixels with a changed flag");
+        if (training_accepted != 0)
+            fail($sformatf("%0d training pixels taken", training_accepted));
+        wait_cycles(1500);
+        if (label_total != 0)
+            fail($sformatf("%0d labels taken while lbl_ready was low", label_total));
+
+        ready_mode = READY_HIGH;
+        wait_labels(6000, "labels after the stall");
+        if (label_total != 4)
+            fail($sformatf("%0d labels of 4", label_total));
+        expect_register(REG_LABEL_COUNT, 32'd4, 32'hFFFF_FFFF, "LABEL_COUNT");
+        expect_register(REG_DROP_COUNT, 32'h0, 32'hFFFF, "no pixel dropped");
     endtask
 
     task automatic test_random();
@@ -2436,6 +2479,7 @@ module gunnison_tb;
             "resets": test_resets();
             "reset_banks": test_reset_banks();
             "accuracy": test_accuracy();
+            "flag_change": test_flag_change();
             default: fail({"unknown test ", test_name});
         endcase
         finish_bench();

@@ -1,0 +1,157 @@
+Testbench
+=========
+
+The block is verified at its ports by one testbench, ``gunnison_tb``
+(``tb/gunnison_tb.sv``), which instantiates ``gunnison`` once with six
+classes. It drives both clocks and both resets, masters the register port,
+offers pixels, takes labels and predicts every label bit-exactly from the
+factor banks that it has loaded or read back. Each run is chosen with
+``+test=NAME`` and seeded with ``+seed=N``, and it ends with ``BENCH PASS``
+or ``BENCH FAIL``. ``design.json`` lists the runs, and ``signoff run``
+repeats them for the bench, coverage, mutant and gate-level checks.
+
+Checking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - behaviour
+   * - pixel source
+     - a queue of bands with gaps before a pixel and between bands; it holds
+       ``pix_valid`` and ``pix_data`` until the band is taken, except in
+       ``flag_change``
+   * - label sink
+     - ``lbl_ready`` high, low, or in random stretches that include stalls
+       of 1,100 to 2,700 cycles
+   * - label check
+     - each label against the bit-exact lane and argmin of the bench, under
+       every class mask and factor bank that the pixel could have met
+       (configuration epochs), and against ``labels.hex`` where the
+       configuration is the file's
+   * - latency and interval
+     - 538 cycles from the last band to ``lbl_valid`` for every pixel that
+       met no ``lbl_ready`` low, and no two labels closer than one frame
+   * - register port
+     - the acknowledge timing of every access, and ``reg_rdata`` stable
+       outside a read
+   * - watchdog
+     - 4,000,000 core cycles
+
+The vectors are described in the README of ``tests/cases``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload`` (seed 1)
+     - all classes from the vectors, 64 pixels back to back, labels against
+       ``labels.hex``, the pixel interval and label latency figures, and
+       the window for power
+   * - ``random`` (seeds 2 and 3)
+     - random class mask and threshold, gaps, ``lbl_ready`` stalls, training
+       pixels on the same stream with labels beyond ``NUM_CLASSES``, and a
+       mask change with the stream running
+   * - ``train`` (seed 4)
+     - accumulation against the model's bank with window traffic, a factor
+       run against ``factor_expected.hex``, classification with the new
+       factors, a second run, too few pixels, a constant band, and a class of
+       unequal spreads against double precision
+   * - ``rewrite`` (seed 5)
+     - a factor run while the stream and window traffic go on, commands that
+       meet the running engine, and the class mask around the rewrite
+   * - ``resets`` (seed 6)
+     - core and port resets at every cycle of a transfer, alone and
+       together, and around register and window accesses
+   * - ``reset_banks`` (seed 7)
+     - core resets during a training pixel, early in a factor run and during
+       the factor-bank rewrite, and the restart of a marked bank
+   * - ``review`` (seed 8)
+     - registers after reset, every bank through the window with one-hot
+       addresses, classes beyond ``NUM_CLASSES``, dropped pixels, a full
+       class, window reads in every write slot, labels held for several
+       frames, and ``test_mode``
+   * - ``accuracy`` (seed 9)
+     - factor accuracy on the near-copy scene (specification, Factor
+       accuracy)
+   * - ``flag_change`` (seed 10)
+     - label order and label credits with a source that breaks the hold
+       rule on band 29
+
+Factor accuracy
+~~~~~~~~~~~~~~~
+
+``accuracy`` clears all six training banks, streams the 80 training pixels
+of each class of the near-copy scene and factors each class on chip. It reads
+every factor bank back through the window and compares it with the
+double-precision bank of the same class. A coefficient word may differ by one
+step plus 2\ :sup:`-9` of the largest word of its row, an offset by two
+steps and the log-determinant by 6,554 steps. The double-precision banks are
+then taken as the bench's model of the six classes, and the 192 scoring
+pixels are streamed. Each label is counted as equal when its class is the one
+that the double-precision banks give, and at least 99% must be equal. The run
+prints the largest word error and the number of equal labels of each class.
+
+Source that breaks the hold rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A legal source cannot complete a scoring pixel while another scoring pixel
+waits or while no label credit is held, because ``pixel_in`` holds band 29
+of a scoring pixel until the next frame start is near, and that release
+requires a credit and no waiting pixel. A training pixel's band 29 is
+released at once. ``flag_change`` uses this: its source offers band 29 of a
+scoring pixel with the training flag set while ``pix_ready`` is low and
+clears the flag in the cycle where the band is taken, which breaks the rule
+that ``pix_data`` is held. With ``lbl_ready`` low, two pixels take both
+credits, and two such pixels then complete, the first with no credit held and
+the second while the first waits. When ``lbl_ready`` rises, the four labels
+must come in pixel order, with none lost. The interface leaves a source that
+breaks the rule undefined, so this run checks the block's own invariants
+(label order, credits) and not a specified response.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
+control logic. On the RTL with ``L_jk`` formed in Q0.40 and the runs up to
+``accuracy``, three survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reached by
+   * - ``pixel_in``: ``!pixel_waiting`` stuck at 1 in the update of
+       ``wait_select``
+     - a scoring pixel that completes while another waits, only with a
+       source that breaks the hold rule; killed by ``flag_change``
+   * - ``score_seq``: ``credits != 0`` stuck at 1 in ``frame_start``
+     - a scoring pixel that waits with no credit held, only with a source
+       that breaks the hold rule; killed by ``flag_change``
+   * - ``factor_engine``: bit 4 of ``largest`` inverted
+     - no input (redundant)
+
+Bit 4 of ``largest`` cannot change an output. ``largest`` keeps the largest
+diagonal quotient of the first covariance pass, and ``EXPONENT`` reads only
+its bits 12 to 30. Inverting bit 4 changes only bits 4 to 0, with no carry
+upwards. The comparison of a new quotient with ``largest`` can then differ
+only where the two agree in bits 30 to 5, and in that case either result
+leaves bits 30 to 5 as they were. Bits 30 to 5 therefore follow the same
+values in the mutant as in the design, and so do the class exponent and
+every later result. ``signoff`` does not decide this proof within its time
+limit and counts the mutant as a survivor.
+
+Known weaknesses
+----------------
+
+* The bit-4 mutant of ``largest`` stays a survivor, as no test can reach
+  it.
+* ``flag_change`` is the only run that breaks an interface rule, and only
+  the training flag of band 29. Other changes of ``pix_data`` during a stall
+  are not driven.
+* The accuracy bounds are checked on one near-copy scene of six classes.

@@ -124,5 +124,5 @@ Each stage is redone only when the content of its inputs changes. Set
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, row, factoring, floorplan, crossings, model and design review |
+| `doc/` | specification, interface, row, factoring, floorplan, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
