@@ -34,7 +34,7 @@ define run
 endef
 
 .PHONY: synth floorplan pdn place cts global-route route finish clock-report ci-flow check-floorplan check-floorplan-bad test \
-	four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
+	accuracy accuracy-bad flag-change flag-change-bad four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -209,6 +209,59 @@ scan-shift-bad:
 	@grep -E '^FAIL' $(SCAN_WORK)-bad/run.log
 	@test "$$(grep -Ec '^FAIL chain' $(SCAN_WORK)-bad/run.log)" = 1 && grep -Eq '^FAIL chain 3:' $(SCAN_WORK)-bad/run.log || \
 		{ echo "scan shift failed, but not on chain 3 alone"; exit 1; }
+
+# Bench runs outside the sign-off, each with a -bad run on a damaged copy
+# that must fail it on the intended cause.
+BENCH = build/bench
+KIT_SRAM = $(KIT_REFS)/sg13g2_sram/verilog
+BENCH_MODELS = $(KIT_SRAM)/RM_IHPSG13_1P_512x16_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/icg_model.sv
+
+define bench_build
+	@mkdir -p $(2)
+	$(call run,verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		-DUNIT_DELAY= --Mdir $(2) --top-module gunnison_tb -o bench -j $(THREADS) $(BENCH_MODELS) \
+		$(addprefix $(1)/,$(notdir $(RTL_FILES))) tb/gunnison_tb.sv,$(2)/build.log)
+endef
+
+# the run must end in BENCH FAIL, and every failing line must match the cause
+define bench_fails
+	@if tail -n 5 $(1) | grep -q '^BENCH PASS'; then echo "$(1): the run passed"; exit 1; fi
+	@grep -E '^BENCH FAIL' $(1)
+	@grep -Eq '$(2)' $(1) && ! grep -E '^BENCH FAIL' $(1) | grep -Evq '$(2)|^BENCH FAIL [0-9]+ errors in test' || \
+		{ echo "$(1): the run failed, but not on the intended cause"; exit 1; }
+endef
+
+$(BENCH)/obj/bench: $(RTL_FILES) tb/gunnison_tb.sv tb/icg_model.sv
+	$(call bench_build,rtl,$(BENCH)/obj)
+
+accuracy: $(BENCH)/obj/bench
+	$(BENCH)/obj/bench +test=accuracy +seed=9 > $(BENCH)/accuracy.log 2>&1
+	@grep -E '^(note|BENCH)' $(BENCH)/accuracy.log
+	@tail -n 5 $(BENCH)/accuracy.log | grep -q '^BENCH PASS'
+
+# row 1 of class 5 of the double-precision reference scaled by 1 + 2^-6
+accuracy-bad: $(BENCH)/obj/bench
+	@rm -rf $(BENCH)/accuracy-bad && mkdir -p $(BENCH)/accuracy-bad
+	cp tests/cases/*.hex $(BENCH)/accuracy-bad/
+	$(PYTHON) model/make_copy_case.py --out $(BENCH)/accuracy-bad --bad > $(BENCH)/accuracy-bad/cases.log
+	-$(BENCH)/obj/bench +test=accuracy +seed=9 +cases=$(BENCH)/accuracy-bad > $(BENCH)/accuracy-bad/run.log 2>&1
+	$(call bench_fails,$(BENCH)/accuracy-bad/run.log,^BENCH FAIL class 5 (word [23] is|has [0-9]+ words outside))
+
+flag-change: $(BENCH)/obj/bench
+	$(BENCH)/obj/bench +test=flag_change +seed=10 > $(BENCH)/flag_change.log 2>&1
+	@grep -E '^(note|BENCH)' $(BENCH)/flag_change.log
+	@tail -n 5 $(BENCH)/flag_change.log | grep -q '^BENCH PASS'
+
+# pixel_in moves wait_select to a scoring pixel that completes while another waits
+flag-change-bad:
+	@rm -rf $(BENCH)/flag-change-bad && mkdir -p $(BENCH)/flag-change-bad/rtl
+	cp $(RTL_FILES) $(BENCH)/flag-change-bad/rtl/
+	sed -i "s/(!pixel_waiting || frame_start)/(1'b1 || frame_start)/" $(BENCH)/flag-change-bad/rtl/pixel_in.sv
+	grep -q "(1'b1 || frame_start)" $(BENCH)/flag-change-bad/rtl/pixel_in.sv
+	$(call bench_build,$(BENCH)/flag-change-bad/rtl,$(BENCH)/flag-change-bad/obj)
+	-$(BENCH)/flag-change-bad/obj/bench +test=flag_change +seed=10 > $(BENCH)/flag-change-bad/run.log 2>&1
+	$(call bench_fails,$(BENCH)/flag-change-bad/run.log,^BENCH FAIL label of pixel [23] is)
 
 # The sign-off's IR-drop run feeds the grid at the assumed crossings of the chip's TopMetal2 rows.
 power-sources: $(OUT)/3_pdn.odb

@@ -39,7 +39,7 @@ Checking
    * - watchdog
      - 4,000,000 core cycles
 
-The vectors are described in the README of ``tests/cases``.
+The vectors are described in Test cases.
 
 Runs
 ----
@@ -114,12 +114,23 @@ must come in pixel order, with none lost. The interface leaves a source that
 breaks the rule undefined, so this run checks the block's own invariants
 (label order, credits) and not a specified response.
 
+Runs outside the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make accuracy`` and ``make flag-change`` build the bench with Verilator
+and run one test each. The bench then uses ``tb/icg_model.sv`` for the kit's
+clock gate. ``make accuracy-bad`` scales row 1 of class 5 of the
+double-precision reference by 1 + 2\ :sup:`-6`, and the run must fail on
+words 2 and 3 of class 5 alone. ``make flag-change-bad`` builds a copy of the
+RTL in which ``pixel_in`` moves ``wait_select`` to every scoring pixel that
+completes, and the run must fail on the order of pixels 2 and 3 alone.
+
 Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
 control logic. On the RTL with ``L_jk`` formed in Q0.40 and the runs up to
-``accuracy``, three survived:
+``accuracy``, the same three survived as before the change:
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +156,13 @@ leaves bits 30 to 5 as they were. Bits 30 to 5 therefore follow the same
 values in the mutant as in the design, and so do the class exponent and
 every later result. ``signoff`` does not decide this proof within its time
 limit and counts the mutant as a survivor.
+
+With ``flag_change``, the mutant run catches 29 of 30 mutants over all
+modules (96.7%) and 20 of 20 in control logic (100%, with three more proved
+equivalent), and only the bit-4 mutant survives. The coverage run reaches
+97.5% of lines (1,557 of 1,597) and 96.3% of branches (668 of 694). Both
+figures are from ``signoff run signoff/gunnison.toml --only mutants`` and
+``--only coverage`` on the RTL and bench of this revision.
 
 Known weaknesses
 ----------------

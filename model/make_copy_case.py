@@ -68,6 +68,8 @@ def logdet_word(image):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=model.CASES)
+    parser.add_argument("--bad", action="store_true",
+                        help="scale row 1 of class 5 of the reference by 1 + 2^-6, for accuracy-bad")
     arguments = parser.parse_args()
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
@@ -120,6 +122,10 @@ def main():
     model_words = [int(x) | int(t) << 13 for pixel, t in zip(scoring, truth) for x in pixel]
     (out / "copy_train.hex").write_text("".join(f"{w:04x}\n" for w in stream))
     (out / "copy_pixels.hex").write_text("".join(f"{w:04x}\n" for w in model_words))
+    if arguments.bad:
+        for w in (model.row_start(1), model.row_start(1) + 1):
+            value = model.signed(references[5][w], 16)
+            references[5][w] = (value + (value >> 6)) & 0xFFFF
     (out / "copy_reference.hex").write_text("".join(f"{w:04x}\n" for image in references for w in image))
     return 0
 

@@ -77,10 +77,15 @@ coefficient words outside the bound, the largest 71 steps off. With Q0.40
 every word is within it, the largest 4 steps off. The routed base and every
 figure of it above predate that change, and `design.json` gained that run.
 
-Known weaknesses: three mutants survive and each still needs a sharper test
-(`pixel_in`'s `wait_select` stuck, bit 4 of the factor engine's `largest`
-inverted, and `credits != 0` stuck at 1 in the frame start, which is likely
-redundant with the band-29 hold). The four-state run is on the RTL, where
+Known weaknesses: one of the 50 drawn mutants survives, bit 4 of the factor
+engine's `largest` inverted. It changes no output, because the class
+exponent reads only bits 12 to 30 of `largest` (Testbench, section Mutants),
+but `signoff` does not decide that proof in time. The `wait_select` and
+frame-start credit mutants are reached only by a source that changes band
+29's training flag while it is stalled, which the bench run `flag_change`
+does. The mutant run catches 29 of 30 over all modules and 20 of 20 in
+control logic, and coverage reaches 97.5% of lines and 96.3% of branches
+(`signoff run --only mutants` and `--only coverage`, this revision). The four-state run is on the RTL, where
 `pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
 unknown enable, so an unreset stream enable would not show there. Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
@@ -107,6 +112,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
 | `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
+| `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
