@@ -11,7 +11,10 @@ adds training pixels into a training bank, and scores the same pixels in
 double precision from the class statistics that the banks were quantized
 from. It needs Python 3 and numpy only. ``model/make_cases.py`` writes the
 testbench vectors from it into ``tests/cases``, whose README lists the files
-and their formats.
+and their formats. ``model/make_copy_case.py`` writes the near-copy scene of
+the factor accuracy requirement (specification, Factor accuracy) in the same
+way, with double-precision factor banks of its classes, and prints how far
+the factor engine's model lies from them.
 
 Scoring
 ~~~~~~~
