@@ -303,11 +303,13 @@ W\ :sub:`kk` in Q0.31, and the engine keeps the nine bits below it for each
 row in a register of its own. A wide band has a pivot near 2\ :sup:`31`, which
 leaves W\ :sub:`kk` only about 20 significant bits in Q0.31 (see Error against
 double precision). The product with the nine low bits is formed first, shifted
-right by 9 in the accumulator, and the product with the bank word is added. For k = j, t is the pivot d\ :sub:`j` in Q22.9. The run
-stops with result 4 if t ≤ 0 and with result 5 if t < 2048 x 2\ :sup:`e`
-(a conditional variance below 4 DN\ :sup:`2`). Otherwise the engine stores
-W\ :sub:`jj` = 1/√d\ :sub:`j` in Q0.31 on the diagonal and adds ln d\ :sub:`j`
-to the log-determinant. A t or L that does not fit 32 bits is a range error.
+right by 9 in the accumulator, and the product with the bank word is added.
+
+For k = j, t is the pivot d\ :sub:`j` in Q22.9. The run stops with result 4
+if t ≤ 0 and with result 5 if t < 2048 x 2\ :sup:`e` (a conditional variance
+below 4 DN\ :sup:`2`). Otherwise the engine stores W\ :sub:`jj` =
+1/√d\ :sub:`j` in Q0.31 on the diagonal and adds ln d\ :sub:`j` to the
+log-determinant. A t or L that does not fit 32 bits is a range error.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
