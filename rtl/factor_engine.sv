@@ -906,8 +906,9 @@ module factor_engine #(
     assign log_candidate = {1'b0, log_x} + shifted[32:1];
     assign log_rest = {1'b1, 31'd0} - {1'b0, log_x};
 
-    // W_kk in Q0.40 is W_kk in Q0.31 times 2^9 plus these nine bits, which
-    // L_jk needs because a wide band leaves W_kk only about 20 bits in Q0.31
+    // W_kk in Q0.40 is W_kk in Q0.31 times 2^9 plus these nine bits taken as
+    // signed, since Q0.31 rounds to nearest. L_jk needs them because a wide
+    // band leaves W_kk only about 20 bits in Q0.31.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int b = 0; b < BANDS; b++) begin
