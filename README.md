@@ -62,20 +62,31 @@ the project's scan shift, four-state and floorplan checks.
 
 Open, each in `signoff/pending` with its figure: setup at the slow corner,
 transition and SRAM pin capacitance, clock skew and insertion at the slow
-corner, and the factor engine's accuracy on near-copied bands. No
-post-route ECO stage is part of the flow yet. A repair_design trial on the routed
+corner. No post-route ECO
+stage is part of the flow yet. A repair_design trial on the routed
 database mended 69 of the 72 slew pins and 6 of the 9 SRAM pins, but the
 router then rerouted the block and setup fell to -0.493 ns, so it was not
 adopted (runs/routed_base.rst). The flight revision has not been started.
 
-**RTL freeze** is declared at commit 76e3916. The RTL and `design.json`
-have not changed since 414a25a. From here on, an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+**RTL freeze** is declared at commit 76e3916. From here on, an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. Since the freeze, the factor engine forms L\_jk from W\_kk in Q0.40
+instead of Q0.31, for the bench run `accuracy` (Factor accuracy in the
+specification). With Q0.31, one class of its near-copy scene had 20
+coefficient words outside the bound, the largest 71 steps off. With Q0.40
+every word is within it, the largest 4 steps off. The routed base and every
+figure of it above predate that change, and `design.json` gained that run.
 
-Known weaknesses: three mutants survive and each still needs a sharper test
-(`pixel_in`'s `wait_select` stuck, bit 4 of the factor engine's `largest`
-inverted, and `credits != 0` stuck at 1 in the frame start, which is likely
-redundant with the band-29 hold). On the RTL, `pixel_in`'s
+Known weaknesses: one of the 50 drawn mutants survives, bit 4 of the factor
+engine's `largest` inverted. It changes no output, because the class
+exponent reads only bits 12 to 30 of `largest` (Testbench, section Mutants),
+but `signoff` does not decide that proof in time. The `wait_select` and
+frame-start credit mutants are reached only by a source that changes band
+29's training flag while it is stalled, which the bench run `flag_change`
+does. The mutant run catches 29 of 30 over all modules and 20 of 20 in
+control logic, and coverage reaches 97.5% of lines and 96.3% of branches
+(`signoff run --only mutants` and `--only coverage`, this revision).
+On the RTL, `pixel_in`'s
 `if (stream_enable && ...)` takes its else branch on an unknown enable, so
 the RTL four-state run keeps `pix_ready` low without a reset. The same run
 on the synthesized netlist (`make four-state-netlist`) shows `pix_ready`
@@ -91,8 +102,7 @@ output passes, but `scan_out[0]`, `[1]` and `[7]` stay unknown, because
 chains 0, 1 and 7 end on data registers (`u_reg_file.access_addr[6]`,
 `u_train_accum.sum[22]`, `u_reg_port.wdata_hold[22]`). Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
-`scripts/four_state.sh` does in copies. The factor engine loses accuracy
-on a band that nearly copies a wider band (up to 1.7% on a factor word).
+`scripts/four_state.sh` does in copies.
 The factor engine (11,461 cells) and the lanes (about 3,450 each) are
 larger than first estimated, and the factor engine spreads over 770 x 550 um
 across two taps, which drives its setup and skew misses.
@@ -115,6 +125,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
 | `make scan-shift`, `make four-state`, `make four-state-netlist`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
+| `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
@@ -127,10 +138,10 @@ Each stage is redone only when the content of its inputs changes. Set
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and its pending list |
 | `model/` | the reference model and the vector generator |
-| `tests/cases/` | vectors written by `model/make_cases.py`, and a ports-and-banks netlist |
+| `tests/cases/` | vectors written by `model/make_cases.py` and `model/make_copy_case.py`, and a ports-and-banks netlist |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, row, factoring, floorplan, crossings, model and design review |
+| `doc/` | specification, interface, row, factoring, floorplan, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
