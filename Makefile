@@ -33,7 +33,7 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route finish clock-report clock-report-grt ci-flow check-floorplan check-floorplan-bad test \
+.PHONY: synth floorplan pdn place cts global-route route finish clock-report clock-report-grt fit-layer-rc ci-flow check-floorplan check-floorplan-bad test \
 	accuracy accuracy-bad flag-change flag-change-bad four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
 
 synth: $(OUT)/1_synth.v
@@ -116,6 +116,10 @@ clock-report-grt: $(OUT)/5_1_grt.odb
 	$(call run,env DB=$(OUT)/5_1_grt.odb SPEF_SLOW=$(OUT)/5_1_grt_slow.spef SPEF_FAST=$(OUT)/5_1_grt_fast.spef \
 		THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl,$(LOGS)/clock_report_grt.log)
 	@grep -E '^(PASS|FAIL)|^  ' $(LOGS)/clock_report_grt.log
+
+# per-layer wire RC fitted to the routed database's extraction, for flow/kit.tcl
+fit-layer-rc: $(OUT)/6_final.odb
+	$(PYTHON) scripts/fit_layer_rc.py $(OUT)/6_final.def $(OUT)/6_final.spef
 
 # continuous integration: the flow through global placement, its own checks,
 # then the early sign-off of the placed database

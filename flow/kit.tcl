@@ -31,8 +31,9 @@ proc read_corners {} {
 
     # The platform gives Metal5 0.086 fF/um, where the extraction of the routed base gives 0.19, so the long
     # nets that the router lifts to Metal5 were repaired against half their load. The values below, in
-    # kohm/um and pF/um at nominal RC, are fitted to that extraction and scaled by corner as the finishing
-    # stage scales its SPEF. The cuts take the resistance of the technology LEF.
+    # kohm/um and pF/um at nominal RC, are the fit that scripts/fit_layer_rc.py (make fit-layer-rc) made to
+    # that extraction, scaled by corner as the finishing stage scales its SPEF. The cuts take the resistance
+    # of the technology LEF.
     set layer_rc {
         Metal2 {1.78e-3 1.272e-4}
         Metal3 {0.81e-3 1.560e-4}
