@@ -74,8 +74,13 @@ commit. Since the freeze, the factor engine forms L\_jk from W\_kk in Q0.40
 instead of Q0.31, for the bench run `accuracy` (Factor accuracy in the
 specification). With Q0.31, one class of its near-copy scene had 20
 coefficient words outside the bound, the largest 71 steps off. With Q0.40
-every word is within it, the largest 4 steps off. The routed base and every
-figure of it above predate that change, and `design.json` gained that run.
+every word is within it, the largest 4 steps off. The engine keeps nine
+more bits for each of the 30 pivots, and a run takes 71,333 cycles instead of
+69,236. Synthesis of this revision (`make synth OUT=build/synth`) gives
+40,218 logic cells against 38,816, the factor engine 12,876 against 11,461,
+with 270 more flops. The routed base and every figure of it above predate
+that change, and `design.json` gained the runs `accuracy` and
+`flag_change`. Their timing has not been run on the changed RTL.
 
 Known weaknesses: one of the 50 drawn mutants survives, bit 4 of the factor
 engine's `largest` inverted. It changes no output, because the class
