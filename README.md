@@ -80,7 +80,7 @@ more bits for each of the 30 pivots, and a run takes 71,333 cycles instead of
 40,218 logic cells against 38,816, the factor engine 12,876 against 11,461,
 with 270 more flops. The routed base and every figure of it above predate
 that change, and `design.json` gained the runs `accuracy` and
-`flag_change`. Their timing has not been run on the changed RTL.
+`flag_change`. Timing has not been run on the changed RTL.
 
 Known weaknesses: one of the 50 drawn mutants survives, bit 4 of the factor
 engine's `largest` inverted. It changes no output, because the class
