@@ -90,12 +90,12 @@ frame-start credit mutants are reached only by a source that changes band
 29's training flag while it is stalled, which the bench run `flag_change`
 does. The mutant run catches 29 of 30 over all modules and 20 of 20 in
 control logic, and coverage reaches 97.5% of lines and 96.3% of branches
-(`signoff run --only mutants` and `--only coverage`, this revision). The four-state run is on the RTL, where
-`pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
+(`signoff run --only mutants` and `--only coverage`, this revision).
+The four-state run is on the RTL, where `pixel_in`'s `if (stream_enable && ...)` takes its else branch on an
 unknown enable, so an unreset stream enable would not show there. Icarus
 reads six lines of the RTL only after rewriting them to equal forms, which
-`scripts/four_state.sh` does in copies.
-The factor engine (11,461 cells) and the lanes (about 3,450 each) are
+`scripts/four_state.sh` does in copies. The factor engine (11,461 cells in
+the routed base, 12,876 after the change) and the lanes (about 3,450 each) are
 larger than planned, and the factor engine spreads over 770 x 550 um
 across two taps, which drives its setup and skew misses.
 
