@@ -561,7 +561,7 @@ earlier bands. It reaches 31,000 on the near-copy scene of the specification
 (Factor accuracy) and 2\ :sup:`20` at the range limits (a variance of
 2047.5\ :sup:`2` DN\ :sup:`2` over a pivot of 4 DN\ :sup:`2`). With W\ :sub:`kk`
 in Q0.31, ε reaches 2\ :sup:`-21` for the widest band, whose W\ :sub:`kk` is
-near 2\ :sup:`20`, which gives 1.5% on that scene. In Q0.40, ε is at most
+near 2\ :sup:`20`, which allows up to 1.5% on that scene. In Q0.40, ε is at most
 2\ :sup:`-29`, the error of y, so the row error stays below 2\ :sup:`-9` over
 the whole range, the bound of the specification.
 
