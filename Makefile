@@ -225,5 +225,8 @@ signoff: finish
 	echo "=== signoff"; signoff run signoff/gunnison.toml -j $(THREADS) || status=1; \
 	exit $$status
 
+# flight checks and hand-off views
+include flow/views.mk
+
 clean:
 	rm -rf $(OUT)

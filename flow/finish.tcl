@@ -13,19 +13,69 @@ if {[info exists ::env(SDC)]} {
 # nominal, the spread of the kit's corner RC.
 set capacitance_scale [dict create slow 1.12 fast 0.88]
 
-# timing views, one corner a session
+# timing views and constraints, one corner a session
 # With two corners loaded, the fast view takes the slow corner's clock-to-output and hides hold at the top.
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
     set views [dict create \
-        slow [list sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C] \
-        fast [list sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C]]
-    lassign [dict get $views $corner] cell_view sram_suffix
+        slow [list sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C ${base}_slow.spef] \
+        typ [list sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C $base.spef] \
+        fast [list sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C ${base}_fast.spef]]
+    lassign [dict get $views $corner] cell_view sram_suffix spef
 
     read_db $out
     read_liberty $kit_refs/sg13g2_stdcell/lib/$cell_view.lib
     foreach master $sram_masters {
         read_liberty $kit_refs/sg13g2_sram/lib/$master$sram_suffix.lib
+    }
+
+    # constraints that stand alone
+    # The SDC states each port delay against a register's clock pin, which it picks through a helper outside
+    # the repository. Here a -max delay takes that pin's late arrival and a -min delay its early one, which
+    # times the ports as the reference pin does, at this corner only. The parasitics are read first so that
+    # the pin is picked as the sign-off picks it.
+    if {[info exists ::env(VIEW_SDC)]} {
+        read_spef $spef
+        set ::clock_tree_built 1
+        read_sdc $sdc
+        write_sdc -no_timestamp ${base}_$corner.sdc.raw
+        set channel [open ${base}_$corner.sdc.raw]
+        set lines [split [string trimright [read $channel]] \n]
+        close $channel
+        file delete ${base}_$corner.sdc.raw
+
+        set resolved {}
+        set references {}
+        set pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-(min|max) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
+        foreach line $lines {
+            if {[regexp $pattern $line -> direction delay clock before side after pin ports]} {
+                set late [get_property [get_pins $pin] arrival_max_rise]
+                set early [get_property [get_pins $pin] arrival_min_rise]
+                if {![dict exists $references $pin]} {
+                    dict set references $pin [format "%s %.4f to %.4f ns" $clock $early $late]
+                }
+                set arrival [expr {$side eq "max" ? $late : $early}]
+                set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
+                set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s-%s %s%s" \
+                    $direction $delay $clock $before $side $after $ports]
+            }
+            if {[string match *-reference_pin* $line] || [regexp {^\s*source\s} $line]} {
+                error "${base}_$corner.sdc would not stand alone: $line"
+            }
+            lappend resolved $line
+        }
+        if {[dict size $references] == 0} {
+            error "the SDC written at the $corner corner has no port delay against a clock pin"
+        }
+
+        set channel [open ${base}_$corner.sdc w]
+        puts $channel "# $corner corner, port delays resolved from the clock arrival at"
+        dict for {pin arrival} $references {
+            puts $channel "#   $pin: $arrival"
+        }
+        puts $channel [join $resolved \n]
+        close $channel
+        exit
     }
 
     # write_timing_model counts an input's driving cell into every arc from it, the clock port's too, so the
@@ -37,7 +87,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     rename set_driving_cell ""
     rename sdc_driving_cell set_driving_cell
 
-    read_spef ${base}_$corner.spef
+    read_spef $spef
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design ${base}_$corner.lib
     exit
@@ -55,7 +105,6 @@ write_abstract_lef -bloat_occupied_layers $base.lef
 read_corners
 set ::clock_tree_built 1
 read_sdc $sdc
-write_sdc $base.sdc
 
 # parasitics per corner
 define_process_corner -ext_model_index 0 X
@@ -84,11 +133,15 @@ set threads 1
 if {[info exists ::env(THREADS)]} {
     set threads $::env(THREADS)
 }
-dict for {corner scale} $capacitance_scale {
+foreach corner {slow typ fast} {
     exec env VIEW_CORNER=$corner OUT=$out SDC=$sdc openroad -exit -no_init -threads $threads [info script] \
         >@ stdout 2>@ stderr
-    if {![file exists ${base}_$corner.lib]} {
-        error "no timing view was written for the $corner corner"
+    exec env VIEW_CORNER=$corner VIEW_SDC=1 OUT=$out SDC=$sdc openroad -exit -no_init -threads $threads \
+        [info script] >@ stdout 2>@ stderr
+    foreach view [list ${base}_$corner.lib ${base}_$corner.sdc] {
+        if {![file exists $view]} {
+            error "$view was not written"
+        }
     }
 }
 

@@ -1,4 +1,4 @@
-source flow/kit.tcl
+source scripts/checks.tcl
 
 set insertion_limit 3.0
 if {[info exists ::env(INSERTION_LIMIT)]} {
@@ -15,19 +15,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
 
 # Liberty views of two corners in one session mix their clock arrivals, so each corner gets a session of its own.
 if {![info exists ::env(CORNER)]} {
-    set threads 1
-    if {[info exists ::env(THREADS)]} {
-        set threads $::env(THREADS)
-    }
-    set failed {}
-    foreach corner {slow fast} {
-        set status [catch {
-            exec env CORNER=$corner openroad -exit -no_init -threads $threads [info script] >@ stdout 2>@ stderr
-        } message]
-        if {$status} {
-            lappend failed $corner
-        }
-    }
+    set failed [each_corner [info script] {slow fast}]
     if {[llength $failed]} {
         puts "FAIL clock: [join $failed {, }]"
         exit 1
@@ -37,19 +25,8 @@ if {![info exists ::env(CORNER)]} {
 }
 
 set corner $::env(CORNER)
-set libraries [dict create \
-    slow [list sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C] \
-    fast [list sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C]]
-if {![dict exists $libraries $corner]} {
-    error "CORNER must be slow or fast, not $corner"
-}
-lassign [dict get $libraries $corner] cell_view sram_suffix
-
 read_db [require_env DB]
-read_liberty $kit_refs/sg13g2_stdcell/lib/$cell_view.lib
-foreach master $sram_masters {
-    read_liberty $kit_refs/sg13g2_sram/lib/$master$sram_suffix.lib
-}
+read_corner_views $corner
 source $kit_platform/setRC.tcl
 
 set sdc constraints/gunnison_func.sdc
@@ -75,48 +52,6 @@ set gated_registers {}
 set gates {}
 set sram_pins {}
 set network_pins {}
-
-proc output_net {inst} {
-    foreach pin {X Y GCLK} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "[$inst getName] has no buffer, inverter or clock gate output"
-}
-
-proc walk {net {gated 0}} {
-    global registers gated_registers gates sram_pins network_pins
-    if {$net eq "NULL"} {
-        return
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {[string match *antennanp* $name]} {
-            continue
-        }
-        set pin [$inst getName]/[[$iterm getMTerm] getName]
-        lappend network_pins $pin
-        if {[$master isBlock]} {
-            lappend sram_pins $pin
-        } elseif {[string match *gcp* $name]} {
-            lappend gates $pin
-            walk [output_net $inst] 1
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
-            walk [output_net $inst] $gated
-        } elseif {$gated} {
-            lappend gated_registers $pin
-        } else {
-            lappend registers $pin
-        }
-    }
-}
 
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL"} {

@@ -1,20 +1,5 @@
-source flow/kit.tcl
-
-proc setting {name default} {
-    set value $default
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        set value $::env($name)
-    }
-    if {![string is double -strict $value] || $value < 0} {
-        error "$name must be a number of at least 0, not '$value'"
-    }
-    return $value
-}
-
-proc give_up {message} {
-    puts "FAIL eco budget: $message"
-    exit 1
-}
+source scripts/checks.tcl
+set check "eco budget"
 
 # inputs
 set db [require_env DB]
@@ -59,20 +44,9 @@ if {[llength $nets] == 0} {
 }
 
 # parasitics
-# A SPEF of another netlist leaves most drivers unannotated, while a few (unloaded ports, for one) are bare in any
-# SPEF, so up to 1% of the nets may go without. read_spef files each SPEF under its corner's name. Giving it a
-# name of its own with -name detaches it from the corner, and the timing then runs without wires.
 if {[dict size $spef_files] == 2} {
     dict for {corner path} $spef_files {
-        read_spef -corner $corner $path
-        tee -quiet -variable annotation [list report_parasitic_annotation -name $corner]
-        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-            give_up "no annotation report for $path"
-        }
-        if {$unannotated > 0.01 * [llength $nets]} {
-            give_up "$path leaves $unannotated drivers of [llength $nets] nets unannotated"
-        }
-        figure unannotated_drivers_$corner $unannotated
+        figure unannotated_drivers_$corner [read_extracted $corner $path [llength $nets]]
     }
     set parasitics extracted
 } else {
@@ -163,17 +137,7 @@ figure worst_transition_ns [format %.3f $worst_transition]
 figure worst_transition_net $worst_net
 
 # placed standard cells
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
-        continue
-    }
-    incr placed
-}
+set placed [llength [placed_standard_cells [ord::get_db_block]]]
 if {$placed == 0} {
     give_up "the database holds no placed standard cell"
 }

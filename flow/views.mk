@@ -1,0 +1,128 @@
+# flight revision
+FLIGHT_OUT ?= build/flight
+FLIGHT_ROUTED ?= $(FLIGHT_OUT)/5_route.odb
+FLIGHT_SDC = constraints/gunnison_flight_func.sdc
+FLIGHT_LOGS = $(FLIGHT_OUT)/logs
+FLIGHT_REPORTS = $(FLIGHT_OUT)/reports
+
+.PHONY: flight-finish views check-views check-views-bad
+
+# final database and views of the flight, from the routed database that the flight ECO writes
+$(FLIGHT_OUT)/6_final.stamp: $(FLIGHT_ROUTED) FORCE
+	$(call stamp,$(FLIGHT_ROUTED) flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc $(FLIGHT_SDC),)
+
+$(FLIGHT_OUT)/6_final.odb: $(FLIGHT_OUT)/6_final.stamp
+	@mkdir -p $(FLIGHT_LOGS)
+	$(call run,env IN=$(FLIGHT_ROUTED) OUT=$@ SDC=$(FLIGHT_SDC) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(FLIGHT_LOGS)/6_finish.log)
+
+flight-finish: $(FLIGHT_OUT)/6_final.odb
+
+# flight checks, the flight database against the base database
+FLIGHT_BASE_DB ?= $(OUT)/6_final.odb
+FLIGHT_DB ?= $(FLIGHT_OUT)/6_final.odb
+FLIGHT_DAMAGED = $(FLIGHT_OUT)/damaged
+FLIGHT_SPEF = SPEF_SLOW=$(FLIGHT_OUT)/6_final_slow.spef SPEF_FAST=$(FLIGHT_OUT)/6_final_fast.spef
+FLIGHT_CHECKS = flight-moves flight-moves-bad flight-hold-area flight-hold-area-bad \
+	flight-clock-transition flight-clock-transition-bad flight-frozen flight-frozen-bad
+
+.PHONY: flight-checks $(FLIGHT_CHECKS)
+
+# Runs own check $(1) on the flight database, with settings $(2).
+define flight_check
+	@mkdir -p $(FLIGHT_LOGS)
+	$(call run,env BASE_DB=$(FLIGHT_BASE_DB) FLIGHT_DB=$(FLIGHT_DB) DB=$(FLIGHT_DB) $(2) THREADS=$(THREADS) \
+		$(OPENROAD) scripts/$(1).tcl,$(FLIGHT_LOGS)/$(1).log)
+	@grep -E '^(PASS|FAIL)' $(FLIGHT_LOGS)/$(1).log
+endef
+
+# Damages a copy of the flight database as scripts/damage_flight.tcl does for KIND $(1), and requires own
+# check $(2), with settings $(3), to fail on a line that matches $(4) and on no other cause.
+define flight_check_bad
+	@mkdir -p $(FLIGHT_DAMAGED)
+	$(call run,env IN=$(FLIGHT_DB) OUT=$(FLIGHT_DAMAGED)/$(1).odb KIND=$(1) $(OPENROAD) scripts/damage_flight.tcl,$(FLIGHT_DAMAGED)/$(1).log)
+	@if env BASE_DB=$(FLIGHT_BASE_DB) FLIGHT_DB=$(FLIGHT_DAMAGED)/$(1).odb DB=$(FLIGHT_DAMAGED)/$(1).odb $(3) THREADS=$(THREADS) \
+		$(OPENROAD) scripts/$(2).tcl > $(FLIGHT_DAMAGED)/$(2).log 2>&1; then \
+		echo "$(2) passed $(FLIGHT_DAMAGED)/$(1).odb"; exit 1; fi
+	@grep -E '^FAIL' $(FLIGHT_DAMAGED)/$(2).log
+	@test "$$(grep -Ec '^FAIL' $(FLIGHT_DAMAGED)/$(2).log)" = "$$(grep -Ec '$(4)' $(FLIGHT_DAMAGED)/$(2).log)" && \
+		grep -Eq '$(4)' $(FLIGHT_DAMAGED)/$(2).log || { echo "$(2) failed, but not on the damage alone"; exit 1; }
+endef
+
+flight-moves: $(FLIGHT_DB)
+	$(call flight_check,flight_moves,)
+
+# every 25th cell one site east
+flight-moves-bad: $(FLIGHT_DB)
+	$(call flight_check_bad,moves,flight_moves,,^FAIL moves: [0-9]+ of [0-9]+ placed cells moved or removed)
+
+flight-hold-area: $(FLIGHT_DB)
+	$(call flight_check,flight_hold_area,)
+
+# delay cells worth 11% of the cell area added
+flight-hold-area-bad: $(FLIGHT_DB)
+	$(call flight_check_bad,hold_area,flight_hold_area,,^FAIL hold area: [0-9]+ added cells)
+
+flight-clock-transition: $(FLIGHT_DB)
+	$(call flight_check,flight_clock_transition,$(FLIGHT_SPEF))
+
+# the trunk buffer at the die centre at sg13g2_buf_1, with the flight's parasitics
+flight-clock-transition-bad: $(FLIGHT_DB)
+	$(call flight_check_bad,clock,flight_clock_transition,$(FLIGHT_SPEF),^FAIL clock transition (slow: .* on clk_trunk_3_net|: slow)$$)
+
+flight-frozen: $(FLIGHT_DB)
+	$(call flight_check,flight_frozen,)
+
+# one macro a site east
+flight-frozen-bad: $(FLIGHT_DB)
+	$(call flight_check_bad,macro,flight_frozen,,^FAIL frozen: macro \S+ Location )
+
+# Every flight check runs, whatever an earlier one gave.
+flight-checks:
+	@status=0; for check in $(FLIGHT_CHECKS); do \
+		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
+
+# hand-off views
+VIEW_CORNERS = slow typ fast
+CHECK_VIEWS = env THREADS=$(THREADS) $(OPENROAD) scripts/check_views.tcl
+
+# Copies the views of build folder $(1) into $(1)/views under the block's name. The nominal SPEF is the
+# typical corner's.
+define gather_views
+	@rm -rf $(1)/views && mkdir -p $(1)/views
+	cp $(1)/6_final.gds $(1)/views/gunnison.gds
+	cp $(1)/6_final.v $(1)/views/gunnison.v
+	cp $(1)/6_final.lef $(1)/views/gunnison.lef
+	for corner in $(VIEW_CORNERS); do \
+		cp $(1)/6_final_$$corner.lib $(1)/views/gunnison_$$corner.lib; \
+		cp $(1)/6_final_$$corner.sdc $(1)/views/gunnison_$$corner.sdc; \
+	done
+	cp $(1)/6_final_slow.spef $(1)/views/gunnison_slow.spef
+	cp $(1)/6_final.spef $(1)/views/gunnison_typ.spef
+	cp $(1)/6_final_fast.spef $(1)/views/gunnison_fast.spef
+endef
+
+views: $(OUT)/6_final.odb $(FLIGHT_OUT)/6_final.odb
+	$(call gather_views,$(OUT))
+	$(call gather_views,$(FLIGHT_OUT))
+	@$(MAKE) --no-print-directory check-views
+
+check-views:
+	@status=0; for folder in $(OUT) $(FLIGHT_OUT); do \
+		mkdir -p $$folder/logs; log=$$folder/logs/check_views.log; \
+		env VIEWS=$$folder/views $(CHECK_VIEWS) > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status
+
+# A copy of the base views whose fast Liberty ends half way must fail on that file alone.
+check-views-bad:
+	@rm -rf $(OUT)/views-bad && mkdir -p $(OUT)/views-bad $(LOGS)
+	@ln $(OUT)/views/* $(OUT)/views-bad/
+	@rm $(OUT)/views-bad/gunnison_fast.lib
+	@head -c $$(( $$(stat -c %s $(OUT)/views/gunnison_fast.lib) / 2 )) $(OUT)/views/gunnison_fast.lib > $(OUT)/views-bad/gunnison_fast.lib
+	@if env VIEWS=$(OUT)/views-bad $(CHECK_VIEWS) > $(LOGS)/check_views_bad.log 2>&1; then \
+		echo "check_views passed $(OUT)/views-bad, whose fast Liberty is cut short"; exit 1; fi
+	@grep -E '^FAIL' $(LOGS)/check_views_bad.log
+	@grep -Eq '^FAIL views: gunnison_fast.lib ' $(LOGS)/check_views_bad.log && \
+		test "$$(grep -Ec '^FAIL' $(LOGS)/check_views_bad.log)" = "$$(grep -Ec '^FAIL views: gunnison_fast.lib ' $(LOGS)/check_views_bad.log)" || \
+		{ echo "check_views failed, but not on gunnison_fast.lib alone"; exit 1; }

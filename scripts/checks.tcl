@@ -1,0 +1,151 @@
+source flow/kit.tcl
+
+# A number from the environment, or its default.
+proc setting {name default} {
+    set value $default
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+    }
+    if {![string is double -strict $value] || $value < 0} {
+        error "$name must be a number of at least 0, not '$value'"
+    }
+    return $value
+}
+
+# Prints the failure of the check named in ::check and leaves with status 1.
+proc give_up {message} {
+    puts "FAIL $::check: $message"
+    exit 1
+}
+
+proc input_file {variable} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        give_up "environment variable $variable is not set"
+    }
+    if {![file exists $::env($variable)]} {
+        give_up "$variable $::env($variable) does not exist"
+    }
+    return $::env($variable)
+}
+
+# A database of its own, beside the one that read_db loads.
+proc read_block {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set chip [$db getChip]
+    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+        give_up "$path holds no block"
+    }
+    return [$chip getBlock]
+}
+
+# Reads a corner's SPEF and returns the count of unannotated drivers.
+# A SPEF of another netlist leaves most drivers unannotated, while a few (unloaded ports, for one) are bare in any
+# SPEF, so up to 1% of the nets may go without. read_spef files each SPEF under its corner's name. Giving it a
+# name of its own with -name detaches it from the corner, and the timing then runs without wires.
+proc read_extracted {corner path net_count} {
+    read_spef -corner $corner $path
+    tee -quiet -variable annotation [list report_parasitic_annotation -name $corner]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        give_up "no annotation report for $path"
+    }
+    if {$unannotated > 0.01 * $net_count} {
+        give_up "$path leaves $unannotated drivers of $net_count nets unannotated"
+    }
+    return $unannotated
+}
+
+# Placed standard cells of a block: no macro, fill, decap, antenna diode, tap or end cap.
+proc placed_standard_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+            continue
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Liberty views of one corner, cells and SRAMs alike. One corner a session, because two corners in one
+# session mix their clock arrivals.
+set corner_views [dict create \
+    slow [list sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C]]
+
+proc read_corner_views {corner} {
+    global corner_views kit_refs sram_masters
+    if {![dict exists $corner_views $corner]} {
+        error "CORNER must be one of [dict keys $corner_views], not $corner"
+    }
+    lassign [dict get $corner_views $corner] cell_view sram_suffix
+    read_liberty $kit_refs/sg13g2_stdcell/lib/$cell_view.lib
+    foreach master $sram_masters {
+        read_liberty $kit_refs/sg13g2_sram/lib/$master$sram_suffix.lib
+    }
+}
+
+# Runs the script once for each corner in a session of its own, with CORNER set. Returns the corners
+# that failed.
+proc each_corner {script corners} {
+    set threads 1
+    if {[info exists ::env(THREADS)]} {
+        set threads $::env(THREADS)
+    }
+    set failed {}
+    foreach corner $corners {
+        if {[catch {exec env CORNER=$corner openroad -exit -no_init -threads $threads $script >@ stdout 2>@ stderr}]} {
+            lappend failed $corner
+        }
+    }
+    return $failed
+}
+
+# clock network
+# walk fills registers, gated_registers, gates, sram_pins and network_pins with the clock pins below a net.
+proc output_net {inst} {
+    foreach pin {X Y GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no buffer, inverter or clock gate output"
+}
+
+proc walk {net {gated 0}} {
+    global registers gated_registers gates sram_pins network_pins
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match *antennanp* $name]} {
+            continue
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        lappend network_pins $pin
+        if {[$master isBlock]} {
+            lappend sram_pins $pin
+        } elseif {[string match *gcp* $name]} {
+            lappend gates $pin
+            walk [output_net $inst] 1
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
+            walk [output_net $inst] $gated
+        } elseif {$gated} {
+            lappend gated_registers $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+}
