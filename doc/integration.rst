@@ -7,85 +7,321 @@ must provide around it. The ports and registers are specified in the
 interface reference, and the floorplan, grid and clock tree in the
 floorplan reference.
 
+The figures below come from the routed base (``make finish
+OUT=build/rev2``, commit 76e3916) and its sign-off run (``signoff run
+signoff/gunnison.toml -D build=rev2``). The timing views and constraints
+were written again from its routed database by ``make views``. Each table
+names the run that made it.
+
 Hand-off views
 --------------
 
-``make finish`` writes every view into ``build/gunnison/``.
+``make views`` finishes the base in ``$(OUT)`` and the flight revision in
+``$(FLIGHT_OUT)`` (default ``build/flight``, from the routed database
+``$(FLIGHT_ROUTED)`` that ``make flight`` writes, by default
+``5_route.odb`` there), copies the views of each into
+a ``views/`` folder of its build folder, and runs ``make check-views``. That
+check fails unless every view below exists, is not empty and is read
+without error: the GDS by KLayout with ``gunnison`` as its only top cell,
+the abstract and the timing models by OpenROAD, and at each corner the
+netlist, linked against the kit's cells and SRAMs, with that corner's SPEF
+and SDC. ``make check-views-bad`` shows it failing on a Liberty file that is
+cut short.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
+   * - file in ``views/``
      - contents
-   * - ``6_final.gds``
+   * - ``gunnison.gds``
      - layout, with the kit's cell and SRAM layouts merged
-   * - ``6_final.lef``
+   * - ``gunnison.lef``
      - abstract, with the TopMetal1 straps as supply pins
-   * - ``6_final.v``
+   * - ``gunnison.v``
      - netlist without fill cells
-   * - ``6_final.def``, ``6_final.odb``
-     - routed database
-   * - ``6_final.sdc``
-     - constraints of the ``func`` mode as the flow read them
-   * - ``6_final_slow.spef``, ``6_final_fast.spef``
-     - parasitics at nominal extraction, with capacitance scaled by 1.12
-       and 0.88
-   * - ``6_final_slow.lib``, ``6_final_fast.lib``
-     - timing models, each written in a session of its own
+   * - ``gunnison_slow.lib``, ``gunnison_typ.lib``, ``gunnison_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``gunnison_slow.spef``, ``gunnison_typ.spef``, ``gunnison_fast.spef``
+     - parasitics at nominal extraction, with capacitance scaled by 1.12,
+       1.0 and 0.88
+   * - ``gunnison_slow.sdc``, ``gunnison_typ.sdc``, ``gunnison_fast.sdc``
+     - ``func`` constraints of each corner, standing alone
 
-The timing models are written without the SDC's driving cells, so that the
-chip's own drivers are not counted twice, and with the source latency of
-every clock at 0.
+The build folder itself keeps the routed database (``6_final.odb``,
+``6_final.def``) beside the views under their flow names.
+
+Each timing model is written in an OpenROAD session with only its own
+corner loaded, with the SRAMs' Liberty of the same corner (-55 C at the
+fast corner). The constraints are read without their driving cells, the
+clock port's included, so that the chip's own drivers are not counted
+twice, and with the source latency of every clock at 0. The models carry no
+clock uncertainty, which the chip applies itself.
+
+The committed SDC states each port delay against the clock pin of a
+register near the mean clock arrival, which a helper outside the
+repository picks. The delivered SDC of each corner holds numbers instead:
+a ``-max`` delay adds the late arrival at that pin and a ``-min`` delay
+the early one, so an input delay grows by the arrival and an output delay
+shrinks by it. The SDC names the pin and both arrivals in its first lines,
+and sources no file. On the routed base, the slow SDC gives the same
+worst setup and hold slack as the committed one on every port group
+(``pix``, ``lbl``, ``reg``), to 0.1 ps.
 
 Supplies
 --------
 
 VDD and VSS are the block's only supplies, and its supply pins are its
 vertical TopMetal1 straps: 2.2 um wide at a pitch of 75.6 um, VSS 37.8 um
-east of VDD. TopMetal2 is left to the chip, which must cross the straps with
-horizontal TopMetal2 strap pairs and join them by vias. The block's IR-drop
-sign-off feeds each strap only where a TopMetal2 row is assumed to cross
-it: at a pitch of 151.2 um, twice the block's strap pitch, the first row
-75.6 um above the die's south edge (``signoff/gunnison.power.toml``,
-written by ``scripts/power_sources.tcl``). That pitch feeds every strap at
-nine points over the die height, so no strap rests on a single
-crossing. A chip grid with a wider pitch, or rows at other heights, must
-repeat the analysis. The limit of 3% a rail is shared, since the chip's
-drop adds to the block's.
+east of VDD. The SRAM supplies ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` are joined inside the block and have no pins of
+their own.
+
+TopMetal2 is left to the chip, which must cross the straps with horizontal
+TopMetal2 strap pairs and join them by vias. The block's IR-drop sign-off
+feeds each strap only where a TopMetal2 row is assumed to cross it: at a
+pitch of 151.2 um, twice the block's strap pitch, the first row 75.6 um
+above the die's south edge (``signoff/gunnison.power.toml``, written by
+``scripts/power_sources.tcl``). That pitch feeds every strap at nine points
+over the die height, so no strap rests on a single crossing. A chip grid
+with a wider pitch, or rows at other heights, must repeat the analysis.
+
+The limit of 3% a rail is shared, since the chip's drop adds to the
+block's. The sign-off run of the routed base, with the workload's activity
+at the typical corner (43.8 mW), gave the block's share below.
+
+.. list-table:: static drop of the routed base, fed at the assumed crossings
+   :header-rows: 1
+
+   * - rail
+     - feed points
+     - worst drop
+     - share of the supply
+   * - VDD
+     - 234
+     - 0.919 mV
+     - 0.077%
+   * - VSS
+     - 236
+     - 1.06 mV
+     - 0.089%
+
+The chip grid and the package may therefore take about 2.9% of each rail.
 
 Clocks
 ------
 
-``clk`` enters at the south-west corner and reaches its registers after an
-insertion delay of at most 3.0 ns at the slow corner, which the chip
-balances against the other blocks on the same clock pad. ``rclk`` is
-asynchronous to ``clk`` and has its own small tree. The port budgets are
-counted from the mean clock arrival at the block's registers.
+``clk`` enters on Metal2 on the south edge, about 10 um east of the core's
+south-west corner. ``rclk`` is asynchronous to ``clk``, enters on the same
+edge with the register port, and has its own small tree. The chip balances
+``clk`` against the other blocks on the same clock pad with the insertion
+delays below, measured by ``scripts/clock_report.tcl`` with the extracted
+parasitics of each corner (``make clock-report`` on the routed base).
 
-.. list-table::
+.. list-table:: clock insertion delay of the routed base (ns)
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - ``clk``, every register and SRAM clock pin
+     - 1.806 to 3.069
+     - 1.164 to 1.922
+     - 0.792 to 1.262
+   * - ``clk``, free registers
+     - 1.806 to 2.116
+     - 1.164 to 1.359
+     - 0.800 to 0.934
+   * - ``clk``, registers behind clock gates
+     - 2.112 to 3.069
+     - 1.349 to 1.922
+     - 0.913 to 1.262
+   * - ``clk``, SRAM clock pins
+     - 1.832 to 2.138
+     - 1.174 to 1.365
+     - 0.792 to 0.920
+   * - ``rclk``, registers on the ``reg_*`` ports
+     - 0.536 to 0.549
+     - 0.331 to 0.341
+     - 0.216 to 0.224
+
+The specification allows 3.0 ns of insertion at the slow corner and 0.6 ns
+of skew at every corner. The routed base misses both at the slow corner
+(3.069 ns, skew 1.262 ns) and the skew at the typical corner (0.758 ns).
+Each miss is on the pending list.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the block's
+registers. The delivered SDCs turn them into delays against the clock edge
+at the clock pin, as the table gives for the ``-max`` delays (``make views``
+on the routed base). An input delay is the latest arrival that the chip may
+give the pin, and an output delay is the part of the period that the chip
+keeps after the pin.
+
+.. list-table:: ``-max`` port delays of the delivered SDCs (ns)
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output budget
-   * - ``pix_*``
+     - budget
+     - slow
+     - typical
+     - fast
+   * - ``pix_valid``, ``pix_data``
      - ``clk``
-     - 3.5 ns
-   * - ``lbl_*``
+     - 3.5
+     - 5.698
+     - 4.911
+     - 4.454
+   * - ``pix_ready``
      - ``clk``
-     - 4.35 ns
-   * - ``reg_*``
+     - 3.5
+     - 1.303
+     - 2.090
+     - 2.546
+   * - ``lbl_ready``
+     - ``clk``
+     - 4.35
+     - 6.548
+     - 5.761
+     - 5.304
+   * - ``lbl_valid``, ``lbl_data``
+     - ``clk``
+     - 4.35
+     - 2.153
+     - 2.940
+     - 3.396
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``rclk``
-     - 18 ns
-   * - ``scan_in*``, ``scan_out*``
-     - ``clk`` and ``rclk`` at 25 MHz, in ``shift`` only
-     - 10 ns
+     - 18
+     - 18.543
+     - 18.338
+     - 18.222
+   * - ``reg_ack``, ``reg_rdata``
+     - ``rclk``
+     - 18
+     - 17.457
+     - 17.662
+     - 17.778
+
+The ``-min`` delays are the early arrival of the same pin: 1.948, 1.243
+and 0.836 ns on ``clk`` and 0.478, 0.295 and 0.193 ns on ``rclk`` at the
+slow, typical and fast corner, negated on outputs. Every input is driven in
+the SDC by ``sg13g2_buf_4`` and every port is loaded with 20 fF. The scan
+ports keep a quarter of the core period in ``func`` and 10 ns in
+``shift``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rrst_n`` the register port. Both are
+asynchronous, active low, and synchronised inside the block in assertion
+and release, and both clocks must run while either is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+   * - ``rrst_n``
+     - 4 ``rclk`` cycles and 8 ``clk`` cycles
+
+At power-up both resets are asserted together while both clocks run, for
+at least 8 ``clk`` and 4 ``rclk`` cycles, and released together. That is the
+order that the testbench applies (its ``resets`` run at exactly these
+lengths), and no other order is tested at power-up. Afterwards either reset
+can be asserted alone, which the testbench does at every ``clk`` offset of
+a register-port transfer. ``pix_ready`` and ``lbl_valid`` stay low until
+three ``clk`` cycles after ``rst_n`` rises, and the master must ignore the
+register port while it holds ``rrst_n`` low.
 
 Test
 ----
 
-The eight scan chains run between ``scan_in[i]`` and ``scan_out[i]``.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``rclk``. The tester
-holds ``test_mode`` and ``scan_en`` high while the chains shift, which also
-holds every SRAM's ``A_MEN`` low. Leaving test mode needs a core reset on
-``rst_n``.
+The design has full scan in eight chains between ``scan_in[i]`` and
+``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``rclk``, so no chain crosses clocks. The tester shifts both clocks at
+25 MHz (40 ns) and holds ``test_mode`` and ``scan_en`` high while the
+chains shift, which also holds every SRAM's ``A_MEN`` low. In
+``test_mode`` the reset synchronisers are bypassed and ``rst_n`` and
+``rrst_n`` drive the register clears directly, so the tester holds them
+high while the chains shift. Leaving test mode needs a core reset on
+``rst_n``, because scan leaves the class enables at random.
+
+.. list-table:: chains of the routed base (4,818 scan flops)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``clk``
+     - 677 each
+   * - 6
+     - ``clk``
+     - 676
+   * - 7
+     - ``rclk``
+     - 80
+
+``reports/scan_chains_order.txt`` in the build folder lists every flop of
+every chain in shift order, one a line, with its chain and position, and
+``reports/scan_chains.txt`` the first and last flop of each chain.
+``make scan-shift`` flushes every chain through the final netlist.
+
+Base and flight revisions
+-------------------------
+
+The flight revision is made from the base's routed database by adding and
+resizing cells only, to meet a hold uncertainty of 0.06 ns and a transition
+limit of 1.0 ns (``constraints/gunnison_flight_func.sdc`` and
+``gunnison_flight_shift.sdc``, sign-off configuration
+``signoff/gunnison_flight.toml``). Its views differ from the base's as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - flight against base
+   * - ``gunnison.lef``
+     - the same outline, pins and supply straps
+   * - ``gunnison.gds``, ``gunnison.v``
+     - added hold buffers and resized cells, with their routing; the
+       macros, the power grid and the clock tree are unchanged
+   * - ``gunnison_*.spef``
+     - parasitics of the changed nets
+   * - ``gunnison_*.lib``
+     - arcs through the changed paths
+   * - ``gunnison_*.sdc``
+     - hold uncertainty 0.06 ns instead of 0.04 ns on both clocks, and a
+       transition limit of 1.0 ns instead of 1.5 ns
+
+The sign-off compares the flight with the routed base under
+``[frozen]``: clock tree, pins, pin order, outline and logic. It bounds the
+moved cells at 3% of the placed cells and the added area at 10% of the
+cell area, counting each added cell at the area of
+``sg13g2_dlygate4sd3_1``. ``make flight-checks`` runs the project's own
+checks of the flight against the base, each with a damaged copy that must
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``flight-moves``
+     - base cells moved, turned or removed, by name and place, at most 3%
+       of the placed cells
+   * - ``flight-hold-area``
+     - area of the added cells at most 10% of the base's cell area
+   * - ``flight-clock-transition``
+     - transition of every clock net of both trees at most 1.0 ns, with
+       extracted parasitics at the slow and the fast corner
+   * - ``flight-frozen``
+     - every macro's master, place, orientation and status, and every wire
+       and via of the supply nets, as in the base

@@ -82,6 +82,9 @@ flight-checks:
 		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
+# typical corner in the clock report
+clock-report: export SPEF_TYP = $(OUT)/6_final.spef
+
 # hand-off views
 VIEW_CORNERS = slow typ fast
 CHECK_VIEWS = env THREADS=$(THREADS) $(OPENROAD) scripts/check_views.tcl

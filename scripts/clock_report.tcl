@@ -14,13 +14,18 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
 }
 
 # Liberty views of two corners in one session mix their clock arrivals, so each corner gets a session of its own.
+# The typical corner is reported when SPEF_TYP is given.
 if {![info exists ::env(CORNER)]} {
-    set failed [each_corner [info script] {slow fast}]
+    set corners {slow fast}
+    if {[info exists ::env(SPEF_TYP)]} {
+        set corners {slow typ fast}
+    }
+    set failed [each_corner [info script] $corners]
     if {[llength $failed]} {
         puts "FAIL clock: [join $failed {, }]"
         exit 1
     }
-    puts "PASS clock: slow, fast"
+    puts "PASS clock: [join $corners {, }]"
     exit 0
 }
 

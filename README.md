@@ -38,7 +38,7 @@ sign-off figures are recorded in `runs/signoff.csv`, which `signoff run
 | hold, slow and fast corners, 40 ps uncertainty | met | passes at every corner | signoff, routed base |
 | maximum transition on core nets | 1.5 ns | 72 pins over, worst 1.856 ns (missed) | signoff, routed base |
 | clock insertion, slow corner | at most 3.0 ns | 3.069 ns (missed) | `make clock-report`, routed base |
-| clock skew, every corner | at most 0.6 ns | 1.262 ns slow (missed), 0.471 ns fast | `make clock-report`, routed base |
+| clock skew, every corner | at most 0.6 ns | 1.262 ns slow (missed), 0.758 ns typical (missed), 0.471 ns fast | `make clock-report`, routed base |
 | clock transition | at most 0.5 ns | 0.459 ns | `make clock-report`, routed base |
 | port budgets (pix 3.5 ns, lbl 4.35 ns, reg 18 ns) | met from the mean clock arrival | met | signoff, routed base |
 | outline | 3:2 at 53% starting utilization | die 1978.83 x 1319.22 um (2,610,512 um2), core 1958.40 x 1296.54 um, 53.0% | `make check-floorplan`, routed base |
@@ -104,6 +104,8 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
 | `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
+| `make views` | the hand-off views of the base and the flight revision in `views/` of each build folder, then `make check-views` (`check-views-bad` must fail) |
+| `make flight-checks` | the flight revision's own checks against the base: moves, hold-buffer area, clock transition, macros and grid, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
