@@ -67,7 +67,7 @@ flight-clock-transition: $(FLIGHT_DB)
 
 # the trunk buffer at the die centre at sg13g2_buf_1, with the flight's parasitics
 flight-clock-transition-bad: $(FLIGHT_DB)
-	$(call flight_check_bad,clock,flight_clock_transition,$(FLIGHT_SPEF),^FAIL clock transition (slow: .* on clk_trunk_3_net|: slow)$$)
+	$(call flight_check_bad,clock,flight_clock_transition,$(FLIGHT_SPEF),^FAIL clock transition( slow: .* on clk_trunk_3_net|: slow)$$)
 
 flight-frozen: $(FLIGHT_DB)
 	$(call flight_check,flight_frozen,)

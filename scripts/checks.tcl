@@ -1,6 +1,6 @@
 source flow/kit.tcl
 
-# A number from the environment, or its default.
+# number setting from the environment
 proc setting {name default} {
     set value $default
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,7 +28,7 @@ proc input_file {variable} {
     return $::env($variable)
 }
 
-# A database of its own, beside the one that read_db loads.
+# second database, beside the one that read_db loads
 proc read_block {path} {
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
@@ -39,7 +39,7 @@ proc read_block {path} {
     return [$chip getBlock]
 }
 
-# Reads a corner's SPEF and returns the count of unannotated drivers.
+# corner's SPEF, returning its unannotated drivers
 # A SPEF of another netlist leaves most drivers unannotated, while a few (unloaded ports, for one) are bare in any
 # SPEF, so up to 1% of the nets may go without. read_spef files each SPEF under its corner's name. Giving it a
 # name of its own with -name detaches it from the corner, and the timing then runs without wires.
@@ -55,7 +55,7 @@ proc read_extracted {corner path net_count} {
     return $unannotated
 }
 
-# Placed standard cells of a block: no macro, fill, decap, antenna diode, tap or end cap.
+# placed standard cells, no macro, fill, decap, antenna diode, tap or end cap
 proc placed_standard_cells {block} {
     set cells {}
     foreach inst [$block getInsts] {
