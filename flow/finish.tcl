@@ -69,7 +69,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
         }
 
         set channel [open ${base}_$corner.sdc w]
-        puts $channel "# $corner corner, port delays resolved from the clock arrival at"
+        puts $channel "# written by flow/finish.tcl: $corner corner, port delays resolved from the clock arrival at"
         dict for {pin arrival} $references {
             puts $channel "#   $pin: $arrival"
         }
@@ -97,7 +97,7 @@ read_db [require_env IN]
 global_connect
 write_db $out
 
-# netlist, layout and constraints
+# netlist and layout
 write_def $base.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $base.v
 write_abstract_lef -bloat_occupied_layers $base.lef
