@@ -63,9 +63,10 @@ repository picks. The delivered SDC of each corner holds numbers instead:
 a ``-max`` delay adds the late arrival at that pin and a ``-min`` delay
 the early one, so an input delay grows by the arrival and an output delay
 shrinks by it. The SDC names the pin and both arrivals in its first lines,
-and sources no file. On the routed base, the slow SDC gives the same
-worst setup and hold slack as the committed one on every port group
-(``pix``, ``lbl``, ``reg``), to 0.1 ps.
+and sources no file. On the routed base, the SDC of each corner gives the
+same worst setup and hold slack as the committed one on every port group
+(``pix``, ``lbl``, ``reg`` and ``scan``, with the flow's parasitics), to
+0.1 ps.
 
 Supplies
 --------
