@@ -63,10 +63,13 @@ repository picks. The delivered SDC of each corner holds numbers instead:
 a ``-max`` delay adds the late arrival at that pin and a ``-min`` delay
 the early one, so an input delay grows by the arrival and an output delay
 shrinks by it. The SDC names the pin and both arrivals in its first lines,
-and sources no file. On the routed base, the SDC of each corner gives the
-same worst setup and hold slack as the committed one on every port group
-(``pix``, ``lbl``, ``reg`` and ``scan``, with the flow's parasitics), to
-0.1 ps.
+and sources no file. ``make compare-sdc``, which ``make views`` runs too,
+times each port group (``pix``, ``lbl``, ``reg`` and ``scan``, inputs and
+outputs) with the delivered netlist and SPEF, once with the committed SDC
+and once with the delivered one, and fails on a difference in worst setup
+or hold slack above 1 ps. On the routed base the largest difference was
+0.1 ps at every corner, and ``make compare-sdc-bad`` shows the check
+failing on pixel inputs delayed by 0.1 ns more.
 
 Supplies
 --------

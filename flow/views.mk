@@ -5,7 +5,7 @@ FLIGHT_SDC = constraints/gunnison_flight_func.sdc
 FLIGHT_LOGS = $(FLIGHT_OUT)/logs
 FLIGHT_REPORTS = $(FLIGHT_OUT)/reports
 
-.PHONY: flight-finish views check-views check-views-bad
+.PHONY: flight-finish views check-views check-views-bad compare-sdc compare-sdc-bad
 
 # final database and views of the flight, from the routed database that the flight ECO writes
 $(FLIGHT_OUT)/6_final.stamp: $(FLIGHT_ROUTED) FORCE
@@ -108,7 +108,7 @@ endef
 views: $(OUT)/6_final.odb $(FLIGHT_OUT)/6_final.odb
 	$(call gather_views,$(OUT))
 	$(call gather_views,$(FLIGHT_OUT))
-	@$(MAKE) --no-print-directory check-views
+	@$(MAKE) --no-print-directory check-views compare-sdc
 
 check-views:
 	@status=0; for folder in $(OUT) $(FLIGHT_OUT); do \
@@ -129,3 +129,28 @@ check-views-bad:
 	@grep -Eq '^FAIL views: gunnison_fast.lib ' $(LOGS)/check_views_bad.log && \
 		test "$$(grep -Ec '^FAIL' $(LOGS)/check_views_bad.log)" = "$$(grep -Ec '^FAIL views: gunnison_fast.lib ' $(LOGS)/check_views_bad.log)" || \
 		{ echo "check_views failed, but not on gunnison_fast.lib alone"; exit 1; }
+
+# The delivered SDC of each corner must time every port group as the committed SDC does.
+COMPARE_SDC = env THREADS=$(THREADS) $(OPENROAD) scripts/compare_sdc.tcl
+
+compare-sdc:
+	@status=0; for pair in $(OUT):constraints/gunnison_func.sdc $(FLIGHT_OUT):$(FLIGHT_SDC); do \
+		folder=$${pair%%:*}; mkdir -p $$folder/logs; log=$$folder/logs/compare_sdc.log; \
+		env VIEWS=$$folder/views REFERENCE_SDC=$${pair#*:} $(COMPARE_SDC) > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status
+
+# A copy of the base views whose slow SDC gives the pixel inputs 0.1 ns more delay must fail on them alone.
+compare-sdc-bad:
+	@rm -rf $(OUT)/views-late && mkdir -p $(OUT)/views-late $(LOGS)
+	@ln $(OUT)/views/* $(OUT)/views-late/
+	@rm $(OUT)/views-late/gunnison_slow.sdc
+	@awk '/^set_input_delay .* -max .*get_ports \{pix_/ { $$2 = sprintf("%.4f", $$2 + 0.1) } { print }' \
+		$(OUT)/views/gunnison_slow.sdc > $(OUT)/views-late/gunnison_slow.sdc
+	@! cmp -s $(OUT)/views/gunnison_slow.sdc $(OUT)/views-late/gunnison_slow.sdc || { echo "no pixel input delay to change"; exit 1; }
+	@if env VIEWS=$(OUT)/views-late REFERENCE_SDC=constraints/gunnison_func.sdc $(COMPARE_SDC) > $(LOGS)/compare_sdc_bad.log 2>&1; then \
+		echo "compare_sdc passed $(OUT)/views-late, whose slow SDC delays the pixel inputs by 0.1 ns more"; exit 1; fi
+	@grep -E '^FAIL' $(LOGS)/compare_sdc_bad.log
+	@test "$$(grep -Ec '^FAIL' $(LOGS)/compare_sdc_bad.log)" = "$$(grep -Ec '^FAIL standalone sdc: slow pix_in max ' $(LOGS)/compare_sdc_bad.log)" && \
+		grep -Eq '^FAIL standalone sdc: slow pix_in max ' $(LOGS)/compare_sdc_bad.log || \
+		{ echo "compare_sdc failed, but not on the slow pix_in setup alone"; exit 1; }
