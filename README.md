@@ -104,7 +104,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
 | `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
-| `make views` | the hand-off views of the base and the flight revision in `views/` of each build folder, then `make check-views` (`check-views-bad` must fail) |
+| `make views` | the hand-off views of the base and the flight revision in `views/` of each build folder, then `make check-views` and `make compare-sdc` (each with a `-bad` run that must fail) |
 | `make flight-checks` | the flight revision's own checks against the base: moves, hold-buffer area, clock transition, macros and grid, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
 
