@@ -78,6 +78,48 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 0.2
+
+# On the present netlist the repair strung 30 rebuffer cells in a row on one lane's multiplier path (3.6 ns), and
+# every chain of three or more is therefore taken out and the paths repaired again without new buffers.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set run [list $inst]
+    foreach direction {back forward} {
+        set current $inst
+        while {1} {
+            if {$direction eq "back"} {
+                set next ""
+                foreach iterm [[[$current findITerm A] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set next [$iterm getInst]
+                    }
+                }
+            } else {
+                set loads [lmap iterm [[[$current findITerm X] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    $iterm getInst
+                }]
+                set next [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+            }
+            if {$next eq "" || ![string match rebuffer* [$next getName]]} {
+                break
+            }
+            lappend run $next
+            set current $next
+        }
+    }
+    if {[llength $run] >= 3} {
+        lappend chained [$inst getName]
+    }
+}
+puts "rebuffer chains: [llength $chained] buffers in chains of three or more"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -repair_tns 100 -setup_margin 0.2 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
