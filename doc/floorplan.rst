@@ -240,12 +240,12 @@ Clock tree
 
 ``clk`` enters at the south-west corner and is distributed by a trunk to
 the die centre, an H-tree to four quadrant taps and a local tree under
-each tap. The trunk runs north on TopMetal1 along the west side of the
-corner to the spine and then east on Metal5 along the spine. TopMetal1
-runs only vertically, so every vertical leg is on TopMetal1 and every
-horizontal leg on Metal5, along the spine, the lane band or the channel.
-A vertical leg may pass over a training bank on TopMetal1, but no tap lies
-over a macro.
+each tap. The router is free to take any signal layer for the clock nets,
+because holding them to Metal5 and TopMetal1 overflowed global routing
+over the training rows. The layer resistance and capacitance that the flow
+estimates with are fitted to the extraction of a routed database (record
+"Layer RC fitted to extraction"), so the tree is judged on figures that
+match the routed wires. No tap lies over a macro.
 
 The taps stand at the quarter points of the core width, on the two
 vertical legs. Each tap lies at the height of the centroid of its
@@ -280,14 +280,21 @@ Below each tap the tool builds a local tree with a fanout of 8 and a
 transition target of 0.4 ns. A clock gate ahead of a few hundred registers
 would need three buffer levels behind it and put its registers about
 0.4 ns after the free ones, so each gate is copied once for every 32 of its
-registers, and each copy is placed at the centroid of its group. The tool
+registers within 120 um of each other, and each copy is placed at the
+centroid of its group. The tool
 builds a small tree behind each copy and, since it counts the insertion
 delay of that tree, hangs the copies higher up the tap tree than the free
-registers. The ten gates of the netlist become 150 copies (38 in the
-training accumulator, 32 in the factor engine, 16 in each band buffer and
-8 in each lane).
+registers. The ten gates of the routed base's netlist became 150 copies.
 Where the tool leaves a clock net with more than 8 loads (the root of the
 ``rclk`` tree drove 16), the loads are split behind buffers.
+
+The tool balances the gated branches against the free ones only coarsely,
+and the gated registers still came 0.3 to 0.5 ns after the free registers
+and the SRAMs. After the tree is built, every leaf net whose sinks clock
+more than 0.3 ns before the latest leaf at the slow corner therefore gets a
+buffer of its driver's size ahead of those sinks, beside the driver, once a
+round for up to five rounds. With the present netlist this adds about 290
+buffers in three rounds (record "Clock tree: leaf balancing").
 
 The SRAM clock pins hang on the register tree of their tap, the factor
 banks on the north taps and the training banks on the south taps, rather
