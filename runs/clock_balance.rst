@@ -70,9 +70,56 @@ values (before the fit in record "Layer RC fitted to extraction"). The
 global-route stage now writes these parasitics, and ``make clock-report-grt``
 reads them.
 
+Routed
+------
+
+The flow with the balanced tree and the fitted layer values, on the
+present netlist (40,218 cells, four threads, ``build/n1``), placed, built
+the tree (291 balancing buffers in three rounds), routed and extracted.
+``scripts/clock_report.tcl`` on each stage::
+
+    global route, slow:  PASS slow insertion 2.599 ns   PASS slow skew 0.431 ns
+    extraction, slow:    insertion_ns 2.044 to 2.570
+                           registers        2.044 to 2.226
+                           gated registers  2.084 to 2.570
+                           clock gates      1.662 to 2.066
+                           SRAM clock pins  2.096 to 2.352
+                         PASS slow insertion 2.570 ns, limit 3.00
+                         PASS slow skew 0.526 ns, limit 0.60
+                         PASS slow clock transition 0.250 ns at clkbuf_leaf_8_clk_tap_east_south_net/A, limit 0.50
+    extraction, typical: PASS typ skew 0.333 ns, limit 0.60
+    extraction, fast:    PASS fast skew 0.216 ns, limit 0.60
+
+.. list-table:: extracted, routed base against the balanced tree
+   :header-rows: 1
+
+   * - figure
+     - routed base
+     - balanced tree
+   * - slow skew
+     - 1.262 ns
+     - 0.526 ns
+   * - slow insertion
+     - 3.069 ns
+     - 2.570 ns
+   * - typical skew
+     - 0.758 ns
+     - 0.333 ns
+   * - fast skew
+     - 0.471 ns
+     - 0.216 ns
+   * - clock transition, slow
+     - 0.459 ns
+     - 0.250 ns
+
+The same database signed off setup at +0.201 ns at the slow corner
+(``signoff run --only slack,electrical``), where the routed base had
+-0.241 ns with launch and capture 0.55 ns apart.
+
 Not done
 --------
 
-The trunk and legs still route on every signal layer. The global-route
-estimate with fitted layer values is the judge before detailed routing,
-and the routed figures are in the record of the routed run.
+The trunk and legs still route on every signal layer, and a unit's gated
+registers may hang on more than one tap. Neither was needed for the
+targets. The slow-corner skew keeps 74 ps of margin, which the global-route
+estimate (0.431 ns) understated by 95 ps.
