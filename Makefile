@@ -297,11 +297,26 @@ four-state-netlist-bad:
 
 OWN_CHECKS += four-state-netlist four-state-netlist-bad
 
+# Both revisions: the base's own checks, then its sign-off in the background while the flight revision is
+# made, its own checks run and the views gathered, then the flight's sign-off. Every step runs, whatever an
+# earlier one gave, and the target fails if any of them fails. SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff: finish
-	@status=0; for check in $(OWN_CHECKS); do \
+	@mkdir -p $(LOGS) $(FLIGHT_LOGS); status=0; \
+	for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	echo "=== signoff"; signoff run signoff/gunnison.toml -j $(THREADS) || status=1; \
+	echo "=== signoff gunnison, in the background into $(LOGS)/signoff.log"; \
+	signoff run signoff/gunnison.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	for step in flight flight-checks views; do \
+		echo "=== $$step"; $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	echo "=== signoff gunnison_flight"; \
+	signoff run signoff/gunnison_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(FLIGHT_LOGS)/signoff.log || status=1; \
+	wait $$base || status=1; \
+	echo "=== signoff gunnison"; tail -n 30 $(LOGS)/signoff.log; \
 	exit $$status
 
 # flight checks and hand-off views
