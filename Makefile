@@ -33,7 +33,7 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route finish clock-report ci-flow check-floorplan check-floorplan-bad test \
+.PHONY: synth floorplan pdn place cts global-route route eco wire-walk wire-walk-bad finish clock-report ci-flow check-floorplan check-floorplan-bad test \
 	four-state four-state-bad scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
 
 synth: $(OUT)/1_synth.v
@@ -43,6 +43,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 global-route: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_2_eco.odb
 finish: $(OUT)/6_final.odb
 
 # synthesis
@@ -97,12 +98,36 @@ $(OUT)/5_route.stamp: $(OUT)/5_1_grt.odb FORCE
 $(OUT)/5_route.odb: $(OUT)/5_route.stamp
 	$(call run,env IN=$(OUT)/5_1_grt.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
 
+# post-route repair, routed incrementally
+$(OUT)/5_2_eco.stamp: $(OUT)/5_route.odb FORCE
+	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl flow/eco.tcl constraints/gunnison_func.sdc,)
+
+$(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp
+	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_2_eco.log)
+
+# The router must read every stored wire of the ECO's input as drawn, and must not once extraction has reordered them.
+WIRE_DB ?= $(OUT)/5_route.odb
+
+wire-walk:
+	@mkdir -p $(LOGS)
+	$(call run,env DB=$(WIRE_DB) $(OPENROAD) scripts/wire_walk.tcl,$(LOGS)/wire_walk.log)
+	@grep -E '^(PASS|FAIL)' $(LOGS)/wire_walk.log
+
+wire-walk-bad:
+	@mkdir -p $(LOGS)
+	@if env DB=$(WIRE_DB) EXTRACT_FIRST=1 $(OPENROAD) scripts/wire_walk.tcl > $(LOGS)/wire_walk_bad.log 2>&1; then \
+		echo "wire walk passed $(WIRE_DB) after extraction"; exit 1; fi
+	@grep -E '^FAIL wire walk: [0-9]+ segments' $(LOGS)/wire_walk_bad.log || \
+		{ tail -n 20 $(LOGS)/wire_walk_bad.log; echo "wire walk failed, but not on diagonal segments"; exit 1; }
+
 # final database, GDS and hand-off views
-$(OUT)/6_final.stamp: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc,)
+$(OUT)/6_final.stamp: $(OUT)/5_2_eco.odb FORCE
+	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc,)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp
-	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+
+include eco/flight.mk
 
 # insertion and skew on the final database with its extracted parasitics
 clock-report: $(OUT)/6_final.odb

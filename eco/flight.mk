@@ -1,0 +1,23 @@
+# flight revision, an ECO on a copy of the base's final database
+FLIGHT_OUT ?= build/flight
+FLIGHT_SDC = constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
+	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
+
+.PHONY: flight
+flight: $(FLIGHT_OUT)/6_final.odb
+
+$(FLIGHT_OUT)/5_2_eco.stamp: $(OUT)/6_final.odb FORCE
+	@mkdir -p $(FLIGHT_OUT)/logs $(FLIGHT_OUT)/reports
+	$(call stamp,$(OUT)/6_final.odb flow/kit.tcl flow/eco.tcl eco/flight.tcl $(FLIGHT_SDC),)
+
+$(FLIGHT_OUT)/5_2_eco.odb: $(FLIGHT_OUT)/5_2_eco.stamp
+	cp $(OUT)/6_final.odb $(FLIGHT_OUT)/base.odb
+	$(call run,env IN=$(FLIGHT_OUT)/base.odb OUT=$@ REPORTS=$(FLIGHT_OUT)/reports THREADS=$(THREADS) \
+		$(OPENROAD) eco/flight.tcl,$(FLIGHT_OUT)/logs/5_2_eco.log)
+
+$(FLIGHT_OUT)/6_final.stamp: $(FLIGHT_OUT)/5_2_eco.odb FORCE
+	$(call stamp,$(FLIGHT_OUT)/5_2_eco.odb flow/kit.tcl flow/finish.tcl $(FLIGHT_SDC),)
+
+$(FLIGHT_OUT)/6_final.odb: $(FLIGHT_OUT)/6_final.stamp
+	$(call run,env IN=$(FLIGHT_OUT)/5_2_eco.odb OUT=$@ SDC=constraints/gunnison_flight_func.sdc THREADS=$(THREADS) \
+		$(OPENROAD) flow/finish.tcl,$(FLIGHT_OUT)/logs/6_finish.log)

@@ -1,0 +1,462 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+set eco_script [file normalize [info script]]
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set threads [setting THREADS 1]
+
+# Splits report_check_types output into counts and worst values by section.
+proc electrical_figures {text} {
+    set figures [dict create slew_pins 0 slew_worst_ns 0 cap_pins 0 cap_worst_pf 0 slew_nets 0]
+    set section ""
+    set slow_nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^max slew} $line]} {
+            set section slew
+        } elseif {[regexp {^max capacitance} $line]} {
+            set section cap
+        } elseif {[regexp {^max fanout} $line]} {
+            set section ""
+        } elseif {$section ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit value]} {
+            dict incr figures ${section}_pins
+            set key [expr {$section eq "slew" ? "slew_worst_ns" : "cap_worst_pf"}]
+            if {$value > [dict get $figures $key]} {
+                dict set figures $key $value
+            }
+            if {$section eq "slew"} {
+                set object [get_pins -quiet $pin]
+                if {$object eq ""} {
+                    set object [get_ports -quiet $pin]
+                    set net [get_nets -quiet $pin]
+                } else {
+                    set net [get_nets -quiet -of_objects $object]
+                }
+                if {$net ne ""} {
+                    dict set slow_nets [get_full_name $net] 1
+                }
+            }
+        }
+    }
+    dict set figures slew_nets [dict size $slow_nets]
+    return $figures
+}
+
+proc endpoint_count {min_max scene} {
+    set ends [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set pins {}
+    foreach path_end $ends {
+        if {[sta::time_sta_ui [$path_end slack]] < 0} {
+            lappend pins [get_full_name [$path_end pin]]
+        }
+    }
+    return $pins
+}
+
+# judging session
+# One database with one SDC, extracted here unless its SPEFs exist. Extraction rewrites every wire of the
+# database in memory, so it never runs in the session that routes.
+if {[info exists ::env(ECO_JUDGE)]} {
+    set spef [require_env ECO_SPEF]
+    read_db $::env(ECO_JUDGE)
+    read_corners
+    if {![file exists ${spef}_slow.spef] || ![file exists ${spef}_fast.spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+        write_spef $spef.spef
+        set channel [open $spef.spef]
+        set nominal [read $channel]
+        close $channel
+        # same corner scaling as the hand-off views
+        foreach {corner scale} {slow 1.12 fast 0.88} {
+            if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
+                error "$spef.spef has no *C_UNIT 1 PF line to scale"
+            }
+            set channel [open ${spef}_$corner.spef w]
+            puts -nonewline $channel $scaled
+            close $channel
+        }
+        unset nominal scaled
+        file delete $spef.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc [require_env ECO_SDC]
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${spef}_$corner.spef
+    }
+
+    set setup_pins [endpoint_count max slow]
+    set hold_pins [lsort -unique [concat [endpoint_count min fast] [endpoint_count min slow]]]
+    tee -quiet -variable checks [list report_check_types -max_slew -max_capacitance -violators -digits 3]
+    set figures [electrical_figures $checks]
+    dict set figures setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+    dict set figures setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
+    dict set figures setup_endpoints [llength $setup_pins]
+    dict set figures hold_wns_fast_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+    dict set figures hold_wns_slow_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
+    dict set figures hold_endpoints [llength $hold_pins]
+
+    set channel [open [require_env ECO_FIGURES] w]
+    dict for {name value} $figures {
+        puts $channel "$name $value"
+    }
+    close $channel
+    exit
+}
+
+set in [require_env IN]
+set out [require_env OUT]
+set reports [setting REPORTS build/gunnison/reports]
+file mkdir $reports
+set stage [file rootname [file tail $out]]
+set sdc [setting SDC constraints/gunnison_func.sdc]
+set judge_sdcs [setting JUDGE_SDC $sdc]
+
+proc judge {db spef} {
+    global eco_script threads judge_sdcs
+    set result [dict create]
+    foreach judge_sdc $judge_sdcs {
+        set mode [file rootname [file tail $judge_sdc]]
+        set figures $spef.$mode.txt
+        file delete $figures
+        exec env ECO_JUDGE=$db ECO_SPEF=$spef ECO_SDC=$judge_sdc ECO_FIGURES=$figures \
+            openroad -exit -no_init -threads $threads $eco_script >@ stdout 2>@ stderr
+        if {![file exists $figures]} {
+            error "the judging session wrote no $figures"
+        }
+        set channel [open $figures]
+        foreach line [split [string trim [read $channel]] \n] {
+            dict set result $mode [lindex $line 0] [lindex $line 1]
+        }
+        close $channel
+    }
+    return $result
+}
+
+# figures before the change
+set before_spef $reports/${stage}_before
+file delete ${before_spef}_slow.spef ${before_spef}_fast.spef
+set before [judge $in $before_spef]
+
+read_db $in
+read_corners
+set ::clock_tree_built 1
+read_sdc $sdc
+# Test controls stay free, as at global route, so that shift paths get hold repair too.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# parasitics
+# Nets keep their extracted parasitics, and the nets that the repair changes get placement estimates. The
+# estimates must come first and the fill must be out before them, or the repair stops with EST-0104. Global-route
+# estimates from the stored guides stop repair_design with RSZ-0074 on nets whose guides miss a pin.
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner ${before_spef}_$corner.spef
+}
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# same adjustments as the global route stage
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# frozen objects
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set code {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend code [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $code
+}
+
+proc frozen_state {} {
+    global block
+    set state [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    dict set state clock_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+                }
+            }
+            dict set state clock_pins [$net getName] [lsort $pins]
+            dict set state clock_wires [$net getName] [wire_signature $net]
+        }
+        if {[$net isSpecial]} {
+            set boxes 0
+            foreach swire [$net getSWires] {
+                incr boxes [llength [$swire getWires]]
+            }
+            dict set state grid [$net getName] $boxes
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set state macros [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set state pins [$bterm getName] [list [[$bterm getNet] getName] [lsort $boxes]]
+    }
+    return $state
+}
+
+set clock_insts {}
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    incr clock_nets
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set clock_insts [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+# Clock gates stay free, since a dont_touch cell also refuses buffers on its enable inputs (RSZ-3006).
+# Nothing resizes them, because both gate cells are on the dont_use list.
+dict for {name inst} $clock_insts {
+    set data_inputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            incr data_inputs
+        }
+    }
+    if {$data_inputs == 0} {
+        set_dont_touch [get_cells $name]
+    }
+}
+if {$clock_nets == 0} {
+    error "no net of $in is marked as a clock net"
+}
+puts "frozen: $clock_nets clock nets, [dict size $clock_insts] clock cells"
+
+set frozen_before [frozen_state]
+
+# cells and connections before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# repair
+# Without a global router behind it, repair_timing on extracted parasitics crashes in the router's callback of
+# the first resize (GRouteDbCbk::instItermsDirty), so the incremental route starts first.
+global_route -start_incremental
+repair_design -slew_margin [setting SLEW_MARGIN 20] -cap_margin [setting CAP_MARGIN 20]
+set only_add_and_resize {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -repair_tns 100 -setup_margin [setting SETUP_MARGIN 0.05] {*}$only_add_and_resize
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.05] {*}$only_add_and_resize
+
+# Only new and resized cells are legalized. Every other cell is locked and keeps its site.
+set unlocked 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        incr unlocked
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+        $inst setPlacementStatus [lindex [dict get $cells_before $name] 4]
+    }
+}
+check_placement -verbose
+
+# changes
+set added 0
+set resized 0
+set moved 0
+set removed 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        dict set changed_insts $name 1
+        continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        dict set changed_insts $name 1
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+        dict set changed_insts $name 1
+    }
+}
+dict for {name value} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+        incr placed
+    }
+}
+set move_limit [setting MOVE_LIMIT 1.0]
+if {[dict size $changed_insts] > $move_limit * $placed} {
+    error "[dict size $changed_insts] instances added, resized or moved, over $move_limit of $placed placed cells"
+}
+
+# Every net whose pins changed or moved loses its wires, and the router keeps the rest.
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        lappend touched $net
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $added added, $resized resized, $moved moved, $removed removed; [llength $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+
+# detailed route
+proc route_details {} {
+    global reports stage router_log
+    tee -variable router_log [list detailed_route -output_drc $reports/${stage}_drc.rpt \
+        -drc_report_iter_step 5 -verbose 1]
+}
+
+route_details
+
+# antennas, as in the route stage
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    check_placement -verbose
+    route_details
+}
+set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+
+set violations unknown
+foreach line [split $router_log \n] {
+    regexp {Number of violations = (\d+)} $line -> violations
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $out
+
+# frozen objects after the change
+set frozen_after [frozen_state]
+set frozen_misses {}
+foreach part {clock_pins clock_cells macros pins grid} {
+    dict for {name value} [dict get $frozen_before $part] {
+        if {![dict exists $frozen_after $part $name] || [dict get $frozen_after $part $name] ne $value} {
+            lappend frozen_misses "$part $name"
+        }
+    }
+    if {[dict size [dict get $frozen_after $part]] != [dict size [dict get $frozen_before $part]]} {
+        lappend frozen_misses "$part count"
+    }
+}
+set clock_wires_changed 0
+dict for {name value} [dict get $frozen_before clock_wires] {
+    if {![dict exists $frozen_after clock_wires $name] || [dict get $frozen_after clock_wires $name] ne $value} {
+        incr clock_wires_changed
+    }
+}
+
+set after_spef $reports/${stage}_after
+file delete ${after_spef}_slow.spef ${after_spef}_fast.spef
+set after [judge $out $after_spef]
+
+# summary
+set lines [list \
+    "route_violations $violations" \
+    "antenna_violations $antennas" \
+    "instances_added $added" \
+    "instances_resized $resized" \
+    "instances_moved $moved" \
+    "instances_removed $removed" \
+    "instances_changed [dict size $changed_insts]" \
+    "placed_standard_cells $placed" \
+    "nets_rerouted [llength $touched]" \
+    "clock_wires_changed $clock_wires_changed" \
+    "frozen_misses [llength $frozen_misses]"]
+dict for {mode figures} $before {
+    dict for {name value} $figures {
+        lappend lines "$mode.$name $value [dict get $after $mode $name]"
+    }
+}
+set channel [open $reports/$stage.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+foreach miss $frozen_misses {
+    puts "frozen object changed: $miss"
+}
+if {[llength $frozen_misses] > 0} {
+    file rename -force $out [file rootname $out]_rejected.odb
+    error "[llength $frozen_misses] frozen objects changed; the database is kept as [file rootname $out]_rejected.odb"
+}
