@@ -52,7 +52,7 @@ proc diagonal_segments {block} {
                 lappend found [list [$net getName] $begin $end]
             }
         }
-        $decoder delete
+        $decoder -delete
     }
     return $found
 }
