@@ -289,3 +289,21 @@ and the sign-off decks for the routed base.
      - 0
      - see record
      - 58%
+   * - :doc:`eco_stage`, ECO stage on the routed base, flow extraction
+     - 38,816 cells
+     - ECO stage, routed again
+     - +0.002
+     - 0
+     - -0.003
+     -
+     - 0 (router)
+     -
+   * - :doc:`eco_stage`, ECO stage on the routed base, sign-off
+     - 38,816 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.203
+     -
+     - +0.009
+     -
+     - 0 (router)
+     -

@@ -63,11 +63,13 @@ the project's scan shift, four-state and floorplan checks.
 Open, each in `signoff/pending` with its figure: setup at the slow corner,
 transition and SRAM pin capacitance, clock skew and insertion at the slow
 corner, the planned cell count of the locked limits,
-and the factor engine's accuracy on near-copied bands. No post-route ECO
-stage is part of the flow yet. A repair_design trial on the routed
-database mended 69 of the 72 slew pins and 6 of the 9 SRAM pins, but the
-router then rerouted the block and setup fell to -0.493 ns, so it was not
-adopted (runs/routed_base.rst). The flight revision has not been started.
+and the factor engine's accuracy on near-copied bands. A post-route ECO
+stage (`flow/eco.tcl`) now runs between routing and finishing. On a copy
+of the routed base it closed setup at sign-off (+0.203 ns) and left 3
+slew pins and 5 SRAM pins over their limits (runs/eco_stage.rst). The
+figures in the table above are still those of the routed base without it.
+The flight revision's ECO (`make flight`) has been tried on the routed
+base (runs/flight_eco.rst).
 
 **RTL freeze** is declared at commit 76e3916. The RTL and `design.json`
 have not changed since 414a25a. From here on, an RTL change needs a reason
@@ -99,11 +101,12 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | --- | --- |
 | `make test` | the test command: both model self-checks and the floorplan check on a ports-and-banks netlist, once clean and once with a pin moved, which must fail |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, placement and scan chains into `build/gunnison/` |
-| `make finish` | clock tree, global and detailed routing, extraction, hand-off views and GDS |
+| `make finish` | clock tree, global and detailed routing, the post-route ECO stage, extraction, hand-off views and GDS |
+| `make flight` | the flight revision, an ECO on a copy of the base's final database, into `build/flight/` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff` | the whole flow, every own check and `signoff run signoff/gunnison.toml` |
-| `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget` | the own checks, each with a `-bad` run that must fail where one exists |
+| `make scan-shift`, `make four-state`, `make clock-report`, `make eco-budget`, `make wire-walk` | the own checks, each with a `-bad` run that must fail where one exists |
 | `bash .ci/run` | continuous integration |
 
 Each stage is redone only when the content of its inputs changes. Set
@@ -119,6 +122,7 @@ Each stage is redone only when the content of its inputs changes. Set
 | `tests/cases/` | vectors written by `model/make_cases.py`, and a ports-and-banks netlist |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
+| `eco/` | the flight revision's ECO settings and make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, row, factoring, floorplan, crossings, model and design review |
