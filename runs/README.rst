@@ -307,3 +307,21 @@ and the sign-off decks for the routed base.
      -
      - 0 (router)
      -
+   * - :doc:`flight_eco`, flight trial on the routed base, flow extraction with the flight SDC
+     - 38,816 cells
+     - flight ECO, routed again
+     - -0.012
+     - -0.012
+     - -0.021
+     -
+     - 0 (router)
+     -
+   * - :doc:`flight_eco`, flight trial on the routed base, sign-off with the base's limits
+     - 38,816 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.191
+     -
+     - +0.011
+     -
+     - 0 (router)
+     -

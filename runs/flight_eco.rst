@@ -1,0 +1,119 @@
+Flight revision ECO
+===================
+
+The flight revision is the base design with two tighter limits: hold is
+timed with 60 ps of uncertainty and core nets must switch within 1.0 ns
+(``constraints/gunnison_flight_func.sdc`` and
+``constraints/gunnison_flight_shift.sdc``). It is made by an ECO on a copy
+of the base's final database, which may add and resize cells and nothing
+else. Function, macros, pins, the power grid and the clock tree stay as
+they are, and at most 3% of the placed cells may change.
+
+``make flight`` copies ``$(OUT)/6_final.odb`` into ``$(FLIGHT_OUT)``
+(``build/flight`` by default), runs ``eco/flight.tcl`` on the copy and
+finishes the result with ``flow/finish.tcl`` and the flight func SDC.
+``eco/flight.tcl`` only sets the flight's constraints, a 10% slew margin
+and the 3% limit, and then runs the base's ECO stage (``flow/eco.tcl``), so
+the repair, placement, routing and checks are the same code
+(runs/eco_stage.rst). The repair reads the func SDC with the test controls
+free, so that shift paths get hold repair too, and the result is judged in
+both modes. Repair moves that remove cells, swap pins or clone gates are
+off, so the netlist changes only by added buffers and delay cells and by
+resized cells.
+
+Trial on the routed base
+------------------------
+
+The ECO was tried on a copy of the routed base's ``6_final.odb``, which
+has no ECO stage, so the trial also carries the base stage's repair. It
+was run by hand into ``build/flight1`` on two threads (``IN`` the copy,
+``OUT=build/flight1/5_2_eco.odb``, ``openroad ... eco/flight.tcl``), and
+finished with ``flow/finish.tcl`` and ``SDC=constraints/gunnison_flight_func.sdc``.
+The flight's own sign-off configuration does not exist yet.
+
+The repair found 166 slew, 40 capacitance and 4 fanout violations at the
+flight limit with its margin, and 68 hold endpoints::
+
+    [INFO RSZ-0039] Resized 109 instances.
+    [INFO RSZ-0038] Inserted 90 buffers in 171 nets.
+    [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 68 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    eco: 159 added, 109 resized, 62 moved, 0 removed; 648 nets rerouted
+
+That is 268 changed instances against the limit of 1,453 (3% of 48,443),
+and against the 261 that ``make eco-budget`` estimated on the routed base.
+Detailed routing started with 2,704 violations near the changes and ended
+with 0. Three rounds of antenna repair added 63 diodes, and the last check
+found no violation. The frozen check found no change to pins, macros,
+grid, clock cells or clock connections, but the router redrew parts of 71
+clock nets. The run took 84 minutes on two threads.
+
+.. list-table:: flow extraction, flight SDC, judging sessions before and after
+   :header-rows: 1
+
+   * - figure
+     - routed base
+     - flight trial
+   * - hold endpoints under 0 with 60 ps uncertainty, func (shift)
+     - 33 (31)
+     - 1 (0)
+   * - hold WNS, fast corner, func (shift)
+     - -0.040 ns (-0.040 ns)
+     - -0.021 ns (+0.041 ns)
+   * - hold WNS, slow corner, func
+     - -0.019 ns
+     - +0.081 ns
+   * - nets over 1.0 ns (pins)
+     - 105 (520), worst 1.860 ns
+     - 2 (7), worst 1.050 ns
+   * - pins over their capacitance limit
+     - 9, worst 93 fF
+     - 3, worst 72 fF
+   * - setup WNS, slow corner, func
+     - -0.438 ns, 5 endpoints
+     - -0.012 ns, 1 endpoint
+   * - instances added, resized, moved
+     -
+     - 159 (before routing) and 63 diodes, 109, 62 (all of them resized)
+   * - added cell area
+     -
+     - 3,114 um2, 0.41% of the cell area (2,820 um2 of new cells, 343 of
+       them diodes, and 294 um2 from resizes)
+
+Sign-off judged the finished trial with the base's configuration
+(``signoff run signoff/gunnison.toml -D build=flight1 --only
+slack,electrical --out build/so-flight1 -j 4``)::
+
+    OPEN  electrical   15 of 19 items passed, 133 s
+            fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_train_accum.bank[3].u_sram.u_macro/A_DOUT[22] 71.66 fF (at most 64), ...
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_train_accum.bank[3].u_sram.u_macro/A_DOUT[22] 64.6 fF (at most 64)
+    PASS  slack        39 of 39 items passed, 133 s
+    figures: period_ns=8.7 setup_slack_ns=0.19131 hold_slack_ns=0.010895
+    SIGNOFF PARTIAL gunnison (not signed off): 1 passed; open: electrical; ...
+
+Setup passes at every corner (+0.191 ns at the slow corner), and no pin is
+over the base's 1.5 ns. The worst hold slack, +0.011 ns in func at the
+fast corner, is taken with the base's 40 ps of uncertainty, so with the
+flight's 60 ps the same path would miss by about 9 ps. Sign-off's slew
+report lists only the pin of least slack against its own limit (an SRAM
+``A_MEN`` pin at 0.56 ns against 0.595 ns), so the count of pins over
+1.0 ns could not be read from it. The flow's extraction gives 7 pins on 2
+nets over 1.0 ns, worst 1.050 ns. Three SRAM read-data pins of
+``u_train_accum.bank[3]`` stay over 64 fF, as on the base stage's run.
+
+Not checked
+-----------
+
+The flight was not built by ``make flight``: the trial was run by hand on
+a copy of the routed base's final database, because the base's stamps
+predate the last change to its SDC. The Makefile rules in
+``eco/flight.mk`` were read with ``make -n`` only. The flight's own
+sign-off configuration does not exist yet, so sign-off judged the trial
+with the base's configuration, whose limits are the base's (1.5 ns, 40 ps
+of hold uncertainty). Its slews were read against 1.0 ns by eye, from its
+own reports, and its hold figures are not the flight's. Only slack and
+electrical were judged. The one remaining hold endpoint, the setup miss and
+the nets over 1.0 ns were not repaired in a second round. Function was not
+checked (no equivalence or gate simulation on the flight netlist), and the
+router's changes to 71 clock nets were not measured for skew.
