@@ -17,9 +17,8 @@ Hand-off views
 --------------
 
 ``make views`` finishes the base in ``$(OUT)`` and the flight revision in
-``$(FLIGHT_OUT)`` (default ``build/flight``, from the routed database
-``$(FLIGHT_ROUTED)`` that ``make flight`` writes, by default
-``5_route.odb`` there), copies the views of each into
+``$(FLIGHT_OUT)`` (default ``build/flight``, which ``make flight`` makes from
+the base's final database), copies the views of each into
 a ``views/`` folder of its build folder, and runs ``make check-views``. That
 check fails unless every view below exists, is not empty and is read
 without error: the GDS by KLayout with ``gunnison`` as its only top cell,

@@ -1,21 +1,8 @@
-# flight revision
-FLIGHT_OUT ?= build/flight
-FLIGHT_ROUTED ?= $(FLIGHT_OUT)/5_route.odb
-FLIGHT_SDC = constraints/gunnison_flight_func.sdc
+# flight revision, made by eco/flight.mk
 FLIGHT_LOGS = $(FLIGHT_OUT)/logs
 FLIGHT_REPORTS = $(FLIGHT_OUT)/reports
 
-.PHONY: flight-finish views check-views check-views-bad compare-sdc compare-sdc-bad
-
-# final database and views of the flight, from the routed database that the flight ECO writes
-$(FLIGHT_OUT)/6_final.stamp: $(FLIGHT_ROUTED) FORCE
-	$(call stamp,$(FLIGHT_ROUTED) flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc $(FLIGHT_SDC),)
-
-$(FLIGHT_OUT)/6_final.odb: $(FLIGHT_OUT)/6_final.stamp
-	@mkdir -p $(FLIGHT_LOGS)
-	$(call run,env IN=$(FLIGHT_ROUTED) OUT=$@ SDC=$(FLIGHT_SDC) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(FLIGHT_LOGS)/6_finish.log)
-
-flight-finish: $(FLIGHT_OUT)/6_final.odb
+.PHONY: views check-views check-views-bad compare-sdc compare-sdc-bad
 
 # flight checks, the flight database against the base database
 FLIGHT_BASE_DB ?= $(OUT)/6_final.odb
@@ -134,7 +121,7 @@ check-views-bad:
 COMPARE_SDC = env THREADS=$(THREADS) $(OPENROAD) scripts/compare_sdc.tcl
 
 compare-sdc:
-	@status=0; for pair in $(OUT):constraints/gunnison_func.sdc $(FLIGHT_OUT):$(FLIGHT_SDC); do \
+	@status=0; for pair in $(OUT):constraints/gunnison_func.sdc $(FLIGHT_OUT):constraints/gunnison_flight_func.sdc; do \
 		folder=$${pair%%:*}; mkdir -p $$folder/logs; log=$$folder/logs/compare_sdc.log; \
 		env VIEWS=$$folder/views REFERENCE_SDC=$${pair#*:} $(COMPARE_SDC) > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \

@@ -289,3 +289,39 @@ and the sign-off decks for the routed base.
      - 0
      - see record
      - 58%
+   * - :doc:`eco_stage`, ECO stage on the routed base, flow extraction
+     - 38,816 cells
+     - ECO stage, routed again
+     - +0.002
+     - 0
+     - -0.003
+     -
+     - 0 (router)
+     -
+   * - :doc:`eco_stage`, ECO stage on the routed base, sign-off
+     - 38,816 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.203
+     -
+     - +0.009
+     -
+     - 0 (router)
+     -
+   * - :doc:`flight_eco`, flight trial on the routed base, flow extraction with the flight SDC
+     - 38,816 cells
+     - flight ECO, routed again
+     - -0.012
+     - -0.012
+     - -0.021
+     -
+     - 0 (router)
+     -
+   * - :doc:`flight_eco`, flight trial on the routed base, sign-off with the base's limits
+     - 38,816 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.191
+     -
+     - +0.011
+     -
+     - 0 (router)
+     -
