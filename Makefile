@@ -44,7 +44,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 global-route: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
-eco: $(OUT)/5_2_eco.odb
+eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
 
 # synthesis
@@ -107,6 +107,14 @@ $(OUT)/5_2_eco.stamp: $(OUT)/5_route.odb FORCE
 $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp
 	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_2_eco.log)
 
+# A second round repairs what the first one's routing broke. On one trial the first round's routing left an
+# SRAM read-data net at 67 fF that had passed before it.
+$(OUT)/5_3_eco.stamp: $(OUT)/5_2_eco.odb FORCE
+	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl constraints/gunnison_func.sdc,)
+
+$(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.stamp
+	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_3_eco.log)
+
 # The router must read every stored wire of the ECO's input as drawn, and must not once extraction has reordered them.
 WIRE_DB ?= $(OUT)/5_route.odb
 
@@ -123,11 +131,11 @@ wire-walk-bad:
 		{ tail -n 20 $(LOGS)/wire_walk_bad.log; echo "wire walk failed, but not on diagonal segments"; exit 1; }
 
 # final database, GDS and hand-off views
-$(OUT)/6_final.stamp: $(OUT)/5_2_eco.odb FORCE
-	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc,)
+$(OUT)/6_final.stamp: $(OUT)/5_3_eco.odb FORCE
+	$(call stamp,$(OUT)/5_3_eco.odb flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc,)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp
-	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+	$(call run,env IN=$(OUT)/5_3_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
 include eco/flight.mk
 
