@@ -21,10 +21,10 @@ export PDK_ROOT FLOW_HOME NUM_CLASSES DESIGN_JSON STDCELL_SLOW_LIB SRAM_DIR DONT
 
 # Each stage keeps a hash of the files and settings it reads, and the stamp is
 # rewritten only when that hash changes, so dates alone never rerun a stage.
+# The hash goes to a file of the shell's own, since sign-off's parallel steps walk the same stamps.
 define stamp
 	@mkdir -p $(dir $@) $(LOGS) $(REPORTS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # Runs one tool into its log and shows the end of the log when it fails.
@@ -331,26 +331,30 @@ four-state-netlist-bad:
 
 OWN_CHECKS += four-state-netlist four-state-netlist-bad
 
-# Both revisions: the base's own checks, then its sign-off in the background while the flight revision is
-# made, its own checks run and the views gathered, then the flight's sign-off. Every step runs, whatever an
-# earlier one gave, and the target fails if any of them fails. SIGNOFF_ARGS can add --record or --release.
+# Both revisions, side by side once the base is finished: the base's sign-off, the flight revision with its
+# own checks, the views and its sign-off, and the base's own checks. Every step runs, whatever another gave,
+# and the target fails if any of them fails. SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_THREADS ?= 6
 
 signoff: finish
 	@mkdir -p $(LOGS) $(FLIGHT_LOGS); status=0; \
-	for check in $(OWN_CHECKS); do \
-		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	echo "=== signoff gunnison, in the background into $(LOGS)/signoff.log"; \
+	echo "=== signoff gunnison, into $(LOGS)/signoff.log"; \
 	signoff run signoff/gunnison.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
-	for step in flight flight-checks views; do \
-		echo "=== $$step"; $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	echo "=== flight, its checks, the views and signoff gunnison_flight, into $(FLIGHT_LOGS)/signoff.log"; \
+	{ flight=0; \
+	  $(MAKE) --no-print-directory flight || flight=1; \
+	  signoff run signoff/gunnison_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(FLIGHT_LOGS)/signoff.log 2>&1 & run=$$!; \
+	  for step in flight-checks views; do \
+	    echo "=== $$step"; $(MAKE) --no-print-directory THREADS=2 $$step || { echo "FAIL $$step"; flight=1; }; \
+	  done; \
+	  wait $$run || flight=1; exit $$flight; } & flight=$$!; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; $(MAKE) --no-print-directory THREADS=2 $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	echo "=== signoff gunnison_flight"; \
-	signoff run signoff/gunnison_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(FLIGHT_LOGS)/signoff.log || status=1; \
+	wait $$flight || status=1; \
 	wait $$base || status=1; \
-	echo "=== signoff gunnison"; tail -n 30 $(LOGS)/signoff.log; \
+	for log in $(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log; do echo "=== $$log"; tail -n 30 $$log; done; \
 	exit $$status
 
 # flight checks and hand-off views
