@@ -114,6 +114,6 @@ with the base's configuration, whose limits are the base's (1.5 ns, 40 ps
 of hold uncertainty). Its slews were read against 1.0 ns by eye, from its
 own reports, and its hold figures are not the flight's. Only slack and
 electrical were judged. The one remaining hold endpoint, the setup miss and
-the nets over 1.0 ns were not repaired in a second round. Function was not
+the nets over 1.0 ns were not repaired in a second round. ``make eco-budget`` was not run on the trial's result. Function was not
 checked (no equivalence or gate simulation on the flight netlist), and the
 router's changes to 71 clock nets were not measured for skew.
