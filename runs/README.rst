@@ -325,3 +325,48 @@ and the sign-off decks for the routed base.
      -
      - 0 (router)
      -
+   * - :doc:`clock_balance`, balanced tree on the routed base's placement
+     - 38,816 cells
+     - clock tree, placement estimate
+     - -0.191
+     - -1.082
+     - +0.036
+     -
+     - not run
+     - 60%
+   * - :doc:`fanout_trees`, buffer trees in place of placement chains
+     - 40,218 cells
+     - clock tree, placement estimate
+     - -0.071
+     - -0.316
+     - +0.032
+     - 0.157
+     - not run
+     - 59.5% placed
+   * - :doc:`closure_base`, balanced tree and fitted layer RC (``build/n1``), sign-off
+     - 40,218 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.201
+     -
+     - -0.014 (slow corner)
+     - 0
+     - 0 (router)
+     - 58.6% placed
+   * - :doc:`closure_base`, rebuffer chains taken out (``build/n3``), sign-off
+     - 40,218 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.253
+     -
+     - -0.017 (slow corner)
+     - 0
+     - 0 (router)
+     - 58.6% placed
+   * - :doc:`closure_base`, one ECO round on ``build/n3`` (``build/e3``), sign-off
+     - 40,218 cells
+     - GDS, signoff run (slack and electrical only)
+     - +0.024
+     -
+     - +0.060
+     - 0
+     - 0 (router)
+     - 58.6% placed

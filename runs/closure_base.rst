@@ -1,0 +1,105 @@
+Base closure on the present netlist
+===================================
+
+The factor engine's Q0.40 change (bench run ``accuracy``) brought the
+netlist to 40,218 logic cells, and the outline stayed as frozen
+(``CELL_AREA`` = 595,492 um2, 53.5% at the start). Three routed runs led
+to the flow of the final run. Each was judged with ``signoff run
+signoff/gunnison.toml --only slack,electrical`` and
+``scripts/clock_report.tcl`` on its own extraction.
+
+Balanced tree and fitted layer RC
+---------------------------------
+
+``build/n1``: the balanced clock tree (record "Clock tree: leaf
+balancing") and the layer values fitted to extraction (record "Layer RC
+fitted to extraction"), four threads. The tree stage ended at setup
+-0.036 ns on the placement estimate, and the global-route repair at
+-0.223 ns. Its worst path ran through 30 ``rebuffer`` cells in a row, each
+driving the next, that the setup repair had strung on one lane's
+multiplier path::
+
+     2    0.02    0.31    0.36    6.20 ^ _39142_/Y (sg13g2_o21ai_1)
+     1    0.01    0.07    0.23    6.43 ^ rebuffer15789/X (sg13g2_buf_1)
+     1    0.01    0.06    0.13    6.56 ^ rebuffer15788/X (sg13g2_buf_1)
+     ...
+     1    0.00    0.04    0.11   10.04 ^ rebuffer15761/X (sg13g2_buf_1)
+
+The routed database still signed off setup at +0.201 ns. It left 28 pins
+over 1.5 ns (worst 1.96 ns), 4 over their capacitance limit (an SRAM
+read-data pin at 68 fF) and one hold miss at the slow corner
+(``u_train_accum.bank[0].wdata[24]_reg`` to the SRAM's ``A_DIN[24]``,
+-0.014 ns).
+
+Rebuffer chains taken out
+-------------------------
+
+``flow/global_route.tcl`` now takes out every chain of three or more
+``rebuffer`` cells after the setup repair and repairs again without new
+buffers. On the tree-stage database of ``build/n1``::
+
+    rebuffer chains: 34 buffers in chains of three or more
+    repaired_setup_wns_ns 0.023
+    repaired_setup_tns_ns 0.000
+    repaired_hold_wns_ns 0.048
+
+``build/n3`` routed that database (four threads) and signed off setup at
++0.253 ns. Hold missed at the slow corner on three SRAM data inputs
+(-0.017 ns) and at the typical corner on two (-0.001 ns), and 31 pins
+stayed over 1.5 ns (worst 1.887 ns) on seven nets, among them a
+``sg13g2_buf_1`` in the channel whose net the extraction put at 307 fF where
+the placement estimate gave 100 fF.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` (record "Post-route ECO stage") on ``build/n3``'s routed
+database, four threads, into ``build/e3``::
+
+    eco: 42 added, 27 resized, 21 moved, 0 removed; 157 nets rerouted
+
+.. list-table:: sign-off, slack and electrical
+   :header-rows: 1
+
+   * - figure
+     - ``build/n1``
+     - ``build/n3``
+     - ``build/e3``
+   * - setup WNS, slow corner
+     - +0.201 ns
+     - +0.253 ns
+     - +0.024 ns
+   * - hold WNS, every corner
+     - -0.014 ns (slow)
+     - -0.017 ns (slow)
+     - +0.060 ns
+   * - pins over 1.5 ns
+     - 28 (worst 1.96 ns)
+     - 31 (worst 1.887 ns)
+     - 0
+   * - pins over their capacitance limit
+     - 4 (worst 307 fF on 300 fF)
+     - 0
+     - 1 (``u_train_accum.bank[3]`` ``A_DOUT[3]``, 67.06 fF on 64 fF)
+   * - slow skew, extracted
+     - 0.526 ns
+     - 0.482 ns
+     - not run
+   * - slow insertion, extracted
+     - 2.570 ns
+     - 2.550 ns
+     - not run
+
+The one miss of ``build/e3`` had passed before the ECO stage, and came
+from its own routing. The flow therefore runs the stage twice
+(``5_2_eco.odb``, then ``5_3_eco.odb``), in the base and in the flight
+revision, and the second round repairs what the first one's routing
+broke. The ECO stage also cost 0.23 ns of setup at sign-off, which leaves
+little margin. It added 26 hold buffers, but the paths that lost the setup
+were not traced.
+
+Final run
+---------
+
+See the README's target table and ``runs/signoff.csv`` for the run of
+``make signoff`` from a clean checkout.
