@@ -101,5 +101,62 @@ were not traced.
 Final run
 ---------
 
-See the README's target table and ``runs/signoff.csv`` for the run of
-``make signoff`` from a clean checkout.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+commit d7335cb into an empty build folder. Placement, the tree and the
+global route gave the same figures as ``build/n1`` and the rebuffer trial
+on four threads (tree stage -0.036 ns, global route +0.023 ns after the
+chains came out), and the routed database the same as ``build/n3``. The two
+ECO rounds, flow extraction (judging sessions, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - first round
+     - second round
+   * - instances added, resized, moved
+     -
+     - 42, 27, 21
+     - 6, 1, 0
+   * - nets routed again
+     -
+     - 157
+     - 13
+   * - setup WNS, slow corner
+     - -0.003 ns
+     - -0.206 ns
+     - +0.027 ns
+   * - hold WNS, fast and slow corners
+     - -0.011 ns, -0.052 ns
+     - +0.048 ns, +0.111 ns
+     - +0.051 ns, +0.126 ns
+   * - pins over 1.5 ns
+     - 31 (worst 1.892 ns)
+     - 0
+     - 0
+   * - pins over their capacitance limit
+     - 0
+     - 1 (67 fF)
+     - 1 (67 fF)
+
+The second round repaired the setup that the first round's routing had
+cost, but not the capacitance pin. ``u_train_accum.bank[3]``'s
+``A_DOUT[3]``, at (642.9, 322.7) on the bank's south edge, drives a single
+``sg13g2_buf_4`` (``wire13273``) that the repair after global route had put
+at (841.9, 287.3) in the channel, 200 um east, so the pin carries that
+wire (67.06 fF against its 64 fF limit at the slow corner). The ECO's
+``repair_design`` found the violation in both rounds and left it. A buffer
+or register within reach of each read-data pin, placed before the tree, is
+the fix that the placement needs, and it was not tried.
+
+The clock report on the final database's extraction::
+
+    PASS slow insertion 2.544 ns, limit 3.00
+    PASS slow skew 0.480 ns, limit 0.60
+    PASS slow clock transition 0.234 ns at clkbuf_leaf_8_clk_tap_east_south_net/A, limit 0.50
+    PASS typ skew 0.306 ns, limit 0.60
+    PASS fast skew 0.203 ns, limit 0.60
+
+The sign-off verdicts of that run are in the README's target table and in
+``runs/signoff.csv``.

@@ -36,6 +36,8 @@ switch $kind {
         if {$inst eq "NULL"} {
             error "the block has no clk_trunk_3 buffer"
         }
+        # The ECO stage leaves the clock cells dont_touch, which refuses a new master.
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
     }
     macro {
