@@ -61,7 +61,9 @@ First review
        the ECO may not touch.
      - serious
      - The clock tree is built to a transition of at most 0.5 ns.
-     - clock-tree run: worst clock transition 0.351 ns at the slow corner
+     - ``make flight-clock-transition`` on the flight revision of the final
+       run: 0 of 1,930 clock nets over 1.0 ns, worst 0.238 ns at the slow
+       corner
    * - DR-06
      - Two pixels back to back from idle: the second waits in the spare
        buffer and its label comes 987 cycles after its last band.
@@ -98,7 +100,10 @@ First review
      - serious
      - Free sites beside SRAM inputs and in every lane. The ECO's size is
        estimated on the first routed base.
-     - first routed base (not yet made)
+     - flight revision of the final run: 75 of 50,358 placed cells moved
+       (budget 1,511), 131 added cells of 1,756 um2 (limit 79,851 um2),
+       hold met with 60 ps; 9 pins on one scan-enable net stay over 1.0 ns
+       (runs record "Flight revision ECO")
    * - DR-11
      - Scan capture cycles can write random words into the SRAMs, and scan
        leaves the class enables at random.

@@ -117,3 +117,72 @@ electrical were judged. The one remaining hold endpoint, the setup miss and
 the nets over 1.0 ns were not repaired in a second round. ``make eco-budget`` was not run on the trial's result. Function was not
 checked (no equivalence or gate simulation on the flight netlist), and the
 router's changes to 71 clock nets were not measured for skew.
+
+Final run
+---------
+
+``make signoff`` from a clean checkout of commit d7335cb (record "Base
+closure on the present netlist") made the flight from that run's base with
+two ECO rounds, eight threads, and judged it with
+``signoff run signoff/gunnison_flight.toml``, whose limits are the flight's
+own.
+
+.. list-table:: flow extraction, flight SDC, func (judging sessions)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - first round
+     - second round
+   * - instances added, resized, moved
+     -
+     - 96, 87, 61
+     - 12, 17, 14
+   * - nets routed again
+     -
+     - 495
+     - 86
+   * - pins over 1.0 ns
+     - 320 on 69 nets (worst 1.474 ns)
+     - 26 on 7 nets (worst 1.479 ns)
+     - 9 on 1 net (worst 1.136 ns)
+   * - pins over their capacitance limit
+     - 1 (67 fF)
+     - 1 (66 fF)
+     - 2 (68 fF)
+   * - setup WNS, slow corner
+     - +0.027 ns
+     - +0.102 ns
+     - +0.087 ns
+   * - hold WNS with 60 ps, fast and slow corners
+     - +0.031 ns, +0.106 ns
+     - +0.046 ns, +0.192 ns
+     - +0.053 ns, +0.192 ns
+
+The flight's own checks in that run (``make flight-checks``)::
+
+    PASS moves: 75 of 50358 placed cells moved or removed, budget 1511 (0.03)
+    PASS hold area: 131 added cells, 1756.3 um2 against 79850.7 um2 (0.1 of 798506.6 um2)
+    PASS clock transition slow: 0 of 1930 clock nets over 1.00 ns, worst 0.238 ns on clknet_1_0_0_clk_tap_east_south_net
+    PASS frozen: 12 macros in place, 2 special nets with 45486 wires and vias unchanged
+
+``flight-clock-transition-bad`` failed for the wrong reason: the damage
+step stopped with ``ODB-0368 Attempt to change master of dont_touch
+instance clk_trunk_3``, since the ECO stage leaves the clock cells
+dont_touch. The damage step now clears the flag first, and on the same
+flight database the check then fails as required::
+
+    FAIL clock transition slow: 1 of 1930 clock nets over 1.00 ns, worst 1.493 ns on clk_trunk_3_net
+
+Sign-off passed slack at every corner with 60 ps of hold uncertainty and
+the frozen check (clock tree, pins and their order, outline, logic), and
+failed electrical::
+
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_train_accum.bank[4].addr[7]_reg/SCE 1.118 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_train_accum.bank[3].u_sram.u_macro/A_DOUT[10] 67.35 fF (at most 64)
+
+The flow's judge put the nine pins on one net, and sign-off names ``SCE``
+pins of ``u_train_accum.bank[4]``'s registers among them, so the net is a
+leaf of the ``scan_en`` buffer tree. Neither round mended it. The two SRAM
+pins are read-data outputs of ``u_train_accum.bank[3]``, as in the base.
+Both stand in ``signoff/pending``.
