@@ -7,11 +7,10 @@ must provide around it. The ports and registers are specified in the
 interface reference, and the floorplan, grid and clock tree in the
 floorplan reference.
 
-The figures below come from the routed base (``make finish
-OUT=build/rev2``, commit 76e3916) and its sign-off run (``signoff run
-signoff/gunnison.toml -D build=rev2``). The timing views and constraints
-were written again from its routed database by ``make views``. Each table
-names the run that made it.
+The figures below come from one ``make signoff`` from a clean checkout of
+commit d7335cb, which built both revisions, wrote their views and signed
+them off (the final run). The IR-drop figures are those of that run's
+sign-off of the base.
 
 Hand-off views
 --------------
@@ -66,8 +65,8 @@ and sources no file. ``make compare-sdc``, which ``make views`` runs too,
 times each port group (``pix``, ``lbl``, ``reg`` and ``scan``, inputs and
 outputs) with the delivered netlist and SPEF, once with the committed SDC
 and once with the delivered one, and fails on a difference in worst setup
-or hold slack above 1 ps. On the routed base the largest difference was
-0.1 ps at every corner, and ``make compare-sdc-bad`` shows the check
+or hold slack above 1 ps. In the final run both revisions were within
+1 ps at every corner, and ``make compare-sdc-bad`` shows the check
 failing on pixel inputs delayed by 0.1 ns more.
 
 Supplies
@@ -89,10 +88,10 @@ over the die height, so no strap rests on a single crossing. A chip grid
 with a wider pitch, or rows at other heights, must repeat the analysis.
 
 The limit of 3% a rail is shared, since the chip's drop adds to the
-block's. The sign-off run of the routed base, with the workload's activity
-at the typical corner (43.8 mW), gave the block's share below.
+block's. The sign-off of the base in the final run, with the workload's
+activity at the typical corner (47.6 mW), gave the block's share below.
 
-.. list-table:: static drop of the routed base, fed at the assumed crossings
+.. list-table:: static drop of the base, final run, fed at the assumed crossings
    :header-rows: 1
 
    * - rail
@@ -101,12 +100,12 @@ at the typical corner (43.8 mW), gave the block's share below.
      - share of the supply
    * - VDD
      - 234
-     - 0.919 mV
-     - 0.077%
+     - 1.14 mV
+     - 0.10%
    * - VSS
      - 236
-     - 1.06 mV
-     - 0.089%
+     - 1.05 mV
+     - 0.09%
 
 The chip grid and the package may therefore take about 2.9% of each rail.
 
@@ -118,9 +117,10 @@ south-west corner. ``rclk`` is asynchronous to ``clk``, enters on the same
 edge with the register port, and has its own small tree. The chip balances
 ``clk`` against the other blocks on the same clock pad with the insertion
 delays below, measured by ``scripts/clock_report.tcl`` with the extracted
-parasitics of each corner (``make clock-report`` on the routed base).
+parasitics of each corner (``make clock-report`` on the base of the final
+run).
 
-.. list-table:: clock insertion delay of the routed base (ns)
+.. list-table:: clock insertion delay of the base, final run (ns)
    :header-rows: 1
 
    * - sinks
@@ -128,30 +128,31 @@ parasitics of each corner (``make clock-report`` on the routed base).
      - typical
      - fast
    * - ``clk``, every register and SRAM clock pin
-     - 1.806 to 3.069
-     - 1.164 to 1.922
-     - 0.792 to 1.262
+     - 2.064 to 2.544
+     - 1.320 to 1.625
+     - 0.901 to 1.104
    * - ``clk``, free registers
-     - 1.806 to 2.116
-     - 1.164 to 1.359
-     - 0.800 to 0.934
+     - 2.064 to 2.219
+     - 1.320 to 1.422
+     - 0.901 to 0.979
    * - ``clk``, registers behind clock gates
-     - 2.112 to 3.069
-     - 1.349 to 1.922
-     - 0.913 to 1.262
+     - 2.084 to 2.544
+     - 1.337 to 1.625
+     - 0.912 to 1.104
    * - ``clk``, SRAM clock pins
-     - 1.832 to 2.138
-     - 1.174 to 1.365
-     - 0.792 to 0.920
+     - 2.096 to 2.353
+     - 1.333 to 1.490
+     - 0.905 to 0.998
    * - ``rclk``, registers on the ``reg_*`` ports
-     - 0.536 to 0.549
-     - 0.331 to 0.341
-     - 0.216 to 0.224
+     - 0.531 to 0.539
+     - 0.330 to 0.336
+     - 0.216 to 0.223
 
 The specification allows 3.0 ns of insertion at the slow corner and 0.6 ns
-of skew at every corner. The routed base misses both at the slow corner
-(3.069 ns, skew 1.262 ns) and the skew at the typical corner (0.758 ns).
-Each miss is on the pending list.
+of skew at every corner. The base keeps 0.46 ns of the insertion limit and
+0.12 ns of the skew limit at the slow corner (skew 0.480, 0.306 and
+0.203 ns at the slow, typical and fast corners). The flight revision keeps
+the same tree.
 
 Port timing
 -----------
@@ -159,7 +160,7 @@ Port timing
 The port budgets count from the mean clock arrival at the block's
 registers. The delivered SDCs turn them into delays against the clock edge
 at the clock pin, as the table gives for the ``-max`` delays (``make views``
-on the routed base). An input delay is the latest arrival that the chip may
+on the base of the final run). An input delay is the latest arrival that the chip may
 give the pin, and an output delay is the part of the period that the chip
 keeps after the pin.
 
@@ -175,42 +176,42 @@ keeps after the pin.
    * - ``pix_valid``, ``pix_data``
      - ``clk``
      - 3.5
-     - 5.698
-     - 4.911
-     - 4.454
+     - 5.752
+     - 4.939
+     - 4.481
    * - ``pix_ready``
      - ``clk``
      - 3.5
-     - 1.303
-     - 2.090
-     - 2.546
+     - 1.248
+     - 2.061
+     - 2.519
    * - ``lbl_ready``
      - ``clk``
      - 4.35
-     - 6.548
-     - 5.761
-     - 5.304
+     - 6.602
+     - 5.789
+     - 5.331
    * - ``lbl_valid``, ``lbl_data``
      - ``clk``
      - 4.35
-     - 2.153
-     - 2.940
-     - 3.396
+     - 2.098
+     - 2.911
+     - 3.369
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``rclk``
      - 18
-     - 18.543
-     - 18.338
-     - 18.222
+     - 18.535
+     - 18.333
+     - 18.220
    * - ``reg_ack``, ``reg_rdata``
      - ``rclk``
      - 18
-     - 17.457
-     - 17.662
-     - 17.778
+     - 17.465
+     - 17.667
+     - 17.780
 
-The ``-min`` delays are the early arrival of the same pin: 1.948, 1.243
-and 0.836 ns on ``clk`` and 0.478, 0.295 and 0.193 ns on ``rclk`` at the
+The ``-min`` delays are the early arrival of the same pin: 1.993, 1.269
+and 0.860 ns on ``clk`` and 0.470, 0.291 and 0.191 ns on ``rclk`` at the
 slow, typical and fast corner, negated on outputs. Every input is driven in
 the SDC by ``sg13g2_buf_4`` and every port is loaded with 20 fF. The scan
 ports keep a quarter of the core period in ``func`` and 10 ns in
@@ -259,18 +260,18 @@ chains shift, which also holds every SRAM's ``A_MEN`` low. In
 high while the chains shift. Leaving test mode needs a core reset on
 ``rst_n``, because scan leaves the class enables at random.
 
-.. list-table:: chains of the routed base (4,818 scan flops)
+.. list-table:: chains of the base, final run (5,088 scan flops)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
-   * - 0 to 5
+   * - 0 to 2
      - ``clk``
-     - 677 each
-   * - 6
+     - 716 each
+   * - 3 to 6
      - ``clk``
-     - 676
+     - 715 each
    * - 7
      - ``rclk``
      - 80
@@ -283,7 +284,7 @@ every chain in shift order, one a line, with its chain and position, and
 Base and flight revisions
 -------------------------
 
-The flight revision is made from the base's routed database by adding and
+The flight revision is made from the base's final database by adding and
 resizing cells only, to meet a hold uncertainty of 0.06 ns and a transition
 limit of 1.0 ns (``constraints/gunnison_flight_func.sdc`` and
 ``gunnison_flight_shift.sdc``, sign-off configuration
@@ -308,7 +309,7 @@ follows.
      - hold uncertainty 0.06 ns instead of 0.04 ns on both clocks, and a
        transition limit of 1.0 ns instead of 1.5 ns
 
-The sign-off compares the flight with the routed base under
+The sign-off compares the flight with the base's final database under
 ``[frozen]``: clock tree, pins, pin order, outline and logic. It bounds the
 moved cells at 3% of the placed cells and the added area at 10% of the
 cell area, counting each added cell at the area of
