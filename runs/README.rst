@@ -370,3 +370,21 @@ and the sign-off decks for the routed base.
      - 0
      - 0 (router)
      - 58.6% placed
+   * - :doc:`closure_base`, final run, base (``make signoff`` at d7335cb)
+     - 40,218 cells
+     - GDS, signoff run
+     - +0.245
+     - 0
+     - +0.060
+     - 0
+     - 0 (sign-off decks)
+     - 61.0%
+   * - :doc:`flight_eco`, final run, flight revision (``make signoff`` at d7335cb)
+     - 40,218 cells and 131 added
+     - GDS, signoff run
+     - +0.278
+     - 0
+     - +0.062 (60 ps uncertainty)
+     - 0
+     - 0 (sign-off decks)
+     - 61.1%

@@ -181,8 +181,16 @@ failed electrical::
     fail slew/func/slow_1p08V_125C: 9 pins over; worst u_train_accum.bank[4].addr[7]_reg/SCE 1.118 ns (at most 1)
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_train_accum.bank[3].u_sram.u_macro/A_DOUT[10] 67.35 fF (at most 64)
 
-The flow's judge put the nine pins on one net, and sign-off names ``SCE``
-pins of ``u_train_accum.bank[4]``'s registers among them, so the net is a
-leaf of the ``scan_en`` buffer tree. Neither round mended it. The two SRAM
-pins are read-data outputs of ``u_train_accum.bank[3]``, as in the base.
-Both stand in ``signoff/pending``.
+The nine pins are on one leaf of the ``scan_en`` buffer tree, ``net3869``,
+which a ``sg13g2_buf_1`` (``fanout3869``) at (1515.8, 264.6) in the channel
+drives to the ``SCE`` pins of eight registers of ``u_train_accum.bank[4]``.
+Seven of them stand beside each other in the channel at y = 272 to 291 um,
+but the ECO resized ``addr[6]_reg`` to ``sg13g2_sdfrbpq_2``, and the
+legalizer, with no free site near it, put it at (1310.9, 521.6), above the
+upper training row. Its wire over the row is what breaks 1.0 ns, and the
+second round did not mend it. The base stage's record found the same
+displacement of resized registers beside the training banks. Keeping
+registers at their size where no site is free, or a limit on the
+legalizer's displacement, is the next step, and it was not tried. The two
+SRAM pins are read-data outputs of ``u_train_accum.bank[3]``, as in the
+base. Both misses stand in ``signoff/pending``.
