@@ -101,9 +101,8 @@ required (run record "Flight revision ECO"); `make signoff` has not been run aga
 The sign-off's RTL-against-netlist check notes that 68 of 16,889 compare
 points (lane squares) rest on 20,000 random cycles rather than a proof.
 
-**Release 1.0** is marked at the commit that carries this README, with
-the databases of the run above: both revisions are delivered, and neither
-is signed off. The base has had three recorded attempts on its open class
+**Release 1.0** is commit 14feb3a, with the databases of the run above:
+both revisions are delivered, and neither is signed off. The base has had three recorded attempts on its open class
 (transition and capacitance), and the flight revision carries the same
 class with its cause traced. `signoff run --release` was not run, because
 it fails on any open item.
