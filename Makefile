@@ -33,7 +33,7 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn place cts global-route route eco wire-walk wire-walk-bad finish clock-report clock-report-bad clock-report-grt fit-layer-rc \
+.PHONY: synth floorplan pdn place cts global-route route eco wire-walk wire-walk-bad finish clock-report clock-report-bad clock-report-grt clock-layers clock-layers-bad fit-layer-rc \
 	read-data read-data-grt read-data-bad \
 	ci-flow check-floorplan check-floorplan-bad test accuracy accuracy-bad flag-change flag-change-bad four-state four-state-bad \
 	scan-shift scan-shift-bad eco-budget eco-budget-bad power-sources signoff clean FORCE
@@ -173,6 +173,23 @@ clock-report-bad: $(OUT)/6_final.odb
 # the same on the global-routed database with its routes' parasitics
 clock-report-grt: $(OUT)/5_1_grt.odb
 	$(call clock_report,$(OUT)/5_1_grt.odb,SPEF_SLOW=$(OUT)/5_1_grt_slow.spef SPEF_FAST=$(OUT)/5_1_grt_fast.spef,$(LOGS)/clock_report_grt.log)
+
+# Upper clock levels on their planned layers (floorplan reference, section Clock layers): at most 10% of their
+# wire below Metal5, and all of their Metal5 wire under the rule. The bad run counts the roots of the local trees,
+# which route on the signal layers, as upper levels, and must fail.
+CLOCK_LAYER_LIMIT = LIMIT_BELOW_PCT=10
+CLOCK_LAYER_BAD_PATTERN = UPPER_PATTERN='^(clk_(root|trunk_[0-9]+|branch_[a-z_]+|tap_[a-z_]+)|clkbuf_0_.*)$$'
+
+clock-layers: $(OUT)/6_final.odb
+	$(call run,env DB=$(OUT)/6_final.odb TABLE=$(LOGS)/clock_wires.txt $(CLOCK_LAYER_LIMIT) $(OPENROAD) scripts/clock_wires.tcl,$(LOGS)/clock_layers.log)
+	@grep -E '^(PASS|FAIL)|clock nets' $(LOGS)/clock_layers.log
+
+clock-layers-bad: $(OUT)/6_final.odb
+	@mkdir -p $(LOGS)
+	@if env DB=$(OUT)/6_final.odb TABLE=$(LOGS)/clock_wires_bad.txt $(CLOCK_LAYER_LIMIT) $(CLOCK_LAYER_BAD_PATTERN) \
+		$(OPENROAD) scripts/clock_wires.tcl > $(LOGS)/clock_layers_bad.log 2>&1; then \
+		echo "clock_wires passed with the local tree roots counted as upper levels"; exit 1; fi
+	@grep -E '^FAIL upper clock wire below Metal5' $(LOGS)/clock_layers_bad.log
 
 # per-layer wire RC fitted to the routed database's extraction, for flow/kit.tcl
 fit-layer-rc: $(OUT)/6_final.odb
@@ -361,7 +378,7 @@ power-sources: $(OUT)/3_pdn.odb
 	$(call run,env DB=$(OUT)/3_pdn.odb OUT=signoff/gunnison.power.toml $(OPENROAD) scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 
 # Every own check runs, whatever an earlier one gave, and the target fails if any of them or the sign-off fails.
-OWN_CHECKS = check-floorplan check-floorplan-bad clock-report clock-report-bad scan-shift scan-shift-bad four-state four-state-bad \
+OWN_CHECKS = check-floorplan check-floorplan-bad clock-report clock-report-bad clock-layers clock-layers-bad scan-shift scan-shift-bad four-state four-state-bad \
 	eco-budget eco-budget-bad read-data read-data-bad
 
 # four-state run on the synthesized netlist
@@ -375,7 +392,7 @@ four-state-netlist:
 	scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) $(FOUR_STATE_NETLIST_WORK)
 
 four-state-netlist-bad:
-	scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --no-reset $(FOUR_STATE_NETLIST_WORK)
+	scripts/four_state.sh --netlist $(FOUR_STATE_NETLIST) --no-reset $(FOUR_STATE_NETLIST_WORK)-bad
 
 OWN_CHECKS += four-state-netlist four-state-netlist-bad
 

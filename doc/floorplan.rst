@@ -80,8 +80,9 @@ the row leaves about 207 um free at each end.
 The training banks stand in two rows flush with the south and east edges of
 the core. Banks 0 to ceil(``NUM_CLASSES``/2) - 1 form the lower row in MX,
 with their pins facing north, and the rest form the upper row in R0, with
-their pins facing south. Both rows therefore face a channel 120 um high
-that holds the training accumulator's bank registers. With seven classes
+their pins facing south. Both rows therefore face a channel 160 um high
+that holds the training accumulator's bank registers and its per-bank
+logic. With seven classes
 the upper row has one bank fewer and ends at the same east edge.
 
 The gaps in the training rows are 60 um wide. Over a bank only Metal5 and
@@ -91,7 +92,12 @@ spine. With 25 um gaps and a 100 um channel, global routing ended with
 3,652 overflows over and between the training banks, and with 60 um gaps
 and a 100 um channel with 106, all of them horizontal, at the west end of
 the channel. The 120 um channel routed without overflow (runs record
-"Training rows: routing passages and channel height").
+"Training rows: routing passages and channel height"). It held the
+training accumulator's logic at 62 to 84% of the rows' area between the two
+pin bands after placement and at 93 to 100% after the tree and the repair,
+so that the repairs at global route and in the flight ECO found no free
+sites within reach. At 160 um the same placement gives 50 to 65%, and the
+upper row stands 40 um higher (record "Flight transition at placement").
 
 Macros stay in R0 or MX because their supply pins run upright on Metal4
 and the grid crosses them on Metal5.
@@ -114,7 +120,7 @@ and the grid crosses them on Metal5.
    * - training banks 3 to 5
      - R0
      - 598.56 + 476.64 (*k* - 3)
-     - 322.68
+     - 362.68
 
 Keep-outs and repair room
 -------------------------
@@ -134,6 +140,16 @@ front of its pin before legalization (runs record "Read data at
 placement"). Everywhere else, global placement aims at a density
 of 0.65, which its timing-driven passes may raise a little, so every lane
 keeps about a third of its sites free.
+
+The flight revision may not move a placed cell, and its ECO found no free
+site for 32 and 34 of its resizes in the channel between the training rows,
+where cells cover 93% of the rows (record "ECO legalization"). So the base's
+own repair at placement, after the tree and at global route aims at the
+flight's transition limit of 1.0 ns, with the margin of each stage, and not
+at the base's 1.5 ns: there the legalizer still moves any cell, and the
+repeaters and larger drivers find their sites before the routes are drawn.
+The base ECO rounds keep the base limit. The sign-off of the base still reads
+the base SDC's 1.5 ns (record "Flight transition at placement").
 
 Pins
 ----
@@ -517,7 +533,7 @@ site of padding on each side of every cell. Its timing-driven passes
 already buffer and resize, and may raise the target density a little to
 make room for that. CI stops after this step (``GLOBAL_ONLY``). The full
 stage then buffers every port with ``sg13g2_buf_2``, repairs fanout above
-8 and transition above 1.5 ns, splits the tie cells so that each drives
+8 and transition above 1.0 ns (section Keep-outs and repair room), splits the tie cells so that each drives
 one pin from within 5 um, legalizes and reports.
 
 .. list-table:: reports in ``build/gunnison/reports``

@@ -132,7 +132,7 @@ Ports
      - 8
      - ``clk``, ``rclk`` (bit 7)
      - south
-     - scan chain outputs, low until scan insertion
+     - scan chain outputs: tied low in the RTL, driven by the last register of each chain in the netlist after scan insertion
 
 Pixel stream
 ------------

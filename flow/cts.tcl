@@ -80,6 +80,7 @@ if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
     read_corners
     set ::clock_tree_built 1
     read_sdc $sdc
+    repair_transition_limit
     set_max_transition 0.5 -clock_path [all_clocks]
 
     # As in placement, the test controls stay free, so that repair reaches the scan_en net and its buffers.

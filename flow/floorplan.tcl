@@ -101,7 +101,10 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # macro rows
 set site_width 0.48
 set max_gap 25.0
-set channel 120.0
+# The channel between the training rows holds the training accumulator's bank registers and per-bank logic. At
+# 120 um that logic covered 93 to 100% of the rows between the pin bands once the tree and the repair were in,
+# and repairs found no free sites there (record "Flight transition at placement").
+set channel 160.0
 
 set factor_width [microns [[[lindex $factor_banks 0] getMaster] getWidth]]
 set factor_height [microns [[[lindex $factor_banks 0] getMaster] getHeight]]

@@ -104,6 +104,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 set ::clock_tree_built 1
 read_sdc $sdc
+repair_transition_limit
 estimate_parasitics -global_routing
 set summary [list \
     "global_overflow $overflow" \
@@ -121,54 +122,30 @@ write_summary 5_1_grt.txt $summary
 unset_case_analysis [get_ports {test_mode scan_en}]
 # The margins cover the step from these estimates to the sign-off's extraction at the slow corner, where the
 # first routed base read 0.17 ns less setup slack and slews up to 2.4 ns on wires over the upper training row.
+# The setup repair here resizes and swaps pins but adds no buffer. With buffering it strung 30 rebuffer cells in
+# a row on one lane's multiplier path in an earlier netlist, and about 50 sg13g2_buf_1 on one site with the 160 um
+# channel, and taking such a chain out again (remove_buffers) ran out of memory at 47 GB or crashed in the global
+# router (record "Flight transition at placement"). Without buffering the first run on the 160 um channel reached
+# +0.039 ns after the whole stage.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.2
+repair_timing -setup -repair_tns 100 -setup_margin 0.2 -skip_buffering
 
-# On the present netlist the repair strung 30 rebuffer cells in a row on one lane's multiplier path (3.6 ns), and
-# every chain of three or more is therefore taken out and the paths repaired again without new buffers.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    set run [list $inst]
-    foreach direction {back forward} {
-        set current $inst
-        while {1} {
-            if {$direction eq "back"} {
-                set next ""
-                foreach iterm [[[$current findITerm A] getNet] getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set next [$iterm getInst]
-                    }
-                }
-            } else {
-                set loads [lmap iterm [[[$current findITerm X] getNet] getITerms] {
-                    if {[$iterm isOutputSignal]} continue
-                    $iterm getInst
-                }]
-                set next [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-            }
-            if {$next eq "" || ![string match rebuffer* [$next getName]]} {
-                break
-            }
-            lappend run $next
-            set current $next
-        }
-    }
-    if {[llength $run] >= 3} {
-        lappend chained [$inst getName]
-    }
-}
-puts "rebuffer chains: [llength $chained] buffers in chains of three or more"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-    repair_timing -setup -repair_tns 100 -setup_margin 0.2 -skip_buffering
-}
-repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# The setup repair takes out buffers (UnbufferMove), and a net that it joins again keeps a light estimate until
+# the incremental route ends. In the first run at the flight's transition aim, that left one 516 um net on an
+# sg13g2_buf_1 at 1.40 ns on the routes below, and a fresh session's repair found 18 such pins. So the
+# electrical repair runs once more on the finished global routes. Its 9 buffers and 8 resizes took setup from
+# -0.060 to -0.417 ns on one factor-engine path, so a setup repair that removes no buffer follows, then hold.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.2 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 estimate_parasitics -global_routing
 lappend summary \
     "repaired_setup_wns_ns [scene_slack max slow]" \

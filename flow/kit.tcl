@@ -8,6 +8,15 @@ set factor_master RM_IHPSG13_1P_512x16_c2_bm_bist
 set train_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set sram_masters [list $factor_master $train_master]
 
+# Transition aim of the base's repair before routing: the flight revision's limit of 1.0 ns, not the base SDC's
+# 1.5 ns. The flight ECO keeps every placed cell where it is and may move no more than 3% of them, and in
+# release 1.1 it found no free sites for 32 and 34 of its resizes in the training channel, where cells cover 93% of
+# the rows (record "Flight transition at placement"). Here the legalizer still moves any cell, so the repair for
+# the flight's limit is made where room can be found, and the routed base already meets the tighter limit.
+proc repair_transition_limit {} {
+    set_max_transition 1.0 [current_design]
+}
+
 proc sram_lefs {} {
     global kit_refs sram_masters
     set files {}

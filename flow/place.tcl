@@ -171,7 +171,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 estimate_parasitics -placement
 
 set_max_fanout 8 [current_design]
-set_max_transition 1.5 [current_design]
+repair_transition_limit
 repair_design
 
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

@@ -11,7 +11,7 @@ FLIGHT_DAMAGED = $(FLIGHT_OUT)/damaged
 FLIGHT_SPEF = SPEF_SLOW=$(FLIGHT_OUT)/6_final_slow.spef SPEF_FAST=$(FLIGHT_OUT)/6_final_fast.spef
 FLIGHT_CHECKS = flight-moves flight-moves-bad flight-hold-area flight-hold-area-bad \
 	flight-clock-transition flight-clock-transition-bad flight-clock-report flight-clock-report-bad \
-	flight-frozen flight-frozen-bad flight-read-data
+	flight-frozen flight-frozen-bad flight-read-data flight-clock-layers
 
 .PHONY: flight-checks $(FLIGHT_CHECKS)
 
@@ -66,6 +66,13 @@ flight-clock-report: $(FLIGHT_DB)
 
 flight-clock-report-bad: $(FLIGHT_DB)
 	$(call clock_report_bad,$(FLIGHT_DB),$(FLIGHT_DAMAGED)/early_leaf.odb,$(FLIGHT_CLOCK_SPEF))
+
+# upper clock levels on their planned layers after the flight's rounds, as clock-layers judges the base
+flight-clock-layers: $(FLIGHT_DB)
+	@mkdir -p $(FLIGHT_LOGS)
+	$(call run,env DB=$(FLIGHT_DB) SDC=constraints/gunnison_flight_func.sdc TABLE=$(FLIGHT_LOGS)/clock_wires.txt \
+		$(CLOCK_LAYER_LIMIT) $(OPENROAD) scripts/clock_wires.tcl,$(FLIGHT_LOGS)/clock_layers.log)
+	@grep -E '^(PASS|FAIL)|clock nets' $(FLIGHT_LOGS)/clock_layers.log
 
 flight-frozen: $(FLIGHT_DB)
 	$(call flight_check,flight_frozen,)

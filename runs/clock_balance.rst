@@ -119,7 +119,9 @@ The same database signed off setup at +0.201 ns at the slow corner
 Not done
 --------
 
-The trunk and legs still route on every signal layer, and a unit's gated
-registers may hang on more than one tap. Neither was needed for the
+In this run the trunk and legs still routed on every signal layer (the
+upper levels have since been held to Metal5 and TopMetal1, record "Clock
+upper levels on Metal5 and TopMetal1"), and a unit's gated registers may
+hang on more than one tap. Neither was needed for the
 targets. The slow-corner skew keeps 74 ps of margin, which the global-route
 estimate (0.431 ns) understated by 95 ps.

@@ -82,4 +82,6 @@ No antenna repair, fill, detailed route or extraction was reached on the
 six-class design, so no DRC count or extracted slack exists yet. Setup after
 the tree (-1.289 ns) is not near closure, which would have held back detailed
 routing in any case. A trunk routed in advance on Metal5 and TopMetal1, and
-fewer clock gate copies, are the next steps.
+fewer clock gate copies, are the next steps. (The upper clock levels were
+later held to Metal5 and TopMetal1: record "Clock upper levels on Metal5 and
+TopMetal1".)

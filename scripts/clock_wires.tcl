@@ -8,12 +8,14 @@ set block [ord::get_db_block]
 set global [expr {[optional_env ROUTES detailed] eq "global"}]
 
 # The upper levels are the nets driven by the trunk, branch and tap buffers that the tree stage places itself.
+# UPPER_PATTERN replaces that pattern of driver names (the check's bad run adds the roots of the local trees).
+set upper_pattern [optional_env UPPER_PATTERN {^clk_(root|trunk_\d+|branch_\w+|tap_\w+)$}]
 proc upper_level {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return 0
     }
-    return [regexp {^clk_(root|trunk_\d+|branch_\w+|tap_\w+)$} [[$driver getInst] getName]]
+    return [regexp $::upper_pattern [[$driver getInst] getName]]
 }
 
 set groups {upper {} local {}}
@@ -26,7 +28,7 @@ if {[llength [dict get $groups upper]] == 0} {
 
 # per-layer lengths from the router's own report, one row a net
 # The nets go to the report as objects, because names with escaped brackets are not found by get_nets.
-set table [file join [file dirname [require_env DB]] clock_wires.txt]
+set table [optional_env TABLE [file join [file dirname [require_env DB]] clock_wires.txt]]
 grt::create_wl_report_file $table 1
 foreach net [concat [dict get $groups upper] [dict get $groups local]] {
     grt::report_net_wire_length $net $global [expr {!$global}] 1 $table
@@ -110,5 +112,42 @@ if {!$global} {
         set plain [expr {$plain + [dict get $lengths plain]}]
     }
     puts [format "upper clock nets on Metal5: %.0f um under a rule, %.0f um at the default width" $ruled $plain]
+}
+
+# The check (LIMIT_BELOW_PCT set): the plan in the floorplan reference (section Clock layers) puts the upper
+# levels on Metal5 and TopMetal1 under the rule clock_upper, with the lower layers only for the pin access at each
+# buffer and for short nets that the router takes from pin to pin. At most that share of the upper levels' wire
+# may lie below Metal5, and every Metal5 wire of theirs carries the rule.
+if {[info exists ::env(LIMIT_BELOW_PCT)]} {
+    set limit $::env(LIMIT_BELOW_PCT)
+    set below 0.0
+    set total 0.0
+    foreach layer $layers {
+        set length [dict get $totals "upper $layer"]
+        set total [expr {$total + $length}]
+        if {$layer in {Metal1 Metal2 Metal3 Metal4}} {
+            set below [expr {$below + $length}]
+        }
+    }
+    if {$total <= 0} {
+        error "the upper clock nets have no wire"
+    }
+    set failed 0
+    set share [expr {100.0 * $below / $total}]
+    set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
+    puts [format "%s upper clock wire below Metal5 %.0f of %.0f um, %.1f%%, limit %s%%" $verdict $below $total $share $limit]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    if {!$global} {
+        set verdict [expr {$plain == 0 ? "PASS" : "FAIL"}]
+        puts [format "%s upper clock wire on Metal5 at the default width %.0f um, limit 0" $verdict $plain]
+        if {$verdict eq "FAIL"} {
+            set failed 1
+        }
+    }
+    if {$failed} {
+        exit 1
+    }
 }
 

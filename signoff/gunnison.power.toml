@@ -365,6 +365,7 @@ sources.VSS = [
     ["TopMetal1", 1006.48, 1134.00],
     ["TopMetal1", 1006.48, 1285.20],
     ["TopMetal1", 1031.56, 378.00],
+    ["TopMetal1", 1031.56, 529.20],
     ["TopMetal1", 1031.56, 75.60],
     ["TopMetal1", 1082.08, 75.60],
     ["TopMetal1", 1082.08, 226.80],
