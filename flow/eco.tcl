@@ -443,10 +443,37 @@ puts "eco: $added added, $resized resized, $moved moved, $removed removed; [llen
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # detailed route
+# In the second base round of the first run on the 160 um channel, the router ripped up the trunk net
+# clk_trunk_3_net near one of two new cells and stopped in its last step with a broken net (DRT-0206,
+# "checkConnectivity break, net clk_trunk_3_net", one pin not visited). A net that the router reports broken loses
+# its wires, and the route runs again from the stored guides, at most twice. Each such net counts as rerouted.
+set router_retries 0
 proc route_details {} {
-    global reports stage router_log
-    tee -variable router_log [list detailed_route -output_drc $reports/${stage}_drc.rpt \
-        -drc_report_iter_step 5 -verbose 1]
+    global reports stage router_log router_retries block
+    for {set attempt 0} {1} {incr attempt} {
+        set failed [catch {tee -variable router_log [list detailed_route -output_drc $reports/${stage}_drc.rpt \
+            -drc_report_iter_step 5 -verbose 1]} message]
+        if {!$failed} {
+            return
+        }
+        set broken [lsort -unique [lmap {match name} \
+            [regexp -all -inline {checkConnectivity break, net (\S+)} $router_log] {set name}]]
+        if {$attempt >= 2 || [llength $broken] == 0} {
+            error "detailed route failed: $message"
+        }
+        foreach name $broken {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "the router reports net $name broken, and the block has no such net"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        incr router_retries
+        puts "detailed route: [join $broken {, }] broken ($message); wires destroyed, route again"
+    }
 }
 
 route_details
@@ -508,6 +535,7 @@ set lines [list \
     "resizes_undone $undone_resizes" \
     "buffers_removed $undone_buffers" \
     "clock_wires_changed $clock_wires_changed" \
+    "router_retries $router_retries" \
     "frozen_misses [llength $frozen_misses]"]
 dict for {mode figures} $before {
     dict for {name value} $figures {
