@@ -445,7 +445,7 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # detailed route
 # In the second base round of the first run on the 160 um channel, the router ripped up the trunk net
 # clk_trunk_3_net near one of two new cells and stopped in its last step with a broken net (DRT-0206,
-# "checkConnectivity break, net clk_trunk_3_net", one pin not visited). A net that the router reports broken loses
+# "checkConnectivity break, net clk_trunk_3_net", one pin not visited). The nets that broke (below) lose
 # its wires, and the route runs again from the stored guides, at most twice. Each such net counts as rerouted.
 set router_retries 0
 proc route_details {} {
@@ -456,10 +456,24 @@ proc route_details {} {
         if {!$failed} {
             return
         }
+        if {$attempt >= 2 || ![string match *DRT-0206* $message]} {
+            error "detailed route failed: $message"
+        }
+        # The router prints the broken net's name on its own output, which the log above does not hold. Where
+        # it is missing, the nets under the rule clock_upper lose their wires, since those are the nets whose
+        # wide wires the router broke.
         set broken [lsort -unique [lmap {match name} \
             [regexp -all -inline {checkConnectivity break, net (\S+)} $router_log] {set name}]]
-        if {$attempt >= 2 || [llength $broken] == 0} {
-            error "detailed route failed: $message"
+        if {[llength $broken] == 0} {
+            set upper_rule [$block findNonDefaultRule clock_upper]
+            foreach net [$block getNets] {
+                if {$upper_rule ne "NULL" && [$net getNonDefaultRule] eq $upper_rule} {
+                    lappend broken [$net getName]
+                }
+            }
+        }
+        if {[llength $broken] == 0} {
+            error "detailed route failed: $message, and no broken net is known"
         }
         foreach name $broken {
             set net [$block findNet $name]
