@@ -445,8 +445,8 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_congesti
 # detailed route
 # In the second base round of the first run on the 160 um channel, the router ripped up the trunk net
 # clk_trunk_3_net near one of two new cells and stopped in its last step with a broken net (DRT-0206,
-# "checkConnectivity break, net clk_trunk_3_net", one pin not visited). The nets that broke (below) lose
-# its wires, and the route runs again from the stored guides, at most twice. Each such net counts as rerouted.
+# "checkConnectivity break, net clk_trunk_3_net", one pin not visited). After that error the nets that broke
+# (below) lose their wires, and the route runs again from the stored guides, at most twice.
 set router_retries 0
 proc route_details {} {
     global reports stage router_log router_retries block
