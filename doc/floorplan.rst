@@ -148,8 +148,8 @@ own repair at placement, after the tree and at global route aims at the
 flight's transition limit of 1.0 ns, with the margin of each stage, and not
 at the base's 1.5 ns: there the legalizer still moves any cell, and the
 repeaters and larger drivers find their sites before the routes are drawn.
-The base ECO rounds keep the base limit. The sign-off of the base still reads
-the base SDC's 1.5 ns (record "Flight transition at placement").
+The base's ECO rounds aim at it as well. The sign-off of the base still
+reads the base SDC's 1.5 ns (record "Flight transition at placement").
 
 Pins
 ----

@@ -135,6 +135,11 @@ read_db $in
 read_corners
 set ::clock_tree_built 1
 read_sdc $sdc
+# The repair aims at the flight's transition limit in the base's rounds too, as the stages before routing do
+# (flow/kit.tcl). In the first run on the 160 um channel, the base's first round left an SRAM enable pin
+# (u_train_accum.bank[4] A_MEN) at 0.622 ns against its limit of 0.595 ns, behind an enable net of 168 fF on one
+# sg13g2_buf_1 whose own slew stayed under the base SDC's 1.5 ns, and the second round did not reach it.
+repair_transition_limit
 # Test controls stay free, as at global route, so that shift paths get hold repair too.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
