@@ -128,30 +128,33 @@ run).
      - typical
      - fast
    * - ``clk``, every register and SRAM clock pin
-     - 2.042 to 2.534
-     - 1.311 to 1.620
-     - 0.900 to 1.103
+     - 1.858 to 2.263
+     - 1.179 to 1.431
+     - 0.801 to 0.965
    * - ``clk``, free registers
-     - 2.042 to 2.261
-     - 1.311 to 1.447
-     - 0.903 to 0.991
+     - 1.867 to 1.992
+     - 1.179 to 1.262
+     - 0.801 to 0.862
    * - ``clk``, registers behind clock gates
-     - 2.083 to 2.534
-     - 1.336 to 1.620
-     - 0.908 to 1.103
+     - 1.875 to 2.263
+     - 1.190 to 1.431
+     - 0.802 to 0.965
    * - ``clk``, SRAM clock pins
-     - 2.082 to 2.318
-     - 1.326 to 1.481
-     - 0.900 to 1.003
+     - 1.858 to 2.014
+     - 1.187 to 1.264
+     - 0.804 to 0.851
    * - ``rclk``, registers on the ``reg_*`` ports
-     - 0.529 to 0.541
-     - 0.328 to 0.338
-     - 0.216 to 0.224
+     - 0.540 to 0.549
+     - 0.334 to 0.341
+     - 0.219 to 0.225
 
 The specification allows 3.0 ns of insertion at the slow corner and 0.6 ns
-of skew at every corner. The base keeps 0.47 ns of the insertion limit and
-0.11 ns of the skew limit at the slow corner (skew 0.492, 0.308 and
-0.203 ns at the slow, typical and fast corners). {{FLIGHT_CLOCK}}
+of skew at every corner. The base keeps 0.74 ns of the insertion limit and
+0.19 ns of the skew limit at the slow corner (skew 0.406, 0.252 and
+0.164 ns at the slow, typical and fast corners). The trunk, the H-tree and
+the tap nets run on Metal5 and TopMetal1 (floorplan reference, section
+Clock layers): 237 of their 4,099 um lie below Metal5, where
+``make clock-layers`` allows 10%. {{FLIGHT_CLOCK}}
 
 Port timing
 -----------

@@ -438,13 +438,28 @@ foreach net [$block getNets] {
         lappend touched $net
     }
 }
+# The upper clock levels (rule clock_upper) are routed afresh from their stored guides in every round. Left in
+# place, their wide Metal5 wires were ripped up by the router around new cells and not always joined again: in the
+# first run on the 160 um channel, the base's first round left clk_trunk_3_net in three pieces without any error
+# of the router (sign-off: routing opens, LVS opens, Metal5 minimum area at the two ends), and in another run the
+# router stopped on the same net (DRT-0206). Routed afresh, all ten nets came out whole in the trial of the retry
+# below (record "Flight transition at placement").
+set upper_rule [$block findNonDefaultRule clock_upper]
+set upper_rerouted 0
+foreach net [$block getNets] {
+    if {$upper_rule ne "NULL" && [$net getNonDefaultRule] eq $upper_rule && $net ni $touched} {
+        lappend touched $net
+        incr upper_rerouted
+    }
+}
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $added added, $resized resized, $moved moved, $removed removed; [llength $touched] nets rerouted"
+puts "eco: $added added, $resized resized, $moved moved, $removed removed; [llength $touched] nets rerouted,\
+    $upper_rerouted of them upper clock nets"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # detailed route
@@ -550,6 +565,7 @@ set lines [list \
     "instances_changed [dict size $changed_insts]" \
     "placed_standard_cells $placed" \
     "nets_rerouted [llength $touched]" \
+    "upper_clock_nets_rerouted $upper_rerouted" \
     "largest_move_um $largest_move" \
     "resizes_undone $undone_resizes" \
     "buffers_removed $undone_buffers" \

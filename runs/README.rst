@@ -460,3 +460,30 @@ and the sign-off decks for the routed base.
      - 0
      - 0 (router)
      -
+   * - :doc:`flight_transition_placement`, repair aim 1.0 ns on the 120 um channel, global route (trial ``g3``)
+     - 40,218 cells
+     - global route
+     - -0.988
+     - -4.811
+     - +0.050
+     - 0
+     - not run
+     -
+   * - :doc:`flight_transition_placement`, 160 um channel, first setup repair without buffering, global route
+     - 40,218 cells
+     - global route
+     - +0.039
+     - 0
+     - +0.048
+     - 0
+     - not run
+     -
+   * - :doc:`flight_transition_placement`, the same routed (route stage's extraction)
+     - 40,218 cells
+     - detailed route
+     - +0.529
+     - 0
+     - +0.035
+     - 0
+     - 0 (router)
+     -
