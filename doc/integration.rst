@@ -128,32 +128,32 @@ run).
      - typical
      - fast
    * - ``clk``, every register and SRAM clock pin
-     - 1.858 to 2.263
-     - 1.179 to 1.431
-     - 0.801 to 0.965
+     - 1.929 to 2.334
+     - 1.226 to 1.476
+     - 0.834 to 0.997
    * - ``clk``, free registers
-     - 1.867 to 1.992
-     - 1.179 to 1.262
-     - 0.801 to 0.862
+     - 1.941 to 2.068
+     - 1.226 to 1.311
+     - 0.834 to 0.897
    * - ``clk``, registers behind clock gates
-     - 1.875 to 2.263
-     - 1.190 to 1.431
-     - 0.802 to 0.965
+     - 1.949 to 2.334
+     - 1.237 to 1.476
+     - 0.836 to 0.997
    * - ``clk``, SRAM clock pins
-     - 1.858 to 2.014
-     - 1.187 to 1.264
-     - 0.804 to 0.851
+     - 1.929 to 2.087
+     - 1.237 to 1.312
+     - 0.838 to 0.884
    * - ``rclk``, registers on the ``reg_*`` ports
      - 0.540 to 0.549
      - 0.334 to 0.341
      - 0.219 to 0.225
 
 The specification allows 3.0 ns of insertion at the slow corner and 0.6 ns
-of skew at every corner. The base keeps 0.74 ns of the insertion limit and
-0.19 ns of the skew limit at the slow corner (skew 0.406, 0.252 and
-0.164 ns at the slow, typical and fast corners). The trunk, the H-tree and
+of skew at every corner. The base keeps 0.67 ns of the insertion limit and
+0.20 ns of the skew limit at the slow corner (skew 0.405, 0.250 and
+0.163 ns at the slow, typical and fast corners). The trunk, the H-tree and
 the tap nets run on Metal5 and TopMetal1 (floorplan reference, section
-Clock layers): 237 of their 4,099 um lie below Metal5, where
+Clock layers): 132 of their 4,896 um lie below Metal5, where
 ``make clock-layers`` allows 10%. {{FLIGHT_CLOCK}}
 
 Port timing

@@ -140,3 +140,14 @@ maps), while the clock wires hold 4,801 of them in the base. The stage
 therefore still redraws some clock wires, and the count is reported in
 every round. The tree is judged on the flight's own extraction by
 ``make flight-clock-report``.
+
+Release 1.2
+-----------
+
+The base keeps the 50 um bound. The flight's ECO allows 100 um since
+release 1.2, once the taller training channel had left room: at 50 um its
+two rounds undid the repair of the last net over 1.0 ns, and at 100 um the
+first round kept every change and moved no cell more than 84 um (record
+"Flight transition at placement", section Flight reach). The ten nets of
+the upper clock levels are now routed afresh in every round, so
+``clock_wires_changed`` is at least ten in each.

@@ -150,3 +150,50 @@ now handled by ``flow/eco.tcl``:
   gates and two antenna diodes over 500 um), whose own slew stayed under
   the base SDC's 1.5 ns. The base's ECO rounds now repair to the flight's
   limit as the earlier stages do.
+
+A third fault showed only at sign-off. With the two changes above, the
+base's first round ended without a router error, but ``signoff run`` on the
+finished base failed ``routing`` (``opens: clk_trunk_3_net
+(clk_branch_west/A on Metal1 at 510.530 663.185 um does not reach
+clk_trunk_3/X)``, and Metal5 minimum area at (993.12, 662.76) and
+(1296.00, 662.76)), ``parasitics`` (the net partly extracted) and ``lvs``
+(the net in three pieces). The stage's own extraction shows the same: on
+the route stage's parasitics the net's three pins form one piece, and after
+the first round two. The router had ripped up the trunk's wide Metal5 wire
+around new cells and not joined it again. So every round now takes the
+wires off the ten nets under the rule ``clock_upper`` and routes them afresh
+from their stored guides, as the retry above does; after the first round
+of the next run all ten nets were whole on the stage's extraction, and the
+stage reports ``upper_clock_nets_rerouted 10``. The base's clock wires
+changed in every round are therefore at least ten.
+
+Flight reach
+------------
+
+On the base built so (the sign-off run of release 1.2), the flight's two
+rounds at the ECO's 50 um bound left 3 pins on one net over 1.0 ns::
+
+    gunnison_flight_func.slew_pins 3 3
+    gunnison_flight_func.slew_worst_ns 1.035 1.034
+    legalization: largest move 41.43 um within 50.0 um, 6 resizes undone, 0 added buffers removed, 3 passes
+    legalization: largest move 0.00 um within 50.0 um, 6 resizes undone, 1 added buffers removed, 3 passes
+
+The net is ``u_train_accum.bank[0].rdata_q[12]``: the read-data register
+at (752, 247) drives the scan input of the next register beside it and a
+``sg13g2_mux4_1`` at (1289, 247), 163 fF on an ``sg13g2_sdfrbpq_1``. Its
+repair wanted a larger register or a buffer at the register's end of the
+net, where no free site lay within 50 um. A trial of the first flight
+round on the same base with the bound at 100 um (``MAX_DISPLACEMENT=100``,
+four threads) kept every change::
+
+    legalization: largest move 84.00 um within 100.0 um, 0 resizes undone, 0 added buffers removed, 1 passes
+    gunnison_flight_func.slew_pins 3 0
+    gunnison_flight_func.setup_wns_ns 0.495 0.386
+    gunnison_flight_func.hold_wns_fast_ns 0.037 0.058
+
+A move of 100 um adds at most about 20 fF to a net at the fitted Metal2 to
+Metal5 capacitance; the read-data pins keep 38 fF of margin under the
+58 fF aim (worst 20.07 fF on the base). The flight's ECO now allows
+100 um (``eco/flight.tcl``) and the base keeps 50 um. In release 1.1 the
+same 100 um bound did not close the flight, with 113 pins over the limit in
+a channel whose rows were full.
