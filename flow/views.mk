@@ -53,7 +53,8 @@ flight-hold-area-bad: $(FLIGHT_DB)
 flight-clock-transition: $(FLIGHT_DB)
 	$(call flight_check,flight_clock_transition,$(FLIGHT_SPEF))
 
-# the trunk buffer at the die centre at sg13g2_buf_1, with the flight's parasitics
+# the trunk buffer at the die centre at sg13g2_buf_1 with twelve sg13g2_buf_16 inputs added to its net, with the
+# flight's parasitics
 flight-clock-transition-bad: $(FLIGHT_DB)
 	$(call flight_check_bad,clock,flight_clock_transition,$(FLIGHT_SPEF),^FAIL clock transition( slow: .* on clk_trunk_3_net|: slow)$$)
 

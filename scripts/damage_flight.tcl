@@ -31,14 +31,26 @@ switch $kind {
         }
     }
     clock {
-        # the trunk buffer at the die centre, which drives both branches, at the smallest size
+        # the trunk buffer at the die centre, which drives both branches, at the smallest size, with the inputs
+        # of twelve sg13g2_buf_16 added to its net at its own site. On the upper levels (Metal5 and TopMetal1
+        # under the rule clock_upper) the net's resistance is low enough that sg13g2_buf_1 alone reads 0.90 ns
+        # at the slow corner, under the flight's 1.0 ns, so the added load carries it over.
         set inst [$block findInst clk_trunk_3]
         if {$inst eq "NULL"} {
             error "the block has no clk_trunk_3 buffer"
         }
-        # The ECO stage leaves the clock cells dont_touch, which refuses a new master.
+        # The ECO stage leaves the clock cells and nets dont_touch, which refuses a new master or a new pin.
         $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+        set net [[$inst findITerm X] getNet]
+        $net setDoNotTouch 0
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < 12} {incr index} {
+            set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] damage_clock_load_$index]
+            $load setLocation $x $y
+            $load setPlacementStatus PLACED
+            [$load findITerm A] connect $net
+        }
     }
     macro {
         # the first macro one site east, its status kept
