@@ -387,7 +387,10 @@ of the skew. The rest of the skew comes from the local trees and the
 clock gates below the taps. On the finished trial of the record,
 extraction gave an insertion of 2.302 ns at the slow corner against
 2.534 ns with the trunk on the lower layers, and a slow skew of 0.420 ns
-against 0.492 ns.
+against 0.492 ns. In the release 1.2 run, on the placement with the
+160 um channel, the global route gave 2.447 ns and the extraction of the
+final base 2.334 ns, with a slow skew of 0.405 ns (record "Clock upper
+levels on Metal5 and TopMetal1", section Release 1.2 run).
 
 Below each tap the tool builds a local tree with a fanout of 8 and a
 transition target of 0.4 ns. A clock gate ahead of a few hundred registers
@@ -406,8 +409,10 @@ and the gated registers still came 0.3 to 0.5 ns after the free registers
 and the SRAMs. After the tree is built, every leaf net whose sinks clock
 more than 0.3 ns before the latest leaf at the slow corner therefore gets a
 buffer of its driver's size ahead of those sinks, beside the driver, once a
-round for up to five rounds. With the present netlist this adds about 290
-buffers in three rounds (record "Clock tree: leaf balancing").
+round for up to five rounds. With the present netlist this added about 290
+buffers in three rounds (record "Clock tree: leaf balancing"), and 375 in
+the release 1.2 run on the 160 um channel, where the fifth round found no
+leaf net left early.
 
 The SRAM clock pins hang on the register tree of their tap, the factor
 banks on the north taps and the training banks on the south taps, rather

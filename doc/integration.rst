@@ -8,8 +8,8 @@ interface reference, and the floorplan, grid and clock tree in the
 floorplan reference.
 
 The figures below come from one ``make signoff`` from a clean checkout of
-commit aed1de2, which built both revisions, wrote their views and signed
-them off (the final run, release 1.1). The IR-drop figures are those of that run's
+commit dca0cde, which built both revisions, wrote their views and signed
+them off (the final run, release 1.2). The IR-drop figures are those of that run's
 sign-off of the base.
 
 Hand-off views
@@ -89,7 +89,7 @@ with a wider pitch, or rows at other heights, must repeat the analysis.
 
 The limit of 3% a rail is shared, since the chip's drop adds to the
 block's. The sign-off of the base in the final run, with the workload's
-activity at the typical corner (48.2 mW), gave the block's share below.
+activity at the typical corner (48.4 mW), gave the block's share below.
 
 .. list-table:: static drop of the base, final run, fed at the assumed crossings
    :header-rows: 1
@@ -100,14 +100,17 @@ activity at the typical corner (48.2 mW), gave the block's share below.
      - share of the supply
    * - VDD
      - 234
-     - 1.04 mV
-     - 0.09%
-   * - VSS
-     - 236
      - 1.06 mV
      - 0.09%
+   * - VSS
+     - 237
+     - 3.36 mV
+     - 0.28%
 
-The chip grid and the package may therefore take about 2.9% of each rail.
+The worst VSS drop lies at the ends of the rows on the east edge, near
+(1962, 609) um, among leaf balancing buffers of the clock tree; its cause
+was not traced. The chip grid and the package may therefore take about
+2.9% of VDD and 2.7% of VSS.
 
 Clocks
 ------
@@ -154,7 +157,11 @@ of skew at every corner. The base keeps 0.67 ns of the insertion limit and
 0.163 ns at the slow, typical and fast corners). The trunk, the H-tree and
 the tap nets run on Metal5 and TopMetal1 (floorplan reference, section
 Clock layers): 132 of their 4,896 um lie below Metal5, where
-``make clock-layers`` allows 10%. {{FLIGHT_CLOCK}}
+``make clock-layers`` allows 10%. The flight revision keeps the base's
+tree. Its own clock report, on its own extraction and with its own
+constraints, gives 2.334 ns of insertion at the slow corner and skew of
+0.404, 0.250 and 0.163 ns (``make flight-clock-report``), and
+``make flight-clock-layers`` gives the same 132 of 4,896 um below Metal5.
 
 Port timing
 -----------
@@ -178,42 +185,42 @@ keeps after the pin.
    * - ``pix_valid``, ``pix_data``
      - ``clk``
      - 3.5
-     - 5.750
-     - 4.943
-     - 4.485
+     - 5.589
+     - 4.820
+     - 4.393
    * - ``pix_ready``
      - ``clk``
      - 3.5
-     - 1.250
-     - 2.057
-     - 2.515
+     - 1.411
+     - 2.180
+     - 2.607
    * - ``lbl_ready``
      - ``clk``
      - 4.35
-     - 6.600
-     - 5.793
-     - 5.335
+     - 6.439
+     - 5.670
+     - 5.243
    * - ``lbl_valid``, ``lbl_data``
      - ``clk``
      - 4.35
-     - 2.100
-     - 2.907
-     - 3.365
+     - 2.261
+     - 3.030
+     - 3.457
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``rclk``
      - 18
-     - 18.535
-     - 18.333
-     - 18.220
+     - 18.545
+     - 18.338
+     - 18.222
    * - ``reg_ack``, ``reg_rdata``
      - ``rclk``
      - 18
-     - 17.465
-     - 17.667
-     - 17.780
+     - 17.455
+     - 17.662
+     - 17.778
 
-The ``-min`` delays are the early arrival of the same pin: 1.992, 1.270
-and 0.863 ns on ``clk`` and 0.469, 0.291 and 0.191 ns on ``rclk`` at the
+The ``-min`` delays are the early arrival of the same pin: 1.846, 1.162
+and 0.782 ns on ``clk`` and 0.479, 0.296 and 0.193 ns on ``rclk`` at the
 slow, typical and fast corner, negated on outputs. Every input is driven in
 the SDC by ``sg13g2_buf_4`` and every port is loaded with 20 fF. The scan
 ports keep a quarter of the core period in ``func`` and 10 ns in

@@ -248,14 +248,18 @@ both revisions from the final run at d7335cb.
        ``scan_en`` unknown
    * - ``four-state-flight``
      - as the base, the same three scan outputs known and five unknown
+   * - ``four-state-flight-bad``
+     - as the base
 
 In the release 1.1 run (``make signoff`` at aed1de2) the scan chains were
 stitched on the new placement, and ``four-state-routed`` and
 ``four-state-flight`` each passed 8 of 8 checks with ``scan_out[0]`` to
 ``[6]`` known on every edge and ``scan_out[7]`` unknown on 261 of 261
-``rclk`` edges. Both ``-bad`` runs failed as required.
-   * - ``four-state-flight-bad``
-     - as the base
+``rclk`` edges. Both ``-bad`` runs failed as required. The release 1.2
+run (``make signoff`` at dca0cde) gave the same: 8 of 8 checks passed on
+each routed netlist, ``scan_out[0]`` to ``[6]`` known on all 1,208
+``clk`` edges, ``scan_out[7]`` unknown on 261 of 261 ``rclk`` edges, and
+both ``-bad`` runs failed as required.
 
 Chains 0 to 2 end on registers with a reset (``access_wdata[13]`` of
 ``reg_file``, ``op_a[15]`` and ``product[72]`` of ``factor_engine``). Chains

@@ -7,6 +7,15 @@ corner (with ideal clocks before the tree), and area is the utilization of
 the core by cells and macros. The DRC column gives the router's own count,
 and the sign-off decks for the routed base.
 
+``gunnison_routed.png`` and ``gunnison_flight_routed.png`` are the
+pictures that ``flow/finish.tcl`` writes of each revision's final
+database (``save_image``) in the release 1.2 run (``make signoff`` at
+dca0cde), reduced to 800 pixels wide and 128 colours by ImageMagick
+(``convert -resize 800x -colors 128``). ``gunnison_placed.png`` is the
+placement picture of the six-class placement at a density of 0.65, from
+an early run of the flow, and ``channel_blockage_placed.png`` belongs to
+the record "Channel blockage trial".
+
 .. list-table::
    :header-rows: 1
 
@@ -487,3 +496,21 @@ and the sign-off decks for the routed base.
      - 0
      - 0 (router)
      -
+   * - :doc:`closure_base`, release 1.2 run, base (``make signoff`` at dca0cde)
+     - 40,218 cells
+     - GDS, signoff run
+     - +0.495
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     - 61.2%
+   * - :doc:`flight_eco`, release 1.2 run, flight revision (``make signoff`` at dca0cde)
+     - 40,218 cells and 33 added
+     - GDS, signoff run
+     - +0.252
+     - 0
+     - +0.041 (60 ps uncertainty)
+     - 0
+     - 0 (sign-off decks)
+     - 61.3%

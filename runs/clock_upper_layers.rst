@@ -327,10 +327,11 @@ switch 0.145 mW in ``build/r1`` and 0.105 mW with the planned layers,
 which is about 880 fF and 630 fF of switched capacitance at 1.2 V and
 115 MHz. The clock group fell by 0.050 mW of its 13.7 mW.
 
-Not done
---------
+Not done in the trial
+---------------------
 
-Nothing in the flow fails on the upper levels. The global-route stage
+This section describes the trial above; the release 1.2 run below
+replaces its open points where it says so. Nothing in the flow failed on the upper levels. The global-route stage
 reports their wire below Metal5 and any dropped rule in ``5_1_grt.txt``,
 and ``scripts/clock_wires.tcl`` reports the routed wire, but neither is a
 check with a failing run of its own. The two short tap nets off the range
@@ -341,3 +342,103 @@ added the same 359 buffers, and no balancing on the routed tree was tried.
 The flight revision was not built on this tree, ``make signoff`` was not
 run, and no sign-off check other than ``power`` ran on the trial. The
 setup loss after the ECO is not traced. All figures rest on one placement.
+
+Release 1.2 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+commit dca0cde into an empty build folder, eight threads. Since the trial,
+the flow widens the training channel to 160 um, repairs to the flight's
+1.0 ns transition limit before routing (record "Flight transition at
+placement"), routes the ten upper nets afresh from their guides in every
+ECO round, and fails on the upper levels in ``make clock-layers`` (at most
+10% of their wire below Metal5, and no Metal5 wire at the default width),
+whose ``-bad`` run counts the roots of the local trees as upper levels
+and fails. The before column is release 1.1 (``make signoff`` at aed1de2,
+the tree on any layer); both columns are final databases on extraction.
+
+The global route decided before detailed routing, on its own parasitics
+(``scripts/clock_report.tcl`` as ``make clock-report-grt`` runs it, on
+the run's ``5_1_grt.odb``), with no overflow::
+
+    Total          1496670        354234           23.67%             0 /  0 /  0
+    PASS slow insertion 2.447 ns, limit 3.00
+    PASS slow skew 0.364 ns, limit 0.60
+    PASS slow clock transition 0.268 ns at clkbuf_leaf_0_clk_tap_east_north_net/A, limit 0.50
+    PASS fast skew 0.174 ns, limit 0.60
+
+The global router kept every upper net on Metal5 and TopMetal1
+(``5_1_clock_upper.txt``: 0 um below Metal5, no rule dropped). On the
+final base, ``make clock-layers`` and ``make clock-report``::
+
+    upper clock nets 10:  Metal1 0  Metal2 21  Metal3 37  Metal4 74  Metal5 2723  TopMetal1 2040  TopMetal2 0
+    local clock nets 2011:  Metal1 0  Metal2 53892  Metal3 60840  Metal4 10485  Metal5 9080  TopMetal1 249  TopMetal2 0
+    PASS upper clock wire below Metal5 132 of 4896 um, 2.7%, limit 10%
+    PASS upper clock wire on Metal5 at the default width 0 um, limit 0
+    PASS slow insertion 2.334 ns, limit 3.00
+    PASS slow skew 0.405 ns, limit 0.60
+    PASS slow clock transition 0.247 ns at clkbuf_leaf_9_clk_tap_west_south_net/A, limit 0.50
+    PASS typ skew 0.250 ns, limit 0.60
+    PASS fast skew 0.163 ns, limit 0.60
+
+.. list-table:: final databases, extraction
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, tree on any layer
+     - release 1.2, upper levels on Metal5 and TopMetal1
+   * - insertion, slow (ns)
+     - 2.534
+     - 2.334
+   * - skew, slow / typical / fast (ns)
+     - 0.492 / 0.308 / 0.203
+     - 0.405 / 0.250 / 0.163
+   * - clock transition, slow (ns)
+     - 0.269
+     - 0.247
+   * - balancing buffers
+     - 359
+     - 375
+   * - clock nets
+     - 1,995
+     - 2,021
+   * - upper-level wire, Metal2 / Metal3 / Metal4 (um)
+     - 76 / 910 / 1,619
+     - 21 / 37 / 74
+   * - upper-level wire, Metal5 / TopMetal1 (um)
+     - 1,771 / 0
+     - 2,723 / 2,040
+   * - local clock wire, Metal2 / Metal3 / Metal4 / Metal5 / TopMetal1 (um)
+     - 52,591 / 58,002 / 11,294 / 8,705 / 0
+     - 53,892 / 60,840 / 10,485 / 9,080 / 249
+   * - clock group of the power report, workload activity, typical corner (mW)
+     - 13.757
+     - 14.005
+   * - switching power of the ten upper drivers (mW)
+     - 0.145
+     - 0.119
+
+The release 1.1 wire figures are those of ``build/r1``, whose placement
+and routed tree the release 1.1 run reproduced (record "Base closure on
+the present netlist", section Release 1.1 run); its local clock wire is
+that of ``build/r1`` at detailed route, before the ECO rounds. Its power figures are
+those of the sign-off's power check on ``build/r1`` (section Power above). The
+release 1.2 power figures are the sign-off's ``clock_power_mw`` of the
+base in this run and the sum of the ``switching_w`` column of its
+``instances.tsv`` over the ten upper drivers, about 716 fF at 1.2 V and
+115 MHz. The clock group rose by 0.25 mW on a different placement (the
+160 um channel), with 16 more balancing buffers, whose own total is
+4.34 mW in this run; the part of the rise that each cause carries was not
+separated.
+
+The tree stage still balances on its placement estimate, which does not
+see the upper layers, so the leaf balancing stays as the estimate asks
+(375 buffers, the fifth round finding no leaf net left early); balancing on the routed tree was not tried.
+Of the upper levels' 4,896 um, 132 um lie below Metal5, most of it pin
+access; no upper net left the range as in the trial. The ECO rounds
+destroy and reroute the ten upper nets from their guides in every round
+(``upper_clock_nets_rerouted 10``); after them 132 um lie below Metal5,
+against 370 um after the trial's rounds. The flight revision keeps
+the tree: ``make flight-clock-layers`` gives the same 132 of 4,896 um, and
+``make flight-clock-report`` 2.334 ns of slow insertion and skew of
+0.404, 0.250 and 0.163 ns.

@@ -223,3 +223,72 @@ on a proof::
 
 The sign-off verdicts of the run are in the README's target table and in
 ``runs/signoff.csv``.
+
+Release 1.2 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of
+commit dca0cde into an empty build folder. The flow adds, since release
+1.1, the 160 um training channel and the repair to 1.0 ns before routing
+(record "Flight transition at placement"), the upper clock levels on
+Metal5 and TopMetal1 (record "Clock upper levels on Metal5 and
+TopMetal1"), and the ECO's rounds to 1.0 ns with the upper clock nets
+routed afresh in each. Placement reached 58.5% utilization, the tree
+added 375 balancing buffers, global routing ended without overflow at
++0.039 ns of setup and +0.048 ns of hold, and detailed routing with 0
+violations at +0.529 ns and +0.035 ns (route stage's extraction). The two
+ECO rounds, flow extraction (judging sessions, func, the sign-off's
+Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - first round
+     - second round
+   * - instances added, resized, moved
+     -
+     - 31, 75, 42
+     - 11, 7, 4
+   * - resizes undone, buffers removed, largest move
+     -
+     - 13, 2, 43.80 um
+     - 14, 0, 45.12 um
+   * - clock nets with changed wires (of them the ten upper nets, rerouted by the stage)
+     -
+     - 60
+     - 23
+   * - setup WNS, slow corner
+     - +0.516 ns
+     - +0.495 ns
+     - +0.495 ns
+   * - hold WNS, fast and slow corners
+     - +0.041 ns, +0.104 ns
+     - +0.061 ns, +0.111 ns
+     - +0.061 ns, +0.132 ns
+   * - pins over 1.5 ns, pins over their capacitance limit
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+On the final database's slow extraction the worst transition is 1.038 ns
+(``_71089_/A0``), within the stage's aim of 1.35 ns, with 29 pins over
+0.9 ns (``report_check_types`` and a walk over every pin, with the
+func SDC, one session). The worst read-data pin carries 20.07 fF
+(``make read-data``)::
+
+    u_train_accum.bank[0].u_sram.u_macro       worst A_DOUT[2]   20.07 fF, farthest load   79.8 um
+    channel (598.6, 202.7) to (1968.5, 362.7): 5505 cells, 92133 um2 of 203198 um2 of rows, utilization 45.3%
+    PASS read data: 288 pins, worst 20.07 fF, limit 58.0 fF
+
+The ECO stage still redraws clock wire beyond the ten upper nets that it
+reroutes itself: 50 other clock nets in the first round and 13 in the
+second. The sign-off gave SIGNOFF PASS (29 checks), with setup +0.495 ns
+and hold +0.061 ns. Its RTL-against-netlist check notes that 74 of
+16,889 compare points rest on 20,000 random cycles::
+
+    note: not a full proof: 74 of 16889 compare points rest on 20000 random cycles (g_lane[0].u_lane.product[27], g_lane[0].u_lane.square[13], g_lane[0].u_lane.square[14] and 71 more)
+
+The sign-off figures are in the README's target table and in
+``runs/signoff.csv``.

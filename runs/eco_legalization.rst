@@ -121,6 +121,7 @@ Two more ways to find room were tried on the flight's first round of
 Neither closes the flight, and the flight's transition miss stays open.
 The cause is the density of the channel at placement, not the ECO, and a
 density limit or room for repair in the channel is the next step.
+
 Clock wires
 -----------
 
@@ -150,4 +151,7 @@ two rounds undid the repair of the last net over 1.0 ns, and at 100 um the
 first round kept every change and moved no cell more than 84 um (record
 "Flight transition at placement", section Flight reach). The ten nets of
 the upper clock levels are now routed afresh in every round, so
-``clock_wires_changed`` is at least ten in each.
+``clock_wires_changed`` is at least ten in each. In the release 1.2 run
+(``make signoff`` at dca0cde) it was 60 and 23 in the base's two rounds
+and 13 and 10 in the flight's, with the largest move 43.80 and 45.12 um
+in the base and 84.00 and 88.32 um in the flight.

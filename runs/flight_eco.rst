@@ -262,3 +262,82 @@ to 285 um, which the bound now forbids. The next step is room
 for repair in the channel at placement. One trial, a partial placement
 blockage at 60% over the whole channel, left the channel empty after
 placement and was not taken further.
+
+Release 1.2 run
+---------------
+
+``make signoff`` at commit dca0cde built the flight revision from the
+release 1.2 base (160 um channel, repair to 1.0 ns before routing, upper
+clock levels on Metal5 and TopMetal1) with the ECO's 100 um legalization
+bound (record "Flight transition at placement", section Flight reach).
+Flow extraction, flight SDC, func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - first round
+     - second round
+   * - added, resized, moved
+     -
+     - 29, 5, 4
+     - 4, 4, 2
+   * - resizes undone, buffers removed, largest move
+     -
+     - 0, 0, 84.00 um
+     - 1, 0, 88.32 um
+   * - clock nets with changed wires (of them the ten upper nets, rerouted by the stage)
+     -
+     - 13
+     - 10
+   * - pins over 1.0 ns (nets)
+     - 3 (1)
+     - 0
+     - 0
+   * - worst transition over the limit
+     - 1.035 ns
+     - none
+     - none
+   * - setup WNS, hold WNS fast
+     - +0.495 ns, +0.041 ns
+     - +0.386 ns, +0.060 ns
+     - +0.252 ns, +0.060 ns
+
+The three pins of the base over 1.0 ns lie on one net,
+``u_train_accum.bank[0].rdata_q[12]``, and the first round repaired them.
+The second round cost 0.134 ns of setup with four cells added and four
+resized; its ten upper clock nets were rerouted as in every round, and
+the cause of the loss was not traced.
+
+The finish stage's extraction of the final database reads more than the
+ECO's last judging session: its worst transition is 1.010 ns, at
+``u_train_accum.bank[0].rdata_q[13]_reg/SCE``, with 12 pins over 0.9 ns
+(``report_check_types`` and a walk over every pin, flight func SDC, one
+session). That misses the stage's aim of 0.9 ns, and the flow's own
+reading is over the 1.0 ns limit on that pin. The sign-off's extraction
+gives the same pin 0.991 ns against 1.0 ns::
+
+    u_train_accum.bank[0].rdata_q[13]_reg/SCE    1.000000    0.991342    0.008658 (MET)
+
+The flight's own checks (``make flight-checks``)::
+
+    PASS moves: 6 of 50427 placed cells moved or removed, budget 1513 (0.03)
+    PASS hold area: 45 added cells, 577.0 um2 against 80427.8 um2 (0.1 of 804278.2 um2)
+    PASS clock transition slow: 0 of 2021 clock nets over 1.00 ns, worst 0.247 ns on clknet_2_3_0_clk_tap_west_south_net
+    PASS clock transition fast: 0 of 2021 clock nets over 1.00 ns, worst 0.142 ns on clknet_1_0_0_clk_tap_east_south_net
+    PASS slow insertion 2.334 ns, limit 3.00
+    PASS slow skew 0.404 ns, limit 0.60
+    PASS typ skew 0.250 ns, limit 0.60
+    PASS fast skew 0.163 ns, limit 0.60
+    PASS frozen: 12 macros in place, 2 special nets with 45486 wires and vias unchanged
+    PASS read data: 288 pins, worst 28.51 fF, limit 58.0 fF
+    PASS upper clock wire below Metal5 132 of 4896 um, 2.7%, limit 10%
+
+The bad run of the clock-transition check passed in a first
+``make signoff`` of the same flow at commit 0d3b82f, whose databases
+this run reproduced: the trunk buffer at the die centre at ``sg13g2_buf_1`` read
+0.900 ns at the slow corner, since the trunk now runs on Metal5 and
+TopMetal1 at low resistance. The damage now also adds the inputs of
+twelve ``sg13g2_buf_16`` to the trunk's net, and the check fails on it
+at 1.520 ns, on ``clk_trunk_3_net`` alone.
