@@ -292,3 +292,11 @@ and hold +0.061 ns. Its RTL-against-netlist check notes that 74 of
 
 The sign-off figures are in the README's target table and in
 ``runs/signoff.csv``.
+
+``signoff run signoff/gunnison.toml --release`` on this run's databases, each
+with its own ``--out``, gave SIGNOFF PASS (30 checks, ``record`` among
+them). It ran from a second checkout of dca0cde whose
+``runs/signoff.csv`` held the record of a first ``make signoff`` at
+0d3b82f, since this run had not yet written its own; the two records are
+equal line for line (``diff``), and the DEF files of the two runs' final
+databases are equal apart from their header.

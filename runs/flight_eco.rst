@@ -340,4 +340,15 @@ this run reproduced: the trunk buffer at the die centre at ``sg13g2_buf_1`` read
 0.900 ns at the slow corner, since the trunk now runs on Metal5 and
 TopMetal1 at low resistance. The damage now also adds the inputs of
 twelve ``sg13g2_buf_16`` to the trunk's net, and the check fails on it
-at 1.520 ns, on ``clk_trunk_3_net`` alone.
+at 1.520 ns, on ``clk_trunk_3_net`` alone. The same first run's sign-off
+of the flight failed ``electrical`` on its pending row alone (``nothing
+fails under the pending row gunnison_flight:electrical: remove the
+row``), so dca0cde removes the row, and ``signoff/pending`` is empty.
+
+``signoff run signoff/gunnison_flight.toml --release`` on this run's databases, each
+with its own ``--out``, gave SIGNOFF PASS (31 checks, ``record`` among
+them). It ran from a second checkout of dca0cde whose
+``runs/signoff.csv`` held the record of a first ``make signoff`` at
+0d3b82f, since this run had not yet written its own; the two records are
+equal line for line (``diff``), and the DEF files of the two runs' final
+databases are equal apart from their header.

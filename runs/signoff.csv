@@ -3,35 +3,35 @@ gunnison,bench_label_latency_cycles,531
 gunnison,bench_pixel_interval_cycles,525
 gunnison,bench_stream_end_ns,2.09861e+06
 gunnison,bench_stream_start_ns,1.80612e+06
-gunnison,cell_area_um2,798987
+gunnison,cell_area_um2,804676
 gunnison,core_area_um2,2.53914e+06
 gunnison,die_area_um2,2.61051e+06
-gunnison,excepted_endpoints,10178
+gunnison,excepted_endpoints,10180
 gunnison,exceptions,14
-gunnison,hold_slack_ns,0.059299
+gunnison,hold_slack_ns,0.060505
 gunnison,max_delays_ns,28.7
 gunnison,period_ns,8.7
-gunnison,power_mw,48.1713
-gunnison,setup_slack_ns,0.28508
+gunnison,power_mw,48.3705
+gunnison,setup_slack_ns,0.494838
 gunnison,synth_cells,41906
-gunnison,timed_endpoints,30662
-gunnison,wire_length_um,2.64006e+06
+gunnison,timed_endpoints,30668
+gunnison,wire_length_um,2.60476e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
 gunnison_flight,bench_stream_start_ns,1.80612e+06
-gunnison_flight,cell_area_um2,800562
+gunnison_flight,cell_area_um2,805269
 gunnison_flight,core_area_um2,2.53914e+06
 gunnison_flight,die_area_um2,2.61051e+06
-gunnison_flight,excepted_endpoints,10178
+gunnison_flight,excepted_endpoints,10180
 gunnison_flight,exceptions,14
-gunnison_flight,hold_buffer_area_pct,0.163181
-gunnison_flight,hold_slack_ns,0.040174
+gunnison_flight,hold_buffer_area_pct,0.0669189
+gunnison_flight,hold_slack_ns,0.040761
 gunnison_flight,max_delays_ns,28.7
-gunnison_flight,moved_cells_pct,0.0991454
+gunnison_flight,moved_cells_pct,0.0118706
 gunnison_flight,period_ns,8.7
-gunnison_flight,power_mw,48.175
-gunnison_flight,setup_slack_ns,0.161705
+gunnison_flight,power_mw,48.3781
+gunnison_flight,setup_slack_ns,0.252206
 gunnison_flight,synth_cells,41906
-gunnison_flight,timed_endpoints,30662
-gunnison_flight,wire_length_um,2.63997e+06
+gunnison_flight,timed_endpoints,30668
+gunnison_flight,wire_length_um,2.60784e+06

@@ -21,38 +21,31 @@ corner.
 
 ## Status
 
-**The base is signed off; the flight revision is not.** One `make signoff`
-from a clean checkout of aed1de2 gave the base SIGNOFF PASS (29 checks) and
-the flight revision SIGNOFF OPEN: 29 checks pass, and `electrical` stays
-open on 113 pins over the flight's 1.0 ns transition limit, worst 1.317 ns.
-Every own check and every `-bad` run of that run gave the required result,
-and the run exited without error. `signoff run --release` on the same
-databases gave the base SIGNOFF PASS (30 checks, the recorded figures
-among them) and failed the flight revision on `electrical` alone, since a
-release allows no open item. Release 1.1 is marked below
-without sign-off of the flight revision, as release 1.0 was: the base is
-signed off, and the flight revision's transition miss stays open with its
-cause (below).
+**Both revisions are signed off (release 1.2).** One `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of dca0cde into an
+empty build folder gave SIGNOFF PASS on the base (29 checks) and on the
+flight revision (30 checks). Every own check and every `-bad` run of
+that run gave the required result, and the run ended with no failed
+step. `signoff run --release` on the same databases gave SIGNOFF PASS on both, 30 checks on
+the base and 31 on the flight revision, the recorded figures among them.
+They compared against the record of a first `make signoff` at 0d3b82f,
+which built the same layouts and figures and failed only outside the
+layout, on two points that dca0cde mends (run record "Flight revision
+ECO", section Release 1.2 run). The trunk, the H-tree and
+the tap nets of the clock run on Metal5 and TopMetal1, with Metal5 at
+twice its minimum width and spacing (floorplan reference, section Clock
+layers; run record "Clock upper levels on Metal5 and TopMetal1").
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
+| 1.2 | RELHASH | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.1 | 6883f0d | `make signoff` at aed1de2 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF OPEN (113 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.0 | 14feb3a | `make signoff` at d7335cb | SIGNOFF OPEN (one SRAM read-data pin at 67.06 fF) | SIGNOFF FAIL (9 pins over 1.0 ns, two SRAM read-data pins) |
-
-Since release 1.1, the flow at the head of `main` holds the trunk, the
-H-tree and the tap nets of the clock on Metal5 and TopMetal1, with Metal5
-at twice its minimum width and spacing (run record "Clock upper levels on
-Metal5 and TopMetal1"). One trial on the release's placement met every
-clock limit on extraction (slow insertion 2.302 ns against 2.534 ns, skew
-0.420, 0.261 and 0.169 ns), but `make signoff` has not been run with it,
-the flight revision has not been built on it, the ECO rounds moved 370 um of
-the upper wire below Metal5, and setup after the ECO fell to +0.153 ns on
-the flow's judging session. Release 1.2 is not marked.
 
 ## Targets
 
 Every figure comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean checkout of commit aed1de2 into an empty build folder
+from a clean checkout of commit dca0cde into an empty build folder
 (`build/gunnison` and `build/flight`), with extracted parasitics. The
 sign-off figures are those of `signoff run signoff/gunnison.toml` and
 `signoff run signoff/gunnison_flight.toml` in that run, recorded in
@@ -61,40 +54,39 @@ same run.
 
 | target | specification | base | flight revision | source |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns | +0.285 ns | +0.162 ns | sign-off `slack` |
-| hold at every corner | 40 ps uncertainty (base), 60 ps (flight) | +0.059 ns | +0.040 ns | sign-off `slack` |
-| maximum transition on core nets | 1.5 ns (base), 1.0 ns (flight) | every pin within 1.5 ns, worst 1.394 ns on flow extraction | 113 pins over on 24 nets, worst 1.317 ns (missed) | sign-off `electrical` |
-| SRAM pin capacitance | 64 fF on read data | every pin within; worst read-data pin 13.18 fF | every pin within; worst read-data pin 14.52 fF | sign-off `electrical`, `make read-data` |
-| clock insertion, slow corner | at most 3.0 ns | 2.534 ns | 2.538 ns | `make clock-report`, `make flight-clock-report` |
-| clock skew, every corner | at most 0.6 ns | 0.492 ns slow, 0.308 ns typical, 0.203 ns fast | 0.487 ns slow, 0.306 ns typical, 0.199 ns fast | `make clock-report`, `make flight-clock-report` |
-| clock transition | at most 0.5 ns (1.0 ns in the flight) | 0.269 ns | 0 of 1,995 clock nets over 1.0 ns, worst 0.266 ns | `make clock-report`, `make flight-clock-transition` |
-| ECO moves | at most 3% of placed instances | two ECO rounds: 32 added, 12 resized, 4 moved, of 50,318 placed cells | 50 of 50,318 moved or removed (budget 1,510) | `make eco-budget`, `make flight-moves` |
-| hold-buffer area | at most 10% of standard-cell area | | 93 added cells, 1,330 um2 against 79,888 um2 | `make flight-hold-area` |
+| core clock, slow corner, 5% OCV, 0.26 ns setup uncertainty | 8.70 ns | +0.495 ns | +0.252 ns | sign-off `slack` |
+| hold at every corner | 40 ps uncertainty (base), 60 ps (flight) | +0.061 ns | +0.041 ns | sign-off `slack` |
+| maximum transition on core nets | 1.5 ns (base), 1.0 ns (flight) | every pin within 1.5 ns; worst 1.038 ns on flow extraction | every pin within 1.0 ns; worst 0.991 ns on the sign-off's extraction, 1.010 ns on the flow's | sign-off `electrical` |
+| SRAM pin capacitance | 64 fF on read data | every pin within; worst read-data pin 20.07 fF | every pin within; worst read-data pin 28.51 fF | sign-off `electrical`, `make read-data`, `make flight-read-data` |
+| clock insertion, slow corner | at most 3.0 ns | 2.334 ns | 2.334 ns | `make clock-report`, `make flight-clock-report` |
+| clock skew, every corner | at most 0.6 ns | 0.405 ns slow, 0.250 ns typical, 0.163 ns fast | 0.404 ns slow, 0.250 ns typical, 0.163 ns fast | `make clock-report`, `make flight-clock-report` |
+| clock transition | at most 0.5 ns (1.0 ns in the flight) | 0.247 ns | 0 of 2,021 clock nets over 1.0 ns, worst 0.247 ns | `make clock-report`, `make flight-clock-transition` |
+| upper clock levels on Metal5 and TopMetal1 | floorplan reference, section Clock layers | 132 of 4,896 um below Metal5 (limit 10%), no Metal5 wire at the default width | the same | `make clock-layers`, `make flight-clock-layers` |
+| ECO moves | at most 3% of placed instances | two ECO rounds: 42 added, 82 resized, 46 moved, of 50,427 placed cells | 6 of 50,427 moved or removed (budget 1,513) | `make eco-budget`, `make flight-moves` |
+| hold-buffer area | at most 10% of standard-cell area | | 45 new instances (every one but fill), 577 um2 against 80,428 um2 | `make flight-hold-area` |
 | port budgets (pix 3.5 ns, lbl 4.35 ns, reg 18 ns) | met from the mean clock arrival | met | met | sign-off `sdc`, `slack` |
-| outline | 3:2 at 53% starting utilization, fixed at RTL freeze | die 1978.83 x 1319.22 um (2,610,512 um2), 53.5% at the start | same | `make check-floorplan`, sign-off goal `die_area_um2` |
+| outline | 3:2 at 53% starting utilization, fixed at RTL freeze | die 1978.83 x 1319.22 um (2,610,512 um2), 54.0% at the start | same | `make check-floorplan`, sign-off goal `die_area_um2` |
 | routing layers | Metal1 to TopMetal1 | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | sign-off `routing`, `antenna` |
 | DRC and LVS | no violation | pass, LVS pass | pass, LVS pass | sign-off `drc`, `lvs` |
-| static IR drop, each rail | at most 3% | 0.09% VDD, 0.09% VSS at 48.2 mW (workload activity, fed at the assumed TopMetal2 crossings) | 0.09% VDD, 0.09% VSS at 48.2 mW | sign-off `ir` |
+| static IR drop, each rail | at most 3% | 0.09% VDD, 0.28% VSS at 48.4 mW (workload activity, fed at the assumed TopMetal2 crossings) | 0.09% VDD, 0.28% VSS at 48.4 mW | sign-off `ir` |
 | equivalence to the RTL | proven | pass (with `scan_en` at 0) | pass (with `scan_en` at 0) | sign-off `equiv`, `rtl` |
 | scan | eight chains, shift simulation | 716 x 3, 715 x 4 and 80 flops, every chain flushes | frozen | `make scan-shift` |
 | four-state run, routed netlist | control outputs known after the resets, test controls low | pass; `scan_out[7]` unknown (specification, Test) | pass, as the base | `make four-state-routed`, `make four-state-flight` |
 | pixel interval | at most 525 cycles | 525 | same RTL | bench `workload` |
 | label latency | at most 538 cycles | 531 | same RTL | bench `workload` |
-| size | first estimate about 31,000 cells at eight classes; planned size in the specification; at most 62,000 | 40,218 logic cells by synthesis, 41,906 cells by the sign-off count, 50,318 placed | the base netlist and 93 added cells | sign-off `size`, synthesis |
+| size | first estimate about 31,000 cells at eight classes; planned size in the specification; at most 62,000 | 40,218 logic cells by synthesis, 41,906 cells by the sign-off count, 50,427 placed | the base netlist and 33 cells added by the ECO rounds | sign-off `size`, synthesis |
 
 ## Open
 
-| item | figure | cause |
-| --- | --- | --- |
-| flight, transition (`gunnison_flight:electrical` in `signoff/pending`) | 113 pins over 1.0 ns on 24 nets, worst `_68289_/A1` 1.317 ns | the nets run between the training channel and the spine, where cells cover 93% of the rows; the ECO now keeps every new or resized cell within 50 um of its repair site and undid 32 and 34 resizes in its two rounds for want of a free site (run records "ECO legalization" and "Flight revision ECO"); room for repair in the channel at placement is the next step |
+No item of the specification is open in either revision, and
+`signoff/pending` is empty. The ECO stage misses three of its own aims,
+none a limit of the specification:
 
-The ECO stage also misses two of its own aims, neither a limit of the
-specification. The base's worst transition on flow extraction is 1.394 ns
-against the stage's aim of 1.35 ns, and the router still redraws some
-clock wires beside new cells (2 nets in the base, 28 and 17 in the
-flight), because this OpenROAD build offers no way to mark a net's stored
-wires fixed (run record "ECO legalization"). The flight's clock figures
-above are measured on its own extraction after those changes.
+| aim | figure | record |
+| --- | --- | --- |
+| flight transition at most 0.9 ns on the flow's extraction | 12 pins over 0.9 ns, worst `u_train_accum.bank[0].rdata_q[13]_reg/SCE` at 1.010 ns on the finish stage's extraction, 0.991 ns on the sign-off's (limit 1.0 ns), after an ECO whose last judging session saw no pin over 1.0 ns | "Flight revision ECO", section Release 1.2 run |
+| no clock wire redrawn by the ECO | clock nets with changed wires: 60 and 23 in the base's rounds, 13 and 10 in the flight's; ten in each are the upper clock nets, which the stage reroutes on purpose; this OpenROAD build offers no way to mark a net's stored wires fixed | "ECO legalization", section Clock wires |
+| no setup lost in the flight's second round | +0.386 ns to +0.252 ns on the flow's judging session, cause not traced | "Flight revision ECO", section Release 1.2 run |
 
 Known limitations are kept with their subject, one line each here:
 
@@ -110,11 +102,12 @@ Known limitations are kept with their subject, one line each here:
   setup than the sign-off's: run record "Timer correlation";
 - the ECO's redrawn clock wires: run record "ECO legalization", section
   Clock wires;
-- the clock of release 1.1, routed on every signal layer rather than on
-  planned legs: run record "Clock upper levels on Metal5 and TopMetal1";
-- the 68 of 16,889 compare points of the RTL-against-netlist check that
+- the leaf balancing of the tree stage, which works on the placement
+  estimate and does not see the upper layers: run record "Clock upper
+  levels on Metal5 and TopMetal1", section Release 1.2 run;
+- the 74 of 16,889 compare points of the RTL-against-netlist check that
   rest on random simulation: run record "Base closure on the present
-  netlist".
+  netlist", section Release 1.2 run.
 
 ## Tools
 
@@ -134,8 +127,8 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
 | `make signoff` | both revisions from scratch, every own check, the views, and `signoff run` on `signoff/gunnison.toml` and `signoff/gunnison_flight.toml` (`SIGNOFF_ARGS=--record` or `--release` passes through) |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
-| `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
-| `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run) and read data; `make four-state-flight` runs after it |
+| `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
+| `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
 | `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
