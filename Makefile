@@ -139,6 +139,8 @@ $(OUT)/6_final.odb: $(OUT)/6_final.stamp
 	$(call run,env IN=$(OUT)/5_3_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
 include eco/flight.mk
+include eco/eco1.mk
+include eco/eco1_flow.mk
 
 # Runs the clock report on database $(1) with settings $(2), into log $(3).
 define clock_report

@@ -153,6 +153,10 @@ Label stream
 A label is taken on a rising edge of ``clk`` where ``lbl_valid`` and
 ``lbl_ready`` are both high. ``lbl_data`` is held while ``lbl_valid`` is
 high and ``lbl_ready`` is low. Labels leave in the order of their pixels.
+``LABEL_COUNT`` counts each label in the ``clk`` cycle after it is taken,
+and from ECO 1 on ``REJECT_COUNT`` counts it in the same cycle when its
+``REJECT`` bit is set. That cycle is the counted event of the table in
+Requests that meet.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +231,9 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
    * - 0x00
      - ``ID``
      - read
-     - 0x474D\ *nn*\ 01
-     - [31:16] 0x474D, [15:8] ``NUM_CLASSES``, [7:0] revision 1
+     - 0x474D\ *nn*\ *rr*
+     - [31:16] 0x474D, [15:8] ``NUM_CLASSES``, [7:0] revision: 1 in
+       release 1.3, 2 from ECO 1 on
    * - 0x01
      - ``CTRL``
      - read, write
@@ -277,6 +282,12 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      -
      - a read or write of the bank word that ``WIN_ADDR`` selects; factor
        words use bits [15:0] and read 0 above
+   * - 0x0A
+     - ``REJECT_COUNT``
+     - read, write clears
+     - 0
+     - [31:0] labels sent with ``REJECT`` set, wrapping; from ECO 1 on
+       (in release 1.3 the address reads 0)
 
 ``STATUS`` fields:
 
@@ -389,8 +400,8 @@ Requests that meet
        response has returned
    * - write of 1 to a ``STATUS`` sticky bit in the cycle that sets it
      - the bit stays set
-   * - write to ``DROP_COUNT`` or ``LABEL_COUNT`` in the cycle of a counted
-       event
+   * - write to ``DROP_COUNT``, ``LABEL_COUNT`` or ``REJECT_COUNT`` in
+       the cycle of a counted event
      - the counter is cleared and the event counted, so it reads 1
 
 Software sequences

@@ -407,3 +407,15 @@ instead of 69,236, and the netlist grew from 38,816 to 40,218 logic cells
 (the factor engine from 11,461 to 12,876, with 270 more flops). The outline
 stayed as frozen, and the planned size above is that of the netlist before
 the change.
+
+ECO 1 adds the register ``REJECT_COUNT`` (:doc:`interface`) and raises the
+revision in ``ID`` from 1 to 2. Software of the processor counts rejected
+labels to judge a scene's cloud cover, and reading one register avoids
+decoding every label on the stream. Nothing else changes. The streams, the
+timing of every output and every other register behave as in release 1.3.
+The change is made as an ECO on the routed databases of release 1.3, with
+the RTL change as a patch (``eco/eco1_rtl.patch``), so the frozen RTL still
+builds release 1.3. The label output registers each taken label's
+``REJECT`` bit as a reject event, in the same cycle as the label event that
+``LABEL_COUNT`` counts, and the register file counts it.
+

@@ -380,8 +380,14 @@ if {$scan_chains eq "none"} {
         }
     }
 
+    # A database after a functional ECO states its chain lengths, since new registers join the chain of their
+    # band, and the bands then differ by more than one flop.
     set clk_lengths [lrange $lengths 0 6]
-    if {$walked && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+    if {[info exists ::env(CHAIN_LENGTHS)] && $::env(CHAIN_LENGTHS) ne ""} {
+        if {$walked && $lengths ne $::env(CHAIN_LENGTHS)} {
+            report chains 0 "chain lengths [join $lengths { }], where the ECO states $::env(CHAIN_LENGTHS)"
+        }
+    } elseif {$walked && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
         report chains 0 "clk chains 0 to 6 range from [tcl::mathfunc::min {*}$clk_lengths] to\
             [tcl::mathfunc::max {*}$clk_lengths] flops"
     }

@@ -94,6 +94,24 @@ foreach {kind pins} [list registers $registers "gated registers" $gated_register
         puts [format "  %-16s %.3f to %.3f" $kind $low $high]
     }
 }
+# registers that an ECO added, by name pattern
+if {[info exists ::env(NEW_REGISTERS)] && $::env(NEW_REGISTERS) ne ""} {
+    set new_pins {}
+    foreach name [concat $registers $gated_registers] {
+        foreach pattern $::env(NEW_REGISTERS) {
+            if {[string match $pattern [string map {\\ {}} $name]]} {
+                lappend new_pins $name
+                break
+            }
+        }
+    }
+    if {[llength $new_pins] == 0} {
+        verdict 0 "no clock pin matches NEW_REGISTERS ($::env(NEW_REGISTERS))"
+    } else {
+        lassign [spread $new_pins] low low_pin high high_pin
+        puts [format "  %-16s %.3f to %.3f (%d pins)" "new registers" $low $high [llength $new_pins]]
+    }
+}
 set skew [expr {$last - $first}]
 if {$corner eq "slow"} {
     verdict [expr {$last <= $insertion_limit}] [format "insertion %.3f ns, limit %.2f" $last $insertion_limit]
