@@ -48,6 +48,20 @@ route: $(OUT)/5_route.odb
 eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
 
+# A level with ECO 1 (build/eco1, build/flight_eco1) is made only by eco/eco1_flow.mk. Its own checks run in a
+# make with ECO_LEVEL set, which leaves the rules of the base flow and of the flight ECO out, so that no rule can
+# rebuild such a folder from a synthesis of the released RTL.
+ECO_FOLDERS = build/eco1 build/flight_eco1
+FLIGHT_OUT ?= build/flight
+FLIGHT_SDC = constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
+	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
+ifneq ($(filter $(ECO_FOLDERS),$(OUT) $(FLIGHT_OUT)),)
+ifndef ECO_LEVEL
+$(error OUT=$(OUT) or FLIGHT_OUT=$(FLIGHT_OUT) is a level with ECO 1, which only eco/eco1_flow.mk builds: set ECO_LEVEL=1)
+endif
+endif
+
+ifndef ECO_LEVEL
 # synthesis
 $(OUT)/1_synth.stamp: FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(NUM_CLASSES) $(STDCELL_SLOW_LIB) $(SRAM_DIR) \
@@ -139,6 +153,7 @@ $(OUT)/6_final.odb: $(OUT)/6_final.stamp
 	$(call run,env IN=$(OUT)/5_3_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
 include eco/flight.mk
+endif
 include eco/eco1.mk
 include eco/eco1_flow.mk
 
@@ -424,30 +439,65 @@ four-state-flight-bad:
 
 OWN_CHECKS += four-state-routed four-state-routed-bad
 
-# Both revisions, side by side once the base is finished: the base's sign-off, the flight revision with its
-# own checks, the views and its sign-off, and the base's own checks. Every step runs, whatever another gave,
-# and the target fails if any of them fails. SIGNOFF_ARGS can add --record or --release.
+# Every level from one make, once the base is finished. ECO 1 starts first, since its chain (ECO 1, the flight
+# ECO on it and that flight's sign-off) is the longest. Three branches run side by side, each a sequence of steps
+# at a pinned thread count, 6 + 4 + 5 = 15 on this machine's 15 cores:
+#   eco1        ECO 1's stage and repair rounds, its sign-off and its own checks (6)
+#   flight-eco1 the flight ECO on ECO 1's final database, its sign-off and its own checks (4)
+#   release13   release 1.3's base sign-off and own checks, then its flight revision, checks, views and sign-off (5)
+# SIGNOFF_RELEASE13=0 leaves the third branch out: the base is then built as ECO 1's start and not signed off.
+# Every step runs, whatever another gave, and the target fails if any of them fails. SIGNOFF_ARGS can add
+# --record or --release. Each step's start, end and status go to build/signoff_times.txt.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 6
+SIGNOFF_RELEASE13 ?= 1
+SIGNOFF_TIMES = build/signoff_times.txt
+SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 $(if $(filter 1,$(SIGNOFF_RELEASE13)),branch-release13)
 
-signoff: finish
+# Runs step $(1), the command $(2), and appends its name, start, end and status to the times file.
+define timed
+	start=$$(date +%s); $(2); code=$$?; echo "$(1) $$start $$(date +%s) $$code" >> $(SIGNOFF_TIMES); test $$code = 0
+endef
+
+.PHONY: branch-eco1 branch-flight-eco1 branch-release13
+
+signoff:
+	@mkdir -p build && : > $(SIGNOFF_TIMES)
+	@$(call timed,base,$(MAKE) --no-print-directory finish)
+	@$(MAKE) --no-print-directory -k -j 3 THREADS=6 $(SIGNOFF_BRANCHES); status=$$?; \
+	for log in $(ECO1_LOGS)/signoff.log $(FLIGHT_ECO1_LOGS)/signoff.log \
+		$(if $(filter 1,$(SIGNOFF_RELEASE13)),$(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log); do \
+		echo "=== $$log"; tail -n 30 $$log; done; \
+	cat $(SIGNOFF_TIMES); exit $$status
+
+branch-eco1: $(ECO1_OUT)/6_final.odb
+	@echo "=== signoff gunnison_eco1, into $(ECO1_LOGS)/signoff.log"; status=0; \
+	$(call timed,signoff-eco1,signoff run signoff/gunnison_eco1.toml -j 6 $(SIGNOFF_ARGS) > $(ECO1_LOGS)/signoff.log 2>&1) || status=1; \
+	$(call timed,eco1-checks,$(MAKE) --no-print-directory THREADS=6 eco1-checks) || status=1; \
+	exit $$status
+
+branch-flight-eco1: $(ECO1_OUT)/6_final.odb
+	@status=0; \
+	if $(call timed,flight-eco1,$(MAKE) --no-print-directory THREADS=4 flight-eco1); then \
+		echo "=== signoff gunnison_flight_eco1, into $(FLIGHT_ECO1_LOGS)/signoff.log"; \
+		$(call timed,signoff-flight-eco1,signoff run signoff/gunnison_flight_eco1.toml -j 4 $(SIGNOFF_ARGS) > $(FLIGHT_ECO1_LOGS)/signoff.log 2>&1) || status=1; \
+	else status=1; fi; \
+	$(call timed,flight-eco1-checks,$(MAKE) --no-print-directory THREADS=4 flight-eco1-all-checks) || status=1; \
+	exit $$status
+
+branch-release13:
 	@mkdir -p $(LOGS) $(FLIGHT_LOGS); status=0; \
 	echo "=== signoff gunnison, into $(LOGS)/signoff.log"; \
-	signoff run signoff/gunnison.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
-	echo "=== flight, its checks, the views and signoff gunnison_flight, into $(FLIGHT_LOGS)/signoff.log"; \
-	{ flight=0; \
-	  $(MAKE) --no-print-directory flight || flight=1; \
-	  signoff run signoff/gunnison_flight.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(FLIGHT_LOGS)/signoff.log 2>&1 & run=$$!; \
-	  for step in flight-checks four-state-flight four-state-flight-bad views; do \
-	    echo "=== $$step"; $(MAKE) --no-print-directory THREADS=2 $$step || { echo "FAIL $$step"; flight=1; }; \
-	  done; \
-	  wait $$run || flight=1; exit $$flight; } & flight=$$!; \
+	$(call timed,signoff-base,signoff run signoff/gunnison.toml -j 5 $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		echo "=== $$check"; $(MAKE) --no-print-directory THREADS=2 $$check || { echo "FAIL $$check"; status=1; }; \
+		echo "=== $$check"; $(MAKE) --no-print-directory THREADS=5 $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	wait $$flight || status=1; \
-	wait $$base || status=1; \
-	for log in $(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log; do echo "=== $$log"; tail -n 30 $$log; done; \
+	echo "=== flight, its checks, the views and signoff gunnison_flight, into $(FLIGHT_LOGS)/signoff.log"; \
+	if $(call timed,flight,$(MAKE) --no-print-directory THREADS=5 flight); then \
+		$(call timed,signoff-flight,signoff run signoff/gunnison_flight.toml -j 5 $(SIGNOFF_ARGS) > $(FLIGHT_LOGS)/signoff.log 2>&1) || status=1; \
+	else status=1; fi; \
+	for step in flight-checks four-state-flight four-state-flight-bad views; do \
+		echo "=== $$step"; $(MAKE) --no-print-directory THREADS=5 $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
 	exit $$status
 
 # flight checks and hand-off views

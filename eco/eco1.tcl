@@ -45,6 +45,9 @@ proc find_inst {name} {
 proc find_net {name} {
     global nets_by_name block
     if {![dict exists $nets_by_name $name]} {
+        if {![string match eco1_* $name]} {
+            error "eco1: no net $name in the database"
+        }
         set net [odb::dbNet_create $block $name]
         if {$net eq "NULL"} {
             error "eco1: net $name could not be created"
@@ -87,8 +90,12 @@ proc connect {inst pin net} {
     if {$iterm eq "NULL"} {
         error "eco1: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
     }
+    # The repair rounds leave the clock nets dont_touch, which refuses a new pin.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $net setDoNotTouch $held
 }
 
 # the base before the change
@@ -124,38 +131,38 @@ global_route -start_incremental
 
 # netlist patch
 # New registers are placed as the scan twins of their synthesized flops, as flow/scan_swap.tcl places every flop.
+proc add_cell {cell} {
+    global block insts_by_name
+    set master [dict get $cell master]
+    if {[regexp {^sg13g2_dfrbp(q?)_(\d+)$} $master -> q_only drive]} {
+        set master sg13g2_sdfrbp${q_only}_$drive
+    }
+    set name [dict get $cell name]
+    set inst [odb::dbInst_create $block [find_master $master] $name]
+    if {$inst eq "NULL"} {
+        error "eco1: instance $name could not be created"
+    }
+    dict set insts_by_name $name $inst
+    dict for {pin net_name} [dict get $cell pins] {
+        connect $inst $pin [find_net $net_name]
+    }
+    return $inst
+}
 set added {}
 set added_registers {}
-foreach cell [dict get $patch added] {
-    dict with cell {
-        set master_name $master
-        if {[regexp {^sg13g2_dfrbp(q?)_(\d+)$} $master -> q_only drive]} {
-            set master_name sg13g2_sdfrbp${q_only}_$drive
-        }
-        set inst [odb::dbInst_create $block [find_master $master_name] $name]
-        if {$inst eq "NULL"} {
-            error "eco1: instance $name could not be created"
-        }
-        dict set insts_by_name $name $inst
-        dict for {pin net_name} $pins {
-            if {$pin eq "CLK"} {
-                continue
-            }
-            connect $inst $pin [find_net $net_name]
-        }
-        lappend added $inst
-        if {$master_name ne $master} {
-            lappend added_registers $inst
-        }
-    }
+set register_clocks [dict create]
+foreach cell [dict get $patch new_registers] {
+    set inst [add_cell $cell]
+    lappend added $inst
+    lappend added_registers $inst
+    dict set register_clocks [$inst getName] [list [dict get $cell unit] [dict get $cell clock_net]]
 }
-foreach change [dict get $patch reconnect] {
-    dict with change {
-        connect [find_inst $inst] $pin [find_net $net]
-    }
+foreach change [dict get $patch reconnections] {
+    connect [find_inst [dict get $change instance]] [dict get $change pin] [find_net [dict get $change net]]
 }
 set removed 0
-foreach name [dict get $patch removed] {
+foreach cell [dict get $patch removed_instances] {
+    set name [dict get $cell name]
     set inst [find_inst $name]
     foreach iterm [$inst getITerms] {
         $iterm disconnect
@@ -166,6 +173,7 @@ foreach name [dict get $patch removed] {
 }
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset nets_by_name [plain [$net getName]]
         odb::dbNet_destroy $net
     }
 }
@@ -174,11 +182,30 @@ puts "eco1: [llength $added] cells added, [llength $added_registers] of them reg
 # sites of the new cells
 # A new cell starts at the centre of the cells that it joins on nets of at most 12 pins (all its nets where it has
 # none), and new cells that join only each other follow in later passes. A new register named in ANCHORS starts
-# on its anchor register instead: the reject event is registered beside the label output register whose bit it
-# samples, so that the event, not the stream's data, crosses the die.
+# on its anchor register instead (see eco/eco1_flow.mk).
 set location [dict create]
-foreach {name anchor} [setting ANCHORS ""] {
-    dict set location $name [center [find_inst $anchor]]
+foreach {pattern anchor} [setting ANCHORS ""] {
+    # a % in both names stands for the same index
+    lassign [split $pattern %] prefix suffix
+    set matched 0
+    foreach inst $added_registers {
+        set name [plain [$inst getName]]
+        set middle_end [expr {[string length $name] - [string length $suffix] - 1}]
+        if {$name eq $pattern} {
+            set index ""
+        } elseif {[string first % $pattern] >= 0 && [string first $prefix $name] == 0
+                  && [string range $name end-[expr {[string length $suffix] - 1}] end] eq $suffix
+                  && $middle_end >= [string length $prefix]} {
+            set index [string range $name [string length $prefix] $middle_end]
+        } else {
+            continue
+        }
+        dict set location [$inst getName] [center [find_inst [string map [list % $index] $anchor]]]
+        incr matched
+    }
+    if {$matched == 0} {
+        error "eco1: no new register matches the anchor pattern $pattern"
+    }
 }
 proc joined_cells {inst limit} {
     global scan_enable
@@ -200,46 +227,53 @@ proc joined_cells {inst limit} {
     }
     return $others
 }
-for {set pass 0} {$pass < 10 && [dict size $location] < [llength $added]} {incr pass} {
-    foreach inst $added {
-        set name [$inst getName]
-        if {[dict exists $location $name]} {
-            continue
-        }
-        set others [joined_cells $inst 12]
-        if {[llength $others] == 0} {
-            set others [joined_cells $inst 100000]
-        }
-        set xs {}
-        set ys {}
-        foreach other $others {
-            set other_name [$other getName]
-            if {[dict exists $cells_before $other_name]} {
-                lassign [center $other] x y
-            } elseif {[dict exists $location $other_name]} {
-                lassign [dict get $location $other_name] x y
-            } else {
+proc place_starts {cells} {
+    global location cells_before
+    for {set pass 0} {$pass < 10} {incr pass} {
+        foreach inst $cells {
+            set name [$inst getName]
+            if {[dict exists $location $name]} {
                 continue
             }
-            lappend xs $x
-            lappend ys $y
+            set others [joined_cells $inst 12]
+            if {[llength $others] == 0} {
+                set others [joined_cells $inst 100000]
+            }
+            set xs {}
+            set ys {}
+            foreach other $others {
+                set other_name [$other getName]
+                if {[dict exists $cells_before $other_name] || [dict exists $location $other_name]} {
+                    lassign [center $other] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {[llength $xs] > 0} {
+                dict set location $name [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+                set master [$inst getMaster]
+                lassign [dict get $location $name] x y
+                $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                $inst setPlacementStatus PLACED
+            }
         }
-        if {[llength $xs] > 0} {
-            dict set location $name [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    }
+    foreach inst $cells {
+        if {![dict exists $location [$inst getName]]} {
+            error "eco1: [$inst getName] joins no placed cell"
         }
     }
 }
-foreach inst $added {
-    set name [$inst getName]
-    if {![dict exists $location $name]} {
-        error "eco1: $name joins no placed cell"
+foreach inst $added_registers {
+    if {[dict exists $location [$inst getName]]} {
+        set master [$inst getMaster]
+        lassign [dict get $location [$inst getName]] x y
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
     }
-    set master [$inst getMaster]
-    lassign [dict get $location $name] x y
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
 }
+place_starts $added_registers
 
 # clock
 # A new register joins the leaf net of a register that shares its clock in the new netlist when that net has
@@ -253,18 +287,55 @@ proc leaf_buffer {net} {
     }
     return [$driver getInst]
 }
+# The siblings of a new register are the registers of its unit whose clock comes from the same source, a clock
+# port or a clock gate, through buffers only.
+set clock_roots [dict create]
+proc clock_root {net} {
+    global clock_roots
+    set start $net
+    if {[dict exists $clock_roots [$start getId]]} {
+        return [dict get $clock_roots [$start getId]]
+    }
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                dict set clock_roots [$start getId] [$bterm getName]
+                return [$bterm getName]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            error "eco1: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            dict set clock_roots [$start getId] [plain [$inst getName]]
+            return [plain [$inst getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set unit_registers [dict create]
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]] && [lsearch -exact $added_registers $inst] < 0
+        && [regexp {^([^.]+)\.} $name -> unit]} {
+        dict lappend unit_registers $unit $inst
+    }
+}
 set sibling_leaves [dict create]
 foreach inst $added_registers {
     set name [$inst getName]
+    lassign [dict get $register_clocks $name] unit clock
     set leaves {}
-    foreach sibling [dict get $patch clock_siblings $name] {
-        set net [[[find_inst $sibling] findITerm CLK] getNet]
-        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+    foreach sibling [dict get $unit_registers $unit] {
+        set net [[$sibling findITerm CLK] getNet]
+        if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0 && [clock_root $net] eq $clock} {
             lappend leaves $net
         }
     }
     if {[llength $leaves] == 0} {
-        error "eco1: no register shares the clock of $name"
+        error "eco1: no register of $unit is clocked from $clock as $name is"
     }
     dict set sibling_leaves $name $leaves
 }
@@ -338,6 +409,7 @@ for {set first 0} {$first < [llength $waiting]} {incr first 8} {
 
     set name eco1_clock_leaf_$leaf_index
     set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+    dict set insts_by_name $name $buffer
     set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType CLOCK
     connect $buffer A $parent
@@ -503,18 +575,37 @@ dict for {chain names} $chains {
 close $channel
 
 # legalization
-# Every cell of the base is locked, and each new cell must find a site within 50 um of its start.
+# Every cell of the base is locked, and each new cell must find a site within 50 um of its start. The registers
+# and clock buffers, the largest new cells, take their sites before the gates exist. With all new cells in one
+# pass, a register of the reject count went 53 um from its start.
 set reach [to_dbu [setting MAX_DISPLACEMENT 50]]
 set starts [dict create]
-foreach inst $added {
-    dict set starts [$inst getName] [$inst getLocation]
+proc legalize {cells} {
+    global starts
+    foreach inst $cells {
+        dict set starts [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    foreach inst $cells {
+        $inst setPlacementStatus LOCKED
+    }
 }
 foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+legalize $added
+
+# gates
+set gates {}
+foreach cell [dict get $patch added_cells] {
+    lappend gates [add_cell $cell]
+}
+place_starts $gates
+legalize $gates
+set added [concat $added $gates]
+
 set largest_move 0
 set largest_name ""
 set far {}
@@ -533,6 +624,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]} {
         $inst setPlacementStatus [lindex [dict get $cells_before $name] 4]
+    } else {
+        $inst setPlacementStatus PLACED
     }
 }
 check_placement -verbose
@@ -626,7 +719,7 @@ set by_unit [dict create]
 foreach inst $added {
     set name [plain [$inst getName]]
     set unit [expr {[regexp {^(u_[a-z_]+)\.} $name -> unit] ? $unit : "clock tree"}]
-    foreach cell [dict get $patch added] {
+    foreach cell [concat [dict get $patch added_cells] [dict get $patch new_registers]] {
         if {[dict get $cell name] eq $name} {
             set unit [dict get $cell unit]
         }
@@ -641,7 +734,7 @@ set lines [list \
     "registers_added [llength $added_registers]" \
     "clock_leaf_buffers_added [llength $new_leaf_buffers]" \
     "cells_removed $removed" \
-    "reconnections [llength [dict get $patch reconnect]]" \
+    "reconnections [llength [dict get $patch reconnections]]" \
     "unchanged_cells_moved [llength $unchanged_moved]" \
     "largest_new_cell_move_um [format %.2f [microns $largest_move]] $largest_name" \
     "nets_routed [llength $touched]"]

@@ -1,7 +1,4 @@
 # flight revision, an ECO on a copy of the base's final database
-FLIGHT_OUT ?= build/flight
-FLIGHT_SDC = constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
-	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
 
 .PHONY: flight
 flight: $(FLIGHT_OUT)/6_final.odb

@@ -61,7 +61,8 @@
       "+test=reset_banks +seed=7",
       "+test=review +seed=8",
       "+test=accuracy +seed=9",
-      "+test=flag_change +seed=10"
+      "+test=flag_change +seed=10",
+      "+test=reject_count +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -242,7 +242,8 @@ proc source_of {net} {
         }
         set driver [lindex $drivers 0]
         set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        # buffers and the hold repair's delay cells on a routed database
+        if {![regexp {^sg13g2_(buf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} {
             return [list pin $driver]
         }
         set net [[$inst findITerm A] getNet]
