@@ -110,9 +110,10 @@ ECO1_CLOCK_SPEF = SPEF_SLOW=$(ECO1_OUT)/6_final_slow.spef SPEF_TYP=$(ECO1_OUT)/6
 FLIGHT_ECO1_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_ECO1_OUT)/6_final_slow.spef SPEF_TYP=$(FLIGHT_ECO1_OUT)/6_final.spef \
 	SPEF_FAST=$(FLIGHT_ECO1_OUT)/6_final_fast.spef SDC=constraints/gunnison_flight_func.sdc
 
-# Chain lengths with ECO 1: release 1.3's 716, 716, 716, 715, 715, 715, 715 and 80, and each chain grown by the
-# registers that joined it in its band (the scan lines of build/eco1/reports/5_1_eco1.txt).
-ECO1_CHAIN_LENGTHS = 716 716 716 715 715 715 715 80
+# Chain lengths with ECO 1: release 1.3's 716, 716, 716, 715, 715, 715, 715 and 80, each grown by the new registers
+# of its band (the scan lines of build/eco1/reports/5_1_eco1.txt): 26 and 6 of the reject count in chains 0 and 1,
+# and the reject event in chain 6.
+ECO1_CHAIN_LENGTHS = 742 722 716 715 715 715 716 80
 
 ECO1_CHECKS = eco1-route-bad eco1-report eco1-report-bad eco1-floorplan eco1-floorplan-bad eco1-clock-report eco1-clock-report-bad \
 	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-read-data
