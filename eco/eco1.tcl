@@ -37,6 +37,7 @@ foreach net [$block getNets] {
 }
 proc find_inst {name} {
     global insts_by_name
+    set name [plain $name]
     if {![dict exists $insts_by_name $name]} {
         error "eco1: no instance $name in the database"
     }
@@ -137,12 +138,14 @@ proc add_cell {cell} {
     if {[regexp {^sg13g2_dfrbp(q?)_(\d+)$} $master -> q_only drive]} {
         set master sg13g2_sdfrbp${q_only}_$drive
     }
-    set name [dict get $cell name]
+    # The database keeps the brackets of a flattened register's name escaped, as the base's own registers have
+    # them, and a bare bracket would part the name from its parasitics (STA-1650 in the first trial).
+    set name [string map {[ \\[ ] \\]} [dict get $cell name]]
     set inst [odb::dbInst_create $block [find_master $master] $name]
     if {$inst eq "NULL"} {
         error "eco1: instance $name could not be created"
     }
-    dict set insts_by_name $name $inst
+    dict set insts_by_name [plain $name] $inst
     dict for {pin net_name} [dict get $cell pins] {
         connect $inst $pin [find_net $net_name]
     }
@@ -168,7 +171,7 @@ foreach cell [dict get $patch removed_instances] {
         $iterm disconnect
     }
     odb::dbInst_destroy $inst
-    dict unset insts_by_name $name
+    dict unset insts_by_name [plain $name]
     incr removed
 }
 foreach net [$block getNets] {
