@@ -206,3 +206,71 @@ Second review
      - Command 2 clears a class's count word. Software issues it for every
        class after power-up.
      - ``train``
+
+ECO 1 work order
+----------------
+
+The order for ECO 1 (the reject count and ID revision 2 on the released
+layouts) was reviewed once before work began, by a reviewer who had the
+requirements, the plan, the order and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The flight ECO pointed at ECO 1's folder through the base's make
+       rules starts its chain at a synthesis of the released RTL. The base
+       flow then runs again and overwrites ECO 1's database, or the flight
+       starts from release 1.3's base, and either way has no
+       ``REJECT_COUNT``.
+     - serious
+     - The flight ECO's script runs unchanged on a copy of ECO 1's final
+       database, by rules of its own in ``eco/eco1_flow.mk``. A make whose
+       ``OUT`` or ``FLIGHT_OUT`` names a level with ECO 1 stops unless
+       ``ECO_LEVEL`` is set, which leaves the base flow's rules out.
+     - sign-off ``rtl`` and ``equiv`` of the flight with ECO 1 against the
+       patched RTL and netlist
+   * - DR-19
+     - The chains are cut into bands of equal flop count, so the 32 new
+       registers beside the register file land in one or two chains, and
+       the floorplan check allows chains to differ by one flop.
+     - serious
+     - Each new register joins the ``clk`` chain of its band, which grows by
+       the registers it takes. The floorplan and scan check states the
+       lengths with ECO 1 instead of the balance rule.
+     - ``make eco1-floorplan``, scan shift simulation of both revisions
+       with ECO 1
+   * - DR-20
+     - Leaf clusters hold at most 8 sinks and the fanout limit is 8, so 32
+       new registers need new leaf buffers, and a frozen clock tree with
+       only the registers excepted fails.
+     - serious
+     - New registers hang on new leaf buffers of at most 8 sinks, copies of
+       sibling leaves driven from their input nets, or on a sibling leaf
+       that has room. The buffers are excepted in ``[frozen]`` with a
+       reason, and the clock report gives the new registers' latency.
+     - sign-off ``frozen``, clock report of both revisions with ECO 1
+   * - DR-21
+     - A rule that lets 1% of cells move by up to 100 um unlocks the base.
+       In release 1.0 a register moved 230 um put a ``scan_en`` leaf over
+       1.0 ns.
+     - serious
+     - Unchanged cells stay locked, and new cells are legalized within
+       50 um of their starts, registers and clock buffers before the gates.
+     - ``make eco1-report`` (unchanged cells moved: 0)
+   * - DR-22
+     - Branches named for side-by-side runs need 28 threads on 15 cores,
+       and dropping release 1.3's sign-offs does not shorten the serial
+       chain of base, ECO 1, flight ECO and its sign-off.
+     - serious
+     - ``make signoff`` runs three branches at 6, 4 and 5 threads, and ECO
+       1 starts as soon as the base's final database exists. A trial
+       measured each stage's wall time before the release run.
+     - stage times of the trial and the release run in the run record
+       *ECO 1*

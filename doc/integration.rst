@@ -354,3 +354,30 @@ fail.
    * - ``flight-read-data``
      - every SRAM read-data pin at most 58 fF on the flight's extraction,
        as ``read-data`` for the base (no damaged copy)
+
+ECO 1
+-----
+
+ECO 1 adds ``REJECT_COUNT`` at address 0x0A and sets the revision in ``ID``
+to 2 (interface reference, section Registers). It changes no port, no clock
+and no timing budget, so the SDCs, the abstract's pins and the supply
+connections of both revisions are as in release 1.3. Software that reads
+``ID`` can tell the two apart by its low byte.
+
+``make eco1`` builds the base with ECO 1 in ``build/eco1`` from release
+1.3's final base database, and ``make flight-eco1`` the flight revision with
+ECO 1 in ``build/flight_eco1`` from ECO 1's final database. ``make views
+ECO_LEVEL=1 OUT=build/eco1 FLIGHT_OUT=build/flight_eco1`` writes the views
+of both into their ``views`` folders under the same names as release 1.3's.
+Their sign-off configurations are ``signoff/gunnison_eco1.toml`` and
+``signoff/gunnison_flight_eco1.toml``, with the limits of release 1.3.
+
+Against release 1.3 the layout gains the reject count beside the read
+data registers of the register file, in the south-west, and the reject
+event beside the label output register at the east edge. The event's net
+crosses the die to the register file through repeaters. Four new clock
+leaf buffers drive 31 of the new registers, and the other two hang on
+leaves that had room. Scan chains 0, 1 and 6 are longer by 26, 6 and 1
+flops (742, 722 and 716), and the tester's patterns must follow the new
+order, which ``build/eco1/reports/scan_chains_order.txt`` lists.
+

@@ -82,6 +82,9 @@ Runs
    * - ``flag_change`` (seed 10)
      - label order and label credits with a source that breaks the hold
        rule on band 29
+   * - ``reject_count`` (seed 11, ECO 1 only)
+     - ``REJECT_COUNT`` against the patched model, with threshold writes,
+       held labels, both resets and a clear in the cycle of a label
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -124,6 +127,33 @@ double-precision reference by 1 + 2\ :sup:`-6`, and the run must fail on
 words 2 and 3 of class 5 alone. ``make flag-change-bad`` builds a copy of the
 RTL in which ``pixel_in`` moves ``wait_select`` to every scoring pixel that
 completes, and the run must fail on the order of pixels 2 and 3 alone.
+
+Bench with ECO 1
+~~~~~~~~~~~~~~~~
+
+ECO 1 patches the bench as it patches the RTL (``eco/eco1_tb.patch``), and
+``make eco1-src`` applies both to copies under ``build/eco1/src``. The
+patched bench expects revision 2 in ``ID`` and reads ``REJECT_COUNT`` after
+reset (``review``), after the workload with the threshold at its reset
+value (``workload``) and against the rejected labels that it saw
+(``random``). It judges each label's threshold by the cycle in which the
+label can be formed, so a ``THRESHOLD`` write may come in mid-stream, and a
+write that could meet a label fails the run.
+
+The new run ``reject_count`` (seed 11) streams five segments of
+``reject_count.hex`` and compares the count after each with the patched
+model's count. It writes ``THRESHOLD`` in mid-stream and while labels are
+held by ``lbl_ready`` low, applies ``rrst_n`` twice (the count is kept) and
+``rst_n`` once (the count, ``LABEL_COUNT`` and ``THRESHOLD`` read their
+reset values), and then counts the two labels of a segment with no class
+enabled. A clearing write is swept over 22 cycles around a label, and
+``REJECT_COUNT`` must read as ``LABEL_COUNT`` cleared in the same cycle. It
+reads 1 from the write's own cycle on. The 32-bit wrap of the count is not
+reached by any run.
+
+``make eco1-bench-bad`` builds two damaged copies of the patched RTL, in
+which a clearing write loses the label of its cycle and in which every label
+counts as rejected, and the run must fail on the count alone.
 
 Four-state bench
 ----------------

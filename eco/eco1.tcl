@@ -676,8 +676,7 @@ foreach net $touched {
 }
 puts "eco1: [llength $touched] nets to route"
 
-# When the incremental route overflows, the congestion report names the tiles, and the map of the routing
-# congestion is kept beside it.
+# The incremental route may end with overflow, and the detailed router then decides.
 set congestion $reports/${stage}_congestion.rpt
 file delete $congestion
 tee -variable global_log [list global_route -end_incremental -allow_congestion -congestion_report_file $congestion \
@@ -689,16 +688,39 @@ foreach line [split $global_log \n] {
 if {$overflow eq "unknown"} {
     error "eco1: the incremental global route printed no congestion total"
 }
-# The router writes no congestion report for an incremental route, so the routing map stands in for it.
-if {$overflow > 0 && ![file exists $congestion]} {
-    gui::dump_heatmap Routing $reports/${stage}_routing_map.csv
+
+# The router writes no congestion report for an incremental route, and the guides carry their congestion only
+# once the detailed router has read them, which it refuses to route (DRT-0352). The congested guides are then
+# listed, net, layer and box in um, as the stage's congestion report.
+proc congested_guides {path} {
+    global block
+    set channel [open $path w]
+    set count 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                set box [$guide getBox]
+                puts $channel [format "%s %s %.2f %.2f %.2f %.2f" [$net getName] [[$guide getLayer] getName] \
+                    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+                incr count
+            }
+        }
+    }
+    close $channel
+    return $count
 }
 
 set router_log ""
 proc route_details {} {
-    global reports stage router_log
-    tee -variable router_log [list detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 \
-        -droute_end_iter [setting ROUTE_END_ITERATION 64] -verbose 1]
+    global reports stage router_log congestion
+    if {[catch {tee -variable router_log [list detailed_route -output_drc $reports/${stage}_drc.rpt \
+            -drc_report_iter_step 5 -droute_end_iter [setting ROUTE_END_ITERATION 64] -verbose 1]} message]} {
+        if {[string match *DRT-0352* $message] && ![file exists $congestion]} {
+            set count [congested_guides $congestion]
+            error "detailed route refused $count congested guides, listed in $congestion"
+        }
+        error "detailed route failed: $message"
+    }
 }
 route_details
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

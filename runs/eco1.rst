@@ -1,0 +1,170 @@
+ECO 1
+=====
+
+ECO 1 adds the register ``REJECT_COUNT`` and raises the revision in ``ID``
+to 2 (specification, section Design freeze) on the routed databases of
+release 1.3. The released RTL, bench, model and flow scripts stay as they
+are, so ``make`` still builds release 1.3. The RTL, bench and model changes
+are patches in ``eco/`` that ``make eco1-src`` applies to copies under
+``build/eco1/src``, and the layout change is a script on release 1.3's final
+base database.
+
+Method
+------
+
+``make eco1`` runs these steps, each restarted only when its inputs change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - output
+     - what it does
+   * - synthesis
+     - ``build/eco1/synth/1_synth.v``
+     - the base's ``flow/synth.tcl``, unchanged, on the patched RTL
+   * - patch
+     - ``build/eco1/patch.json``, ``build/eco1/1_synth.v``
+     - ``scripts/eco_patch.py`` against the base's routed netlist, and again
+       against its synthesized netlist, which with the patch applied is
+       ECO 1's netlist for the equivalence check
+   * - ECO stage
+     - ``5_1_eco1.odb``
+     - ``eco/eco1.tcl``: the netlist patch, clock leaves, scan links,
+       legalization, incremental route and antenna repair
+   * - repair rounds
+     - ``5_2_eco.odb``, ``5_3_eco.odb``
+     - the base's ECO stage (``flow/eco.tcl``), unchanged, twice
+   * - finish
+     - ``6_final.odb``
+     - ``flow/finish.tcl``, unchanged
+
+The flight revision with ECO 1 is ``eco/flight.tcl``, unchanged, run twice on
+a copy of ECO 1's ``6_final.odb`` into ``build/flight_eco1``, and finished
+with the flight SDC. No rule of the base flow is reached from either folder.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it
+from the synthesis of the patched RTL. Both netlists are simulated with
+random vectors, each flop's output and each input port being a variable of
+its own, and each net gets the signature of its values together with the
+set of flops, ports and macro outputs that it reads. Registers whose
+functional inputs differ are changed, and the cone of each changed or new
+register is copied from the new netlist back to the first nets whose
+signature some net of the base already has. The base gates that drive
+nothing afterwards are removed. A self-check applies the patch to the base
+in memory and compares every register and endpoint with the new netlist on
+131,072 fresh vectors.
+
+With plain random vectors the decode of address 0x0A, ANDed with the access
+state and the reset terms, was hit about three times in 65,536 vectors, and
+for bit 26 not at all, so ``rdata_core[26]`` first came out unchanged. The
+leaf sets catch such a miss, and a quarter of the vectors now give each bus a
+whole value (small, one-hot or nearly all ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+   * - unchanged
+     - 5,056
+   * - changed (``u_reg_file.rdata_core[0..31]``, D)
+     - 32
+   * - new (``u_reg_file.reject_count[0..31]``, ``u_label_out.reject_event``)
+     - 33
+   * - removed
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates added
+     - registers added
+     - gates removed
+   * - ``u_reg_file``
+     - 331
+     - 32
+     - 186
+   * - ``u_label_out``
+     - 1
+     - 1
+     - 0
+
+About 132 of the added gates form the counter and about 203 the read path,
+with three shared. The synthesis mapped the register file's read mux anew
+around the new address, so the patch replaces 186 gates of the old read
+path instead of adding an entry to it. Only the register file and the label
+output change. The synthesis of the patched RTL also maps the factor engine
+and the training accumulator differently (12,837 against 12,876 and 3,227
+against 3,217 cells), because the names that Yosys gives in one run shift
+with the new signals, but every one of their registers compares equal, so
+the patch leaves them as placed.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of the base is locked. The new registers start on an anchor
+register (``ECO1_ANCHORS`` in ``eco/eco1_flow.mk``): the reject event on
+``lbl_data[3]``, the label output register whose ``REJECT`` bit it samples,
+at the east edge, and each bit of the reject count on the read data
+register of the same bit in the register file. The registers and the new
+clock buffers are legalized first, and the gates then start at the centre
+of the cells that they join and are legalized in turn. Each new cell must
+end within 50 um of its start, or the stage fails.
+
+Two starts failed this bound before the present one. With every new cell in
+one pass at the centres of their nets, a register of the reject count went
+51.9 um, and started on the label count's registers, which fill about 70 by
+180 um at 50 to 60% cell area, one went 53.2 um. On the read data
+registers the largest move was 43.8 um.
+
+The reject event joins the leaf net of the label output registers beside
+it, which had room. Four new leaf buffers, copies of the leaf buffers of
+the nearest read data registers on those leaves' own input nets, clock 31
+bits of the reject count, and the last bit joins a leaf that had room. Each
+new register joins the ``clk`` chain of its band, after the chain register
+nearest to it, and takes the ``scan_en`` leaf net of the nearest register
+whose net has room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.3
+     - ECO 1
+     - new registers
+   * - 0
+     - 716
+     - 742
+     - 26 bits of the reject count
+   * - 1
+     - 716
+     - 722
+     - 6 bits of the reject count
+   * - 2 to 5
+     - 716, 715, 715, 715
+     - the same
+     -
+   * - 6
+     - 715
+     - 716
+     - the reject event
+   * - 7 (``rclk``)
+     - 80
+     - 80
+     -
+
+Routing
+~~~~~~~
+
+The stage routes the changed nets incrementally. When the global route
+ends with overflow it keeps the router's congestion report or, where the
+router writes none, its routing map, beside the stage's report. It fails,
+keeping the database as ``5_1_eco1_rejected.odb``, unless the detailed route
+ends with no violation and no antenna violation. ``make eco1-route-bad``
+stops the route after its first iteration, which left 615 violations, and
+requires the stage to fail on them.
