@@ -455,7 +455,7 @@ SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 $(if $(filter 1,$(SIGNOFF_RELE
 
 # Runs step $(1), the command $(2), and appends its name, start, end and status to the times file.
 define timed
-	start=$$(date +%s); $(2); code=$$?; echo "$(1) $$start $$(date +%s) $$code" >> $(SIGNOFF_TIMES); test $$code = 0
+	start=$$(date +%s); $(2) && code=0 || code=$$?; echo "$(1) $$start $$(date +%s) $$code" >> $(SIGNOFF_TIMES); test $$code = 0
 endef
 
 .PHONY: branch-eco1 branch-flight-eco1 branch-release13

@@ -168,3 +168,46 @@ keeping the database as ``5_1_eco1_rejected.odb``, unless the detailed route
 ends with no violation and no antenna violation. ``make eco1-route-bad``
 stops the route after its first iteration, which left 615 violations, and
 requires the stage to fail on them.
+
+First trial
+-----------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran at commit 9769abf from a
+checkout whose ``build/gunnison`` was a copy of release 1.3's run (the place,
+tree and route databases of that run, so the base step had nothing to do).
+ECO 1's chain built, and its repair rounds closed setup from -3.206 ns
+(45 endpoints, the reject event's unbuffered net at 4.63 ns of transition)
+to +0.494 and +0.474 ns in their judging sessions.
+
+Two faults stopped it.
+
+- The new registers were created with bare brackets in their names
+  (``u_reg_file.reject_count[4]_reg``), where the base's flattened registers
+  keep them escaped. The extraction then wrote names that the timer could
+  not find (STA-1650 and STA-1648 on every pin of the new registers), the
+  repair rounds timed those nets on placement estimates, and the sign-off
+  of ``gunnison_eco1`` failed ``parasitics`` (111 nets with no or partial
+  parasitics) and could not run ``power`` and ``ir`` ("the parasitics do
+  not fit the layout"). Its other 27 checks passed, ``drc``, ``lvs``,
+  ``equiv``, ``frozen`` and ``slack`` among them (setup +0.474 ns, hold
+  +0.061 ns). The stage now escapes the brackets (commit e275247), and the
+  rerun's repair rounds printed no STA-1650.
+- The flight ECO's first round on that database stopped in the detailed
+  router::
+
+      [WARNING GRT-0115] Global routing finished with congestion.
+      [ERROR DRT-0352] Input route guides are congested.
+
+  The round had added 23 cells, resized 7 and moved 6 (84 um at most), as
+  the release 1.3 flight's first round did (27, 9 and 9). The same round on
+  a copy of the same database, run again by hand at 3 and at 4 threads
+  with the router wrapped so that it lists the congested guides after it
+  returns, routed both times, and no stored guide was congested. The cause
+  is not found. The ECO stage of the flight (``flow/eco.tcl``) is release
+  1.3's and was not changed, so it writes no congestion report of its own.
+  ECO 1's own stage lists the congested guides when the router refuses
+  them.
+
+``make signoff`` also ended its branches early, because the recipe runs in
+a shell with ``-e`` and a failing sign-off left its branch before the next
+step. Each step now records its status without ending the branch.
