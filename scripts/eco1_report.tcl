@@ -2,7 +2,8 @@ source scripts/checks.tcl
 set check "eco1"
 
 set base [read_block [input_file BASE_DB]]
-set eco [read_block [input_file ECO_DB]]
+read_db [input_file ECO_DB]
+set eco [ord::get_db_block]
 set dbu [$base getDbUnitsPerMicron]
 set failures 0
 
@@ -15,7 +16,14 @@ set added {}
 set removed {}
 set resized {}
 set moved {}
+# Fill is placed afresh in every round, so it is left out.
+proc fill {inst} {
+    return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
 foreach inst [$base getInsts] {
+    if {[fill $inst]} {
+        continue
+    }
     set twin [$eco findInst [$inst getName]]
     if {$twin eq "NULL"} {
         lappend removed [plain [$inst getName]]
@@ -28,14 +36,14 @@ foreach inst [$base getInsts] {
     }
 }
 foreach inst [$eco getInsts] {
-    if {[$base findInst [$inst getName]] eq "NULL"} {
+    if {![fill $inst] && [$base findInst [$inst getName]] eq "NULL"} {
         lappend added $inst
     }
 }
 set added_by_kind [dict create]
 foreach inst $added {
     set type [[$inst getMaster] getType]
-    set kind [expr {$type in {CORE_SPACER CORE_ANTENNACELL} ? [string tolower $type] : "logic and clock"}]
+    set kind [expr {$type eq "CORE_ANTENNACELL" ? "antenna diodes" : "logic and clock"}]
     dict incr added_by_kind $kind
 }
 puts "cells_added [llength $added]"
@@ -105,11 +113,11 @@ set sinks {}
 while {[llength $frontier] > 0} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        give_up "net [plain [$net getName]] on the route of $start has no wire"
+    tee -quiet -variable routed [list report_wire_length -net [$net getName] -detailed_route]
+    if {![regexp {detailed route wire length: ([0-9.]+)um} $routed -> net_length]} {
+        give_up "net [plain [$net getName]] on the route of $start has no routed length"
     }
-    set length [expr {$length + [$wire getLength]}]
+    set length [expr {$length + $net_length}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -132,7 +140,7 @@ while {[llength $frontier] > 0} {
     }
 }
 lassign [[$register getBBox] xMin] register_x
-puts [format "event_route_um %.1f from %s at x %.1f um" [expr {double($length) / $dbu}] $start \
+puts [format "event_route_um %.1f from %s at x %.1f um" $length $start \
     [expr {double($register_x) / $dbu}]]
 puts "event_repeaters [llength $repeaters]"
 foreach line $repeaters {
