@@ -138,7 +138,7 @@ eco1-report-bad: $(ECO1_OUT)/6_final.odb
 		{ echo "eco1_report failed, but not on the moves"; exit 1; }
 
 # The stage must fail when its detailed route ends with violations: here the route stops after its first
-# iteration, which left 615 violations on the first trial, and the database must be kept under its rejected name.
+# iteration, which left 1,812 violations in the second trial, and the database must be kept under its rejected name.
 eco1-route-bad: $(ECO1_OUT)/patch.json
 	@rm -rf $(ECO1_OUT)/route-bad && mkdir -p $(ECO1_OUT)/route-bad
 	cp $(ECO1_BASE)/6_final.odb $(ECO1_OUT)/route-bad/base.odb

@@ -99,7 +99,7 @@ if {[info exists ::env(NEW_REGISTERS)] && $::env(NEW_REGISTERS) ne ""} {
     set new_pins {}
     foreach name [concat $registers $gated_registers] {
         foreach pattern $::env(NEW_REGISTERS) {
-            if {[string match $pattern [string map {\\ {}} $name]]} {
+            if {[string match $pattern [file dirname [string map {\\ {}} $name]]]} {
                 lappend new_pins $name
                 break
             }
