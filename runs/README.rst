@@ -11,7 +11,8 @@ and the sign-off decks for the routed base.
 pictures that ``flow/finish.tcl`` writes of each revision's final
 database (``save_image``) in the run ``make signoff`` at a00c310,
 reduced to 800 pixels wide and 128 colours by ImageMagick
-(``convert -resize 800x -colors 128``). ``gunnison_placed.png`` is the
+(``convert -resize 800x -colors 128``). ``gunnison_eco1_routed.png`` is the same picture of the base with ECO 1,
+from the second trial of the record "ECO 1". ``gunnison_placed.png`` is the
 placement picture of the six-class placement at a density of 0.65, from
 an early run of the flow, and ``channel_blockage_placed.png`` belongs to
 the record "Channel blockage trial".
@@ -550,3 +551,30 @@ the record "Channel blockage trial".
      - 0
      - 0 (sign-off decks)
      - 61.2%
+   * - :doc:`eco1`, first trial at 9769abf, base with ECO 1 (``make signoff`` on release 1.3's base)
+     - 40,218 cells, 366 added and 186 removed by the patch
+     - signoff run: ``parasitics``, ``power`` and ``ir`` fail on the new registers' names; flight ECO stops with DRT-0352
+     - +0.474
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, second trial at e275247, base with ECO 1
+     - 40,218 cells, 366 added and 186 removed by the patch
+     - GDS, SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, second trial at e275247, flight revision with ECO 1
+     - ECO 1's netlist and 23 added
+     - GDS, signoff run: ``electrical`` fails (3 pins over 1.0 ns)
+     - +0.392
+     - 0
+     - +0.043 (60 ps uncertainty)
+     - 0 (first round GRT-0115)
+     - 0 (sign-off decks)
+     -

@@ -166,8 +166,11 @@ ends with overflow it keeps the router's congestion report or, where the
 router writes none, its routing map, beside the stage's report. It fails,
 keeping the database as ``5_1_eco1_rejected.odb``, unless the detailed route
 ends with no violation and no antenna violation. ``make eco1-route-bad``
-stops the route after its first iteration, which left 615 violations, and
-requires the stage to fail on them.
+stops the route after its first iteration, and requires the stage to fail
+on the violations that it leaves. In the second trial it failed with 1,812::
+
+    detailed route left 1812 violations and 0 antenna violations; the database
+    is kept as build/eco1/route-bad/5_1_eco1_rejected.odb
 
 First trial
 -----------
@@ -211,3 +214,99 @@ Two faults stopped it.
 ``make signoff`` also ended its branches early, because the recipe runs in
 a shell with ``-e`` and a failing sign-off left its branch before the next
 step. Each step now records its status without ending the branch.
+
+Second trial
+------------
+
+``make signoff SIGNOFF_RELEASE13=0 THREADS=8 SIGNOFF_ARGS=--record`` ran at
+commit e275247 with the make fix of ab91711, in a second checkout whose
+``build/gunnison`` was again a copy of release 1.3's run. The ECO stage gave::
+
+    route_violations 0
+    antenna_violations 0
+    global_route_overflow 0
+    cells_added 370
+    cells_removed 186
+    unchanged_cells_moved 0
+    largest_new_cell_move_um 43.80 u_reg_file.reject_count\[11\]_reg
+    nets_routed 695
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - threads
+     - result
+   * - synthesis of the patched RTL
+     - 1.3 min
+     - 1
+     - 40,364 cells (release 1.3: 40,218)
+   * - patch, both derivations
+     - 0.8 min
+     - 1
+     - 33 registers and 333 gates added, 186 gates removed
+   * - ECO stage
+     - 16.8 min
+     - 6
+     - 0 violations, largest move 43.8 um
+   * - first repair round
+     - 6.4 min
+     - 6
+     - setup -3.210 to +0.490 ns; 72 added, 16 resized, 10 moved
+   * - second repair round
+     - 12.2 min
+     - 6
+     - setup +0.490 ns kept; 3 added, 2 resized
+   * - finish
+     - 3.0 min
+     - 6
+     -
+   * - flight ECO, two rounds and finish
+     - 27.7 min
+     - 4
+     - 23 added, 7 resized, 6 moved in the first round; 3 pins over 1.0 ns left
+   * - sign-off ``gunnison_eco1``
+     - 59 min
+     - 6
+     - SIGNOFF PASS, 29 checks, setup +0.490 ns, hold +0.061 ns
+   * - sign-off ``gunnison_flight_eco1``
+     - 71 min
+     - 4
+     - SIGNOFF FAIL on ``electrical`` alone (28 checks pass), setup +0.392 ns, hold +0.043 ns
+
+The first repair round's judge found the reject event's net, 2,616 um long
+once buffered, at 4.63 ns of transition unbuffered, and the round put four
+repeaters on it (``sg13g2_buf_4``, ``buf_8`` and two ``buf_1``).
+
+The rtl check of ``gunnison_eco1`` proved 5,093 of 5,157 registers' next
+states and left 64 of 16,988 compare points to its random runs (release 1.3:
+74 of 16,889): 57 in the lanes' squares, 5 in their products and one product each in the factor
+engine and the training accumulator. ``equiv``
+against the patched netlist proved every point. The frozen check counted 445
+cells added, 186 removed, 9 resized and 4 moved against release 1.3's final
+base, and 1,320 nets rerouted, with the 33 new registers and the four new
+leaf buffers under ``except``.
+
+The flight's sign-off failed ``electrical`` on three pins of
+``u_train_accum.bank[0].rdata_q[11]``, at up to 1.039 ns against 1.0 ns, as
+the stage's own judge had found (1.018 ns after the first round, 1.039 ns
+after the second). The net has the same pins and places as in release
+1.3's flight, whose rounds met the limit on it, and its driver stays
+``sg13g2_sdfrbpq_1`` with the far load 520 um away. The second round undid
+one resize for want of a site within 100 um. Which resize it was, and why the
+first round did not reach the net as release 1.3's did, was not traced. The
+item stands in ``signoff/pending``.
+
+ECO 1's own checks (``make eco1-checks``) ran in 19.5 min after its
+sign-off and passed, each ``-bad`` run failing as required: the ECO report
+(no unchanged cell moved; 2,007 moved in the damaged copy), the floorplan
+and scan check with the stated chain lengths (release 1.3's lengths fail on
+the lengths alone), the clock report (insertion 2.340 ns, skew 0.401, 0.249
+and 0.162 ns, the 33 new registers at 2.000 to 2.012 ns at the slow corner),
+the clock layers, the scan shift of all eight chains (5,121 flops; chain 3
+broken fails alone), the four-state runs, the ECO budget and the read data.
+The clock report's new-register lines came from a rerun by hand with the
+name match of commit 3f9a1e2, since the branch's run matched only the 32
+bits of the count. The flight's own checks and views were still running
+when this record was written, and their results are not given here.

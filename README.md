@@ -21,21 +21,33 @@ corner.
 
 ## Status
 
-**Both revisions are signed off (release 1.3).** Since release 1.2 the ECO stage
-counts fanout without antenna diodes, compares whole clock wires, and lets
-its incremental route end with overflow while failing on any violation of
-the detailed router. One `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean checkout of a00c310 into an empty build folder gave SIGNOFF
-PASS on the base (29 checks) and on the flight revision (30
-checks), with every own check and every `-bad` run as required, and
-exited 0. `signoff run --release` on the same databases, from second
-checkouts of a00c310 holding that run's record, gave SIGNOFF PASS on the
-base (30 checks) and on the flight revision (31 checks), the recorded
-figures among them.
-The trunk, the H-tree and the tap nets of the clock run on Metal5 and
-TopMetal1, with Metal5 at twice its minimum width and spacing (floorplan
-reference, section Clock layers; run record "Clock upper levels on Metal5
-and TopMetal1").
+**Release 1.3 is signed off on both revisions. ECO 1 is built but not
+released: its base signs off, and its flight revision misses the 1.0 ns
+transition limit on three pins.** ECO 1 adds the register `REJECT_COUNT`
+and sets the revision in `ID` to 2 (specification, section Design freeze),
+as a script on release 1.3's routed databases (run record "ECO 1"). Release
+1.4, one clean `make signoff` with ECO 1, has not been run.
+
+The figures of ECO 1 come from a trial of `make signoff SIGNOFF_RELEASE13=0
+THREADS=8 SIGNOFF_ARGS=--record` at commit e275247 (with the make fix of
+ab91711), in a second checkout whose `build/gunnison` was a copy of release
+1.3's run, so the base step had nothing to do and release 1.3's levels were
+not signed off again. In that trial:
+
+- `signoff run signoff/gunnison_eco1.toml` gave SIGNOFF PASS (29 checks;
+  `lock` not applicable there, since the second checkout lies outside the
+  project's folder).
+- `signoff run signoff/gunnison_flight_eco1.toml` gave SIGNOFF FAIL on
+  `electrical` alone: three pins on the net
+  `u_train_accum.bank[0].rdata_q[11]` at up to 1.039 ns, against 1.0 ns.
+  The net's driver stays `sg13g2_sdfrbpq_1`, with its far load 520 um
+  away. Release 1.3's flight rounds repaired the same net, and the rounds
+  on ECO 1's database did not (the second undid one resize for want of a
+  site within 100 um); the cause is not traced. The miss stands in
+  `signoff/pending`.
+
+Release 1.3 is built from this commit by `make signoff`, whose third
+branch signs off release 1.3's two levels, or from a checkout of 142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
@@ -43,6 +55,34 @@ and TopMetal1").
 | 1.2 | e5770a5 | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.1 | 6883f0d | `make signoff` at aed1de2 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF OPEN (113 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.0 | 14feb3a | `make signoff` at d7335cb | SIGNOFF OPEN (one SRAM read-data pin at 67.06 fF) | SIGNOFF FAIL (9 pins over 1.0 ns, two SRAM read-data pins) |
+
+## ECO 1 against release 1.3
+
+From the trial above. Sign-off figures are those of `signoff run`, the
+rest come from the stage reports and own checks of the same trial.
+
+| figure | release 1.3 | ECO 1, base | ECO 1, flight revision |
+| --- | --- | --- | --- |
+| setup slack, slow corner | +0.484 ns (base), +0.400 ns (flight) | +0.490 ns | +0.392 ns |
+| hold slack | +0.061 ns (base), +0.041 ns (flight) | +0.061 ns | +0.043 ns |
+| cells added, against the start | | 445 (sign-off `frozen`): 331 gates and 32 registers in `u_reg_file`, 1 gate and 1 register in `u_label_out`, 4 clock leaf buffers, 75 repair buffers; 21 antenna diodes besides | 23 added by the flight's rounds, 0.05% of the cell area counted as hold buffers (sign-off goal, limit 10%) |
+| cells removed, resized | | 186 gates of the old read path of `u_reg_file` removed, 9 resized | |
+| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 0.014% of the placed cells moved or changed (sign-off goal, limit 3%) |
+| largest move of a new cell | | 43.8 um at the ECO stage (limit 50 um), 39.7 um in the repair rounds | 88.3 um (flight limit 100 um) |
+| nets with changed wires | | 675 signal and 34 clock nets; 441 signal and 4 clock nets added, 186 removed | |
+| reject event | | registered at x 1,951 um beside `lbl_data[3]`, 2,616 um of route to 14 loads in the register file through 4 repeaters | |
+| clock insertion, skew | 2.335 ns; 0.402, 0.251, 0.163 ns | 2.340 ns; 0.401, 0.249, 0.162 ns; the 33 new registers at 2.000 to 2.012 ns (slow), 1.263 to 1.276 (typical), 0.857 to 0.873 (fast) | 2.340 ns; 0.402, 0.249, 0.162 ns |
+| scan chains | 716 x 3, 715 x 4, 80 | 742, 722, 716, 715, 715, 715, 716, 80 | the same |
+| compare points on random simulation (`rtl`) | 74 of 16,889 | 64 of 16,988 | |
+| power (workload) | 48.37 mW | 48.63 mW | |
+
+Run time, wall clock, on this machine: synthesis to the base's final
+database 58 min at 8 threads (release 1.3's run); ECO 1 from its synthesis
+to its final database 40.5 min at 6 threads and the flight ECO on it
+27.7 min at 4 threads, beside a sign-off; ECO 1's sign-off 59 min at 6
+threads; the flight's sign-off 71 min at 4 threads. The serial chain of a full `make signoff`
+is therefore about 3 h 40 min (58 + 40.5 + 27.7 + 71 min, and about 20 min
+of the flight's own checks), within the six hours that it must take.
 
 ## Targets
 
@@ -80,20 +120,22 @@ same run.
 
 ## Open
 
-No item of the specification is open in either revision, and
-`signoff/pending` is empty. The ECO stage misses one aim of its own, not
-a limit of the specification:
+Release 1.3 has no open item. ECO 1 has these, all from the trial above:
 
-| aim | figure | record |
+| item | figure | record |
 | --- | --- | --- |
-| no clock wire redrawn by the ECO | clock nets with changed wires: 53 and 20 in the base's rounds, 11 and 4 in the flight's; ten in each are the upper clock nets, which the stage reroutes on purpose. Paths written as FIXED held 2,010 of 2,016 clock nets in a trial round, but the antenna rounds left six without any wire, so the hold is not in the flow | "ECO legalization", sections Clock wires and Stored paths written as FIXED |
+| release 1.4 | not run: one clean `make signoff` with ECO 1, then `signoff run --release` on both configurations and `signoff lock` | |
+| flight with ECO 1, transition | 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]` (`signoff/pending`); cause not traced | "ECO 1", section Second trial |
+| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with overflow (GRT-0115) on ECO 1's database; in the first trial the detailed router then refused the guides (DRT-0352), and two reruns of that round routed. The flight's stage is release 1.3's and writes no congestion report, so where the overflow lay is not known | "ECO 1", section First trial |
+| ECO stage's congestion report | ECO 1's own stage lists the congested guides when the router refuses them; its incremental route has not overflowed, so that path has not run | "ECO 1", section Routing |
+| patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
+| clock wires redrawn | 34 clock nets with changed wires in ECO 1's base against release 1.3, ten of them the upper clock nets that every round reroutes on purpose | "ECO legalization", section Clock wires |
 
-The run at a00c310 meets the stage's other aims: no pin of the flight is
-over 0.9 ns on the flow's extraction, and its second round kept its
-setup (+0.400 ns in the judging session), since the repair no longer
-counts antenna diodes as fanout (run record "Timer correlation", section
-Antenna diodes in the fanout count). The stage's new failure on router or
-antenna violations has not yet been seen to fail on a bad input.
+Release 1.3's run at a00c310 met the stage's other aims: no pin of the
+flight over 0.9 ns on the flow's extraction, and a second flight round that
+kept its setup. ECO 1's stage fails on router or antenna violations, and
+`make eco1-route-bad` shows it failing on a route stopped after its first
+iteration (1,812 violations in the trial).
 
 Known limitations are kept with their subject, one line each here:
 
@@ -113,8 +155,10 @@ Known limitations are kept with their subject, one line each here:
   estimate and does not see the upper layers: run record "Clock upper
   levels on Metal5 and TopMetal1", section Release 1.2 run;
 - the 74 of 16,889 compare points of the RTL-against-netlist check that
-  rest on random simulation: run record "Base closure on the present
-  netlist", section Release 1.2 run.
+  rest on random simulation (64 of 16,988 with ECO 1): run record "Base
+  closure on the present netlist", section Release 1.2 run, and "ECO 1";
+- the reject count's 32-bit wrap, which no bench run reaches: the
+  testbench document, section Bench with ECO 1.
 
 ## Tools
 
@@ -132,9 +176,12 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make finish` | clock tree, global and detailed routing, two post-route ECO rounds, extraction, timing views and GDS |
 | `make flight` | the flight revision, an ECO in two rounds on a copy of the base's final database, into `build/flight/` |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
-| `make signoff` | both revisions from scratch, every own check, the views, and `signoff run` on `signoff/gunnison.toml` and `signoff/gunnison_flight.toml` (`SIGNOFF_ARGS=--record` or `--release` passes through) |
+| `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl`, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
+| `make signoff` | every level from scratch in three branches at pinned thread counts: ECO 1 and its sign-off, the flight with ECO 1 and its sign-off, and release 1.3's two levels with their sign-offs (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
+| `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
+| `make eco1-src`, `make eco1-bench`, `make eco1-bench-bad`, `make eco1-model` | the patched RTL, bench and model under `build/eco1/src/`, the bench run `reject_count`, its two damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
 | `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
@@ -153,7 +200,7 @@ Each stage is redone only when the content of its inputs changes. Set
 | `tests/cases/` | vectors written by `model/make_cases.py` and `model/make_copy_case.py`, and a ports-and-banks netlist |
 | `constraints/` | SDC by mode, for the base and the flight revision |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `eco/` | the flight revision's ECO settings and make rules |
+| `eco/` | the flight revision's ECO settings, ECO 1's patches, stage script and design description, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
 | `signoff/` | sign-off configurations of both revisions, locked limits, the flight's limits and the pending list |
 | `doc/` | specification, interface, row, factoring, floorplan, integration, crossings, model, testbench and design review |
