@@ -307,6 +307,6 @@ and 0.162 ns, the 33 new registers at 2.000 to 2.012 ns at the slow corner),
 the clock layers, the scan shift of all eight chains (5,121 flops; chain 3
 broken fails alone), the four-state runs, the ECO budget and the read data.
 The clock report's new-register lines came from a rerun by hand with the
-name match of commit 3f9a1e2, since the branch's run matched only the 32
+name match of commit fe5383c, since the branch's run matched only the 32
 bits of the count. The flight's own checks and views were still running
 when this record was written, and their results are not given here.

@@ -30,7 +30,8 @@ as a script on release 1.3's routed databases (run record "ECO 1"). Release
 
 The figures of ECO 1 come from a trial of `make signoff SIGNOFF_RELEASE13=0
 THREADS=8 SIGNOFF_ARGS=--record` at commit e275247 (with the make fix of
-ab91711), in a second checkout whose `build/gunnison` was a copy of release
+ab91711, and the ECO report and clock report of ab5eae9 and fe5383c copied in
+before the own checks ran), in a second checkout whose `build/gunnison` was a copy of release
 1.3's run, so the base step had nothing to do and release 1.3's levels were
 not signed off again. In that trial:
 
