@@ -308,5 +308,12 @@ the clock layers, the scan shift of all eight chains (5,121 flops; chain 3
 broken fails alone), the four-state runs, the ECO budget and the read data.
 The clock report's new-register lines came from a rerun by hand with the
 name match of commit fe5383c, since the branch's run matched only the 32
-bits of the count. The flight's own checks and views were still running
-when this record was written, and their results are not given here.
+bits of the count. The flight's own checks and views (``make flight-eco1-all-checks``) ran in
+8.3 min after its sign-off and passed, each ``-bad`` run failing as required:
+7 of 50,675 placed cells moved or removed (budget 1,520), 27 added cells of
+397.4 um2 (limit 80,867 um2), no clock net over 1.0 ns (worst 0.252 ns), the
+clock report as in the base with ECO 1, macros and grid unchanged, read data
+at most 21.43 fF, scan shift and four-state runs, and the views of both
+revisions. The whole trial took 109 min of wall time after ECO 1's final
+database, and with the base's 58 min and ECO 1's 40.5 min the serial chain of
+a full ``make signoff`` comes to about 3 h 25 min.

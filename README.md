@@ -68,7 +68,7 @@ rest come from the stage reports and own checks of the same trial.
 | hold slack | +0.061 ns (base), +0.041 ns (flight) | +0.061 ns | +0.043 ns |
 | cells added, against the start | | 445 (sign-off `frozen`): 331 gates and 32 registers in `u_reg_file`, 1 gate and 1 register in `u_label_out`, 4 clock leaf buffers, 75 repair buffers; 21 antenna diodes besides | 23 added by the flight's rounds, 0.05% of the cell area counted as hold buffers (sign-off goal, limit 10%) |
 | cells removed, resized | | 186 gates of the old read path of `u_reg_file` removed, 9 resized | |
-| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 0.014% of the placed cells moved or changed (sign-off goal, limit 3%) |
+| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 7 of 50,675 placed cells moved or removed (`make flight-moves`, budget 1,520); 27 added cells of 397.4 um2 (`make flight-hold-area`, limit 80,867 um2) |
 | largest move of a new cell | | 43.8 um at the ECO stage (limit 50 um), 39.7 um in the repair rounds | 88.3 um (flight limit 100 um) |
 | nets with changed wires | | 675 signal and 34 clock nets; 441 signal and 4 clock nets added, 186 removed | |
 | reject event | | registered at x 1,951 um beside `lbl_data[3]`, 2,616 um of route to 14 loads in the register file through 4 repeaters | |
@@ -82,8 +82,8 @@ database 58 min at 8 threads (release 1.3's run); ECO 1 from its synthesis
 to its final database 40.5 min at 6 threads and the flight ECO on it
 27.7 min at 4 threads, beside a sign-off; ECO 1's sign-off 59 min at 6
 threads; the flight's sign-off 71 min at 4 threads. The serial chain of a full `make signoff`
-is therefore about 3 h 40 min (58 + 40.5 + 27.7 + 71 min, and about 20 min
-of the flight's own checks), within the six hours that it must take.
+is therefore about 3 h 25 min (58 + 40.5 + 27.7 + 71 min, and 8.3 min of
+the flight's own checks and views), within the six hours that it must take.
 
 ## Targets
 
