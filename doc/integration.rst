@@ -381,3 +381,47 @@ leaves that had room. Scan chains 0, 1 and 6 are longer by 26, 6 and 1
 flops (742, 722 and 716), and the tester's patterns must follow the new
 order, which ``build/eco1/reports/scan_chains_order.txt`` lists.
 
+
+The views and figures of both revisions with ECO 1 come from release 1.4's
+run (``make signoff`` at 2d686c2). The base with ECO 1 is signed off. The
+flight revision with ECO 1 is not: three pins of one internal net, inside
+the block, reach 1.039 ns against its 1.0 ns transition limit (run record
+"ECO 1", section Flight transition with ECO 1).
+
+.. list-table:: clock insertion delay of the base with ECO 1, release 1.4's run (ns)
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - ``clk``, every register and SRAM clock pin
+     - 1.939 to 2.340
+     - 1.232 to 1.481
+     - 0.838 to 1.000
+   * - ``clk``, free registers
+     - 1.949 to 2.074
+     - 1.232 to 1.315
+     - 0.838 to 0.899
+   * - ``clk``, registers behind clock gates
+     - 1.954 to 2.340
+     - 1.241 to 1.481
+     - 0.839 to 1.000
+   * - ``clk``, SRAM clock pins
+     - 1.939 to 2.093
+     - 1.241 to 1.315
+     - 0.841 to 0.886
+   * - ``clk``, the 33 new registers
+     - 2.000 to 2.012
+     - 1.263 to 1.276
+     - 0.857 to 0.873
+   * - ``rclk``, registers on the ``reg_*`` ports
+     - 0.541 to 0.550
+     - 0.335 to 0.341
+     - 0.219 to 0.225
+
+Skew is 0.401, 0.249 and 0.162 ns at the slow, typical and fast corners
+(release 1.3: 0.402, 0.251 and 0.163 ns), and insertion at the slow corner
+2.340 ns against release 1.3's 2.335 ns (``make eco1-clock-report``). The
+flight revision with ECO 1 gives the same figures within 1 ps, and skew
+0.402 ns at the slow corner (``make flight-eco1-clock-report``).

@@ -11,8 +11,9 @@ and the sign-off decks for the routed base.
 pictures that ``flow/finish.tcl`` writes of each revision's final
 database (``save_image``) in the run ``make signoff`` at a00c310,
 reduced to 800 pixels wide and 128 colours by ImageMagick
-(``convert -resize 800x -colors 128``). ``gunnison_eco1_routed.png`` is the same picture of the base with ECO 1,
-from the second trial of the record "ECO 1". ``gunnison_placed.png`` is the
+(``convert -resize 800x -colors 128``). ``gunnison_eco1_routed.png`` and ``gunnison_flight_eco1_routed.png`` are
+the same pictures of both revisions with ECO 1, from release 1.4's run
+(record "ECO 1"). ``gunnison_placed.png`` is the
 placement picture of the six-class placement at a density of 0.65, from
 an early run of the flow, and ``channel_blockage_placed.png`` belongs to
 the record "Channel blockage trial".
@@ -576,5 +577,23 @@ the record "Channel blockage trial".
      - 0
      - +0.043 (60 ps uncertainty)
      - 0 (first round GRT-0115)
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, release 1.4 run at 2d686c2, base with ECO 1 (``make signoff``)
+     - 40,218 cells, 366 added and 186 removed by the patch
+     - GDS, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, release 1.4 run at 2d686c2, flight revision with ECO 1
+     - ECO 1's netlist and 23 added
+     - GDS, SIGNOFF OPEN (``electrical``, 3 pins over 1.0 ns); ``--release`` SIGNOFF FAIL (``electrical``)
+     - +0.392
+     - 0
+     - +0.043 (60 ps uncertainty)
+     - 0 (first round GRT-0115, one track on Metal2)
      - 0 (sign-off decks)
      -

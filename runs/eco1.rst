@@ -161,9 +161,15 @@ whose net has room:
 Routing
 ~~~~~~~
 
-The stage routes the changed nets incrementally. When the global route
-ends with overflow it keeps the router's congestion report or, where the
-router writes none, its routing map, beside the stage's report. It fails,
+The stage routes the changed nets incrementally. The global route prints
+its usage and overflow by layer into the stage's log, and the stage's report
+gives the total (``global_route_overflow``). After an incremental route
+the router wrote no congestion report, left no congestion marker or
+congested guide in the database, and gave no congestion map (section Flight
+incremental route), so where an overflow lies is not known from the stage.
+When the detailed router refuses the
+guides (DRT-0352), the stage lists the congested guides (net, layer, box) in
+``5_1_eco1_congestion.rpt`` and fails. It fails,
 keeping the database as ``5_1_eco1_rejected.odb``, unless the detailed route
 ends with no violation and no antenna violation. ``make eco1-route-bad``
 stops the route after its first iteration, and requires the stage to fail
@@ -294,9 +300,9 @@ the stage's own judge had found (1.018 ns after the first round, 1.039 ns
 after the second). The net has the same pins and places as in release
 1.3's flight, whose rounds met the limit on it, and its driver stays
 ``sg13g2_sdfrbpq_1`` with the far load 520 um away. The second round undid
-one resize for want of a site within 100 um. Which resize it was, and why the
-first round did not reach the net as release 1.3's did, was not traced. The
-item stands in ``signoff/pending``.
+one resize for want of a site within 100 um. The cause was traced later, on
+this trial's databases (section Flight transition with ECO 1). The item
+stands in ``signoff/pending``.
 
 ECO 1's own checks (``make eco1-checks``) ran in 19.5 min after its
 sign-off and passed, each ``-bad`` run failing as required: the ECO report
@@ -317,3 +323,231 @@ at most 21.43 fF, scan shift and four-state runs, and the views of both
 revisions. The whole trial took 109 min of wall time after ECO 1's final
 database, and with the base's 58 min and ECO 1's 40.5 min the serial chain of
 a full ``make signoff`` comes to about 3 h 25 min.
+
+Release 1.4 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean checkout
+of commit 2d686c2 into an empty build folder, from 18:15:47 to 21:19:40
+(exit 0). The base's databases are equal to those of release 1.3's
+run at a00c310 (SHA-256, first twelve digits)::
+
+    build/gunnison/1_synth.v     851d31159ded
+    build/gunnison/4_place.odb   279bc66fb9ce
+    build/gunnison/5_cts.odb     ed4fb131f329
+    build/gunnison/5_route.odb   63a90b8a6239
+    build/gunnison/5_2_eco.odb   fc221d5ac1bd
+    build/gunnison/6_final.odb   9d6b3ff702b2
+
+The flight's round and final databases are equal to release 1.3's too
+(``build/flight/6_final.odb`` 9a1bb7f05431). The base's GDS differs from
+release 1.3's only in the time stamps of its library record and of its 262
+structure records. ECO 1's synthesis, patch,
+stage, round and final databases, and the flight's first round, are equal
+to the second trial's by the same checksums, so the second trial's figures
+above are this run's too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - threads
+     - result
+   * - base, synthesis to final database
+     - 48.2 min
+     - 8
+     - as release 1.3
+   * - ECO 1: synthesis, patch, stage, two rounds, finish
+     - 33.0 min (1.1, 0.6, 13.6, 6.0, 9.8, 1.9)
+     - 6
+     - 0 router and 0 antenna violations, largest move 43.8 um
+   * - flight ECO on ECO 1: two rounds, finish
+     - 24.7 min (7.7, 13.7, 3.3)
+     - 4
+     - 23 added, 7 resized, 6 moved in the first round (GRT-0115); 3 pins over 1.0 ns left
+   * - sign-off ``gunnison_eco1``
+     - 45.0 min
+     - 6
+     - SIGNOFF PASS, 30 checks
+   * - ECO 1's own checks
+     - 17.3 min
+     - 6
+     - pass, each ``-bad`` run failing
+   * - sign-off ``gunnison_flight_eco1``
+     - 64.3 min
+     - 4
+     - SIGNOFF OPEN, 29 checks pass, ``electrical`` open
+   * - the flight with ECO 1's own checks and views
+     - 9.3 min
+     - 4
+     - pass, each ``-bad`` run failing
+   * - sign-off ``gunnison`` and the base's own checks
+     - 49.3 min and 5.2 min
+     - 5
+     - SIGNOFF PASS, 29 checks
+   * - flight ECO on the base
+     - 22.3 min
+     - 5
+     - as release 1.3
+   * - sign-off ``gunnison_flight``
+     - 52.6 min
+     - 5
+     - SIGNOFF PASS, 30 checks
+   * - the flight's own checks and views
+     - 6.4 min
+     - 5
+     - pass, each ``-bad`` run failing
+
+The serial chain, from synthesis to the end of the flight with ECO 1's own
+checks, took 2 h 59 min (48.2 + 33.0 + 24.7 + 64.3 + 9.3 min), and the whole
+run 3 h 04 min, within the six hours that it must take. ECO 1 on the base took 33.0 min from
+its synthesis to its final database, against 48.2 min for the base flow
+from synthesis; with the flight ECO on it, 57.7 min against 70.5 min.
+
+The sign-offs:
+
+- ``gunnison_eco1``: SIGNOFF PASS, 30 checks (``lock`` among them); setup
+  +0.490 ns, hold +0.061 ns, 48.63 mW; ``frozen`` counted 445 added, 186
+  removed, 9 resized and 4 moved cells and 1,320 nets rerouted; ``rtl``
+  left 64 of 16,988 compare points to its random runs.
+- ``gunnison_flight_eco1``: SIGNOFF OPEN; 29 checks pass and ``electrical``
+  is open on the three pins of ``signoff/pending`` (worst 1.039 ns at
+  ``_71096_/A0``); setup +0.392 ns, hold +0.043 ns, 48.64 mW.
+- ``gunnison``: SIGNOFF PASS, 29 checks; ``gunnison_flight``: SIGNOFF
+  PASS, 30 checks; with the figures of release 1.3's run.
+
+Then, in the same checkout with this run's ``runs/signoff.csv``, each with
+its own ``--out``:
+
+- ``signoff run signoff/gunnison_eco1.toml --release -j 6``: SIGNOFF PASS,
+  31 checks (``record`` among them), in 26 min.
+- ``signoff run signoff/gunnison_flight_eco1.toml --release -j 4``:
+  SIGNOFF FAIL (exit 1); 30 checks pass (``record`` among them) and
+  ``electrical`` fails on the same three pins, since a release admits no
+  open item; 37 min.
+- ``signoff lock``: LOCK PASS (0 of 1 locked files missing or changed).
+
+``runs/release14_signoff.txt`` holds the sign-off logs' lines other than
+passes and notes, and the step times. This run is release 1.4. Its base
+with ECO 1 is signed off; its flight revision with ECO 1 is not, and keeps
+the miss below.
+
+Flight transition with ECO 1
+----------------------------
+
+The three pins over 1.0 ns in the flight with ECO 1 lie on one net,
+``u_train_accum.bank[0].rdata_q[11]``: the read data register of bit 11 in
+training bank 0 (``sg13g2_sdfrbpq_1`` at x 724.3, y 238.1 um) drives the
+scan input of the next register, 11 um away, and ``_71096_/A0``, a
+``sg13g2_mux4_1`` 520 um to the east. The pins and places are the same on
+release 1.3's flight and on the flight with ECO 1. The net's route and
+capacitance were read from the databases and the slow corner's extraction of
+release 1.3's run and of the second trial, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - Metal2 / Metal3 / Metal4 / Metal5, um
+     - capacitance, slow corner
+   * - release 1.3, base, final
+     - 9.2 / 244.4 / 25.2 / 271.4
+     - 111.7 fF
+   * - ECO 1, after the ECO stage
+     - the same wires
+     -
+   * - ECO 1, after its first repair round
+     - 9.2 / 12.7 / 31.0 / 502.2
+     -
+   * - ECO 1, final
+     - 9.2 / 6.5 / 24.2 / 511.0
+     - 110.3 fF
+   * - release 1.3, flight, after its first round
+     -
+     - 115.0 fF
+   * - release 1.3, flight, final
+     - 12.5 / 65.1 / 15.1 / 481.1
+     - 114.5 fF
+   * - flight with ECO 1, after its first round
+     -
+     - 135.0 fF
+   * - flight with ECO 1, final
+     - 8.3 / 2.2 / 16.9 / 543.6
+     - 142.0 fF
+
+ECO 1's first repair round rerouted the net, though none of its pins
+changed, and put it on Metal5 for most of its length; its capacitance stayed
+at 110 fF. The flight's first round upsizes the scan load
+(``rdata_q[12]_reg`` to ``sg13g2_sdfrbpq_2``, moved 33.6 um) on both
+databases, and so routes the net again. On ECO 1's database the new route
+runs 544 um on Metal5 beside ``net17729`` (a ``sg13g2_buf_8`` net with
+471 um on Metal5 along the same rows), with 35.2 fF of coupling to it and
+27.6 fF to ``u_train_accum.op_addr[3]``; on release 1.3's, the coupling to
+``op_addr[3]`` was 19.7 fF, to ``net17729`` 3.4 fF, and to no other
+neighbour more than 10.3 fF. The net then carries 142 fF on the one ``sg13g2_sdfrbpq_1``.
+
+The flight's second round found the net over the limit and upsized its
+driver. With the other cells locked, the legalizer's nearest site for
+``sg13g2_sdfrbpq_2`` lay 128.6 um away, beyond the flight's 100 um, and the
+round undid the resize. The same resize, tried by hand with every other cell
+locked, lands 128.6 um away on release 1.3's flight after its first round
+too, and 69.5 um away on the final base databases of release 1.3 and of
+ECO 1. The want of a site is therefore not ECO 1's placement: the flight's
+first round takes the nearer sites on both. The difference between the two
+flights is the route of the net.
+
+A repeater closes the miss in an experiment. One ``sg13g2_buf_2`` was put
+on the net before its far load, by ``insert_buffer``, on a copy of the
+second trial's ECO 1 final database, legalized with every other cell locked
+(24.0 um from its target, at x 758.4, y 234.4 um), and routed incrementally
+(0 router violations, 0 antenna violations). The flight's two rounds,
+``eco/flight.tcl`` unchanged at 4 threads, then ran on it:
+
+- first round: 36 added, 7 resized, 6 moved (84.0 um at most), and
+  GRT-0115 again;
+- second round: 3 slew violations found (worst 1.021 ns on its judge),
+  3 resized and 2 moved (82.7 um at most), none undone;
+- after the second round, on the round's extraction at the slow corner:
+  no pin over 1.0 ns (OpenSTA's ``report_check_types -max_slew``), the
+  net at 0.160 ns at the register and 0.421 ns at ``_71096_/A0``; setup
+  +0.392 ns and hold +0.064 ns at the fast corner on the round's judge.
+
+The experiment was not finished or signed off. The repeater is a cell that
+the change itself does not need, so it widens the patch beyond the change
+(section Netlist patch), and the figures above are what would justify it as
+the smallest wider change. It is not in ECO 1's stage, and release 1.4's
+flight with ECO 1 keeps the miss.
+
+Flight incremental route
+------------------------
+
+The flight's first round on ECO 1's database ends its incremental global
+route with GRT-0115 (congestion) in both trials and in the release run, and
+its detailed route then ends with 0 violations. The flight's stage
+(``flow/eco.tcl``, release 1.3's) passes ``-congestion_report_file`` to the
+incremental route, but no file is written. To find where the overflow lay,
+the round was run again by hand on the second trial's ECO 1 database (equal
+to the release run's, by checksum), at 3 threads, from a copy of the stage
+with two additions after the incremental route: ``-verbose``, and a dump of
+the database's marker categories and of every guide marked congested. The
+round repeated itself (23 added, 7 resized, 6 moved, 84.0 um at most,
+98 nets rerouted, GRT-0115), and printed::
+
+    [INFO GRT-0009] rerouting 66 nets.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           78395           289            0.37%             0 /  1 /  1
+    Metal3          177505           655            0.37%             0 /  0 /  0
+    Metal4          355399           138            0.04%             0 /  0 /  0
+    Metal5          512020           802            0.16%             0 /  0 /  0
+    TopMetal1          57459            34            0.06%             0 /  0 /  0
+    Total          1180778          1918            0.16%             0 /  1 /  1
+
+The overflow is one track on Metal2, in the vertical direction, among the
+nets that the round reroutes. The database held no congestion marker (only
+the two shorts at x 608.5, y 549 um that ECO 1's stage kept from the fifth
+iteration of its detailed route, whose later iterations ended with 0
+violations), and no guide was marked congested. The congestion map
+(``gui::dump_heatmap Routing``), tried on ECO 1's stage database after an
+incremental route that changed nothing, stopped with GUI-0072 ("not populated with data"). Where
+on the die the one track lay is therefore not known.

@@ -21,37 +21,48 @@ corner.
 
 ## Status
 
-**Release 1.3 is signed off on both revisions. ECO 1 is built but not
-released: its base signs off, and its flight revision misses the 1.0 ns
-transition limit on three pins.** ECO 1 adds the register `REJECT_COUNT`
-and sets the revision in `ID` to 2 (specification, section Design freeze),
-as a script on release 1.3's routed databases (run record "ECO 1"). Release
-1.4, one clean `make signoff` with ECO 1, has not been run.
+**Release 1.4 adds ECO 1. Its base is signed off; its flight revision is
+not, and misses the 1.0 ns transition limit on three pins. Release 1.3 is
+signed off on both revisions.** ECO 1 adds the register `REJECT_COUNT` and
+sets the revision in `ID` to 2 (specification, section Design freeze), as
+a script on release 1.3's routed databases (run record "ECO 1").
 
-The figures of ECO 1 come from a trial of `make signoff SIGNOFF_RELEASE13=0
-THREADS=8 SIGNOFF_ARGS=--record` at commit e275247 (with the make fix of
-ab91711, and the ECO report and clock report of ab5eae9 and fe5383c copied in
-before the own checks ran), in a second checkout whose `build/gunnison` was a copy of release
-1.3's run, so the base step had nothing to do and release 1.3's levels were
-not signed off again. In that trial:
+Release 1.4's figures come from one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 2d686c2 into an
+empty build folder (run record "ECO 1", section Release 1.4 run). It
+exited 0 after 3 h 04 min, and rebuilt release 1.3's base with databases
+equal to release 1.3's run. In that run:
 
-- `signoff run signoff/gunnison_eco1.toml` gave SIGNOFF PASS (29 checks;
-  `lock` not applicable there, since the second checkout lies outside the
-  project's folder).
-- `signoff run signoff/gunnison_flight_eco1.toml` gave SIGNOFF FAIL on
-  `electrical` alone: three pins on the net
-  `u_train_accum.bank[0].rdata_q[11]` at up to 1.039 ns, against 1.0 ns.
-  The net's driver stays `sg13g2_sdfrbpq_1`, with its far load 520 um
-  away. Release 1.3's flight rounds repaired the same net, and the rounds
-  on ECO 1's database did not (the second undid one resize for want of a
-  site within 100 um); the cause is not traced. The miss stands in
-  `signoff/pending`.
+- `signoff run signoff/gunnison_eco1.toml` gave SIGNOFF PASS (30 checks),
+  and `signoff run signoff/gunnison_eco1.toml --release` SIGNOFF PASS
+  (31 checks).
+- `signoff run signoff/gunnison_flight_eco1.toml` gave SIGNOFF OPEN: 29
+  checks pass, and `electrical` is open on three pins of the net
+  `u_train_accum.bank[0].rdata_q[11]` at up to 1.039 ns, against 1.0 ns,
+  listed in `signoff/pending`. `--release` gave SIGNOFF FAIL: 30 checks pass and `electrical` fails on the
+  same three pins, since a release admits no open item.
+- Release 1.3's two levels, signed off again in the same run, gave SIGNOFF
+  PASS (29 and 30 checks) with release 1.3's figures.
+- `signoff lock` gave LOCK PASS.
 
-Release 1.3 is built from this commit by `make signoff`, whose third
-branch signs off release 1.3's two levels, or from a checkout of 142cf8d.
+The flight's miss is traced (run record "ECO 1", section Flight transition
+with ECO 1). The flight's first round reroutes the net, and on ECO 1's
+database the new route runs on Metal5 beside another long net, with 142 fF
+on one `sg13g2_sdfrbpq_1`, against 115 fF in release 1.3's flight. The
+second round then undoes the driver's upsize, since the nearest free site
+lies 128.6 um away, beyond the flight's 100 um, as it does on release
+1.3's flight. In an experiment, one repeater on the net, added to ECO 1's
+final database, left no pin over 1.0 ns after the flight's two rounds
+(OpenSTA on the second round's extraction; not signed off). The
+repeater is not a cell that the change needs, and it is not in release 1.4.
+
+Release 1.3 is built by `make signoff` from release 1.4's commit, whose
+third branch signs off release 1.3's two levels, or from a checkout of
+142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
+| 1.4 | RELHASH | `make signoff` at 2d686c2 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.2 | e5770a5 | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.1 | 6883f0d | `make signoff` at aed1de2 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF OPEN (113 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
@@ -59,8 +70,10 @@ branch signs off release 1.3's two levels, or from a checkout of 142cf8d.
 
 ## ECO 1 against release 1.3
 
-From the trial above. Sign-off figures are those of `signoff run`, the
-rest come from the stage reports and own checks of the same trial.
+From release 1.4's run. Sign-off figures are those of `signoff run`, the
+rest come from the stage reports and own checks of the same run.
+
+![routed base with ECO 1](runs/gunnison_eco1_routed.png)
 
 | figure | release 1.3 | ECO 1, base | ECO 1, flight revision |
 | --- | --- | --- | --- |
@@ -68,28 +81,33 @@ rest come from the stage reports and own checks of the same trial.
 | hold slack | +0.061 ns (base), +0.041 ns (flight) | +0.061 ns | +0.043 ns |
 | cells added, against the start | | 445 (sign-off `frozen`): 331 gates and 32 registers in `u_reg_file`, 1 gate and 1 register in `u_label_out`, 4 clock leaf buffers, 75 repair buffers; 21 antenna diodes besides | 23 added by the flight's rounds, 0.05% of the cell area counted as hold buffers (sign-off goal, limit 10%) |
 | cells removed, resized | | 186 gates of the old read path of `u_reg_file` removed, 9 resized | |
-| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 7 of 50,675 placed cells moved or removed (`make flight-moves`, budget 1,520); 27 added cells of 397.4 um2 (`make flight-hold-area`, limit 80,867 um2) |
+| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 7 of 50,675 placed cells moved or removed (`make flight-moves`, budget 1,520); 27 added cells, 23 delay cells and 4 antenna diodes, of 397.4 um2 (`make flight-hold-area`, limit 80,867 um2) |
 | largest move of a new cell | | 43.8 um at the ECO stage (limit 50 um), 39.7 um in the repair rounds | 88.3 um (flight limit 100 um) |
 | nets with changed wires | | 675 signal and 34 clock nets; 441 signal and 4 clock nets added, 186 removed | |
 | reject event | | registered at x 1,951 um beside `lbl_data[3]`, 2,616 um of route to 14 loads in the register file through 4 repeaters | |
 | clock insertion, skew | 2.335 ns; 0.402, 0.251, 0.163 ns | 2.340 ns; 0.401, 0.249, 0.162 ns; the 33 new registers at 2.000 to 2.012 ns (slow), 1.263 to 1.276 (typical), 0.857 to 0.873 (fast) | 2.340 ns; 0.402, 0.249, 0.162 ns |
 | scan chains | 716 x 3, 715 x 4, 80 | 742, 722, 716, 715, 715, 715, 716, 80 | the same |
 | compare points on random simulation (`rtl`) | 74 of 16,889 | 64 of 16,988 | |
-| power (workload) | 48.37 mW | 48.63 mW | |
+| power (workload) | 48.37 mW (base), 48.38 mW (flight) | 48.63 mW | 48.64 mW |
 
-Run time, wall clock, on this machine: synthesis to the base's final
-database 58 min at 8 threads (release 1.3's run); ECO 1 from its synthesis
-to its final database 40.5 min at 6 threads and the flight ECO on it
-27.7 min at 4 threads, beside a sign-off; ECO 1's sign-off 59 min at 6
-threads; the flight's sign-off 71 min at 4 threads. The serial chain of a full `make signoff`
-is therefore about 3 h 25 min (58 + 40.5 + 27.7 + 71 min, and 8.3 min of
-the flight's own checks and views), within the six hours that it must take.
+Run time, wall clock, on this machine, in release 1.4's run: synthesis to
+the base's final database 48.2 min at 8 threads; ECO 1 from its synthesis
+to its final database 33.0 min at 6 threads, and the flight ECO on it
+24.7 min at 4 threads, beside release 1.3's sign-offs. So ECO 1's path
+took 57.7 min against the full flow's 70.5 min (48.2 min for the base and
+22.3 min for its flight). ECO 1's sign-off took 45.0 min at 6 threads and
+the flight's 64.3 min at 4 threads. The serial chain, from synthesis to the
+flight with ECO 1's own checks, took 2 h 59 min, within the six hours that
+`make signoff` must take.
 
 ## Targets
 
-Every figure comes from one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean checkout of commit a00c310 into an empty build folder
-(`build/gunnison` and `build/flight`), with extracted parasitics. The
+This table gives release 1.3's two levels. Every figure comes from one
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
+commit a00c310 into an empty build folder (`build/gunnison` and
+`build/flight`), with extracted parasitics. Release 1.4's run rebuilt both
+levels with the same databases and sign-off figures; ECO 1's figures are in
+the section above. The
 sign-off figures are those of `signoff run signoff/gunnison.toml` and
 `signoff run signoff/gunnison_flight.toml` in that run, recorded in
 `runs/signoff.csv`, and the rest come from the project's own checks in the
@@ -121,14 +139,14 @@ same run.
 
 ## Open
 
-Release 1.3 has no open item. ECO 1 has these, all from the trial above:
+Release 1.3 has no open item. Release 1.4 has these, from its run:
 
 | item | figure | record |
 | --- | --- | --- |
-| release 1.4 | not run: one clean `make signoff` with ECO 1, then `signoff run --release` on both configurations and `signoff lock` | |
-| flight with ECO 1, transition | 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]` (`signoff/pending`); cause not traced | "ECO 1", section Second trial |
-| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with overflow (GRT-0115) on ECO 1's database; in the first trial the detailed router then refused the guides (DRT-0352), and two reruns of that round routed. The flight's stage is release 1.3's and writes no congestion report, so where the overflow lay is not known | "ECO 1", section First trial |
-| ECO stage's congestion report | ECO 1's own stage lists the congested guides when the router refuses them; its incremental route has not overflowed, so that path has not run | "ECO 1", section Routing |
+| flight with ECO 1, transition | SIGNOFF OPEN: 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]` (`signoff/pending`). Cause traced: the flight's first round reroutes the net beside `net17729` on Metal5 (142 fF), and the second round's driver upsize finds no site within 100 um. A repeater on the net closed it in an experiment that is not in the ECO; no change has yet been tried through the ECO's chain | "ECO 1", section Flight transition with ECO 1 |
+| flight with ECO 1, `--release` | SIGNOFF FAIL, 30 checks pass and `electrical` fails, since an item is open | "ECO 1", section Release 1.4 run |
+| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow on Metal2 (GRT-0115) and then routes with 0 violations. The router wrote no report, marker or congested guide for the incremental route, so where on the die the track lay is not known. In the first trial the detailed router refused the guides (DRT-0352) once | "ECO 1", sections Flight incremental route and First trial |
+| ECO stage's congestion report | ECO 1's own stage lists the congested guides when the router refuses them. On an overflow that the router then routes, it gives the table by layer in its log and the total in its report, not a location. Its incremental route has not overflowed, so neither path has run | "ECO 1", section Routing |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
 | clock wires redrawn | 34 clock nets with changed wires in ECO 1's base against release 1.3, ten of them the upper clock nets that every round reroutes on purpose | "ECO legalization", section Clock wires |
 
@@ -136,7 +154,7 @@ Release 1.3's run at a00c310 met the stage's other aims: no pin of the
 flight over 0.9 ns on the flow's extraction, and a second flight round that
 kept its setup. ECO 1's stage fails on router or antenna violations, and
 `make eco1-route-bad` shows it failing on a route stopped after its first
-iteration (1,812 violations in the trial).
+iteration (1,812 violations in release 1.4's run).
 
 Known limitations are kept with their subject, one line each here:
 
