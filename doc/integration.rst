@@ -386,7 +386,10 @@ The views and figures of both revisions with ECO 1 come from release 1.4's
 run (``make signoff`` at 2d686c2). The base with ECO 1 is signed off. The
 flight revision with ECO 1 is not: three pins of one internal net, inside
 the block, reach 1.039 ns against its 1.0 ns transition limit (run record
-"ECO 1", section Flight transition with ECO 1).
+"ECO 1", section Flight transition with ECO 1). Since release 1.4, ECO 1's stage adds
+one repeater on that net, which changes no port, clock or constraint; the
+views with it come from the next release's run (record "ECO 1", section
+Repeater in the ECO stage).
 
 .. list-table:: clock insertion delay of the base with ECO 1, release 1.4's run (ns)
    :header-rows: 1

@@ -609,6 +609,38 @@ place_starts $gates
 legalize $gates
 set added [concat $added $gates]
 
+# repeaters
+# A repeater is a cell that the change itself does not need. Each entry of REPEATERS (eco/eco1_flow.mk) gives,
+# comma-separated, the repeater's name, its output net, the net that it taps, the load pin that it takes over,
+# its master and its start in um, and it is legalized within the same reach as the gates. The one in use keeps
+# the flight's transition limit on u_train_accum.bank[0].rdata_q[11], which the flight's rounds reroute beside a
+# long Metal5 net and cannot repair (record "ECO 1", section Flight transition with ECO 1).
+set repeaters {}
+foreach entry [setting REPEATERS ""] {
+    set fields [split $entry ,]
+    if {[llength $fields] != 7} {
+        error "eco1: repeater entry $entry has [llength $fields] fields, not 7"
+    }
+    lassign $fields name out_net in_net load master x y
+    set rep [odb::dbInst_create $block [find_master $master] $name]
+    if {$rep eq "NULL"} {
+        error "eco1: instance $name could not be created"
+    }
+    dict set insts_by_name $name $rep
+    set rep_out [find_net $out_net]
+    connect $rep A [find_net $in_net]
+    connect $rep X $rep_out
+    if {![regexp {^(.+)/([^/]+)$} $load -> load_inst load_pin]} {
+        error "eco1: repeater load $load is not an instance pin"
+    }
+    connect [find_inst $load_inst] $load_pin $rep_out
+    $rep setLocation [to_dbu $x] [to_dbu $y]
+    $rep setPlacementStatus PLACED
+    legalize [list $rep]
+    lappend repeaters $rep
+}
+set added [concat $added $repeaters]
+
 set largest_move 0
 set largest_name ""
 set far {}
@@ -744,6 +776,9 @@ set by_unit [dict create]
 foreach inst $added {
     set name [plain [$inst getName]]
     set unit [expr {[regexp {^(u_[a-z_]+)\.} $name -> unit] ? $unit : "clock tree"}]
+    if {$inst in $repeaters} {
+        set unit repeaters
+    }
     foreach cell [concat [dict get $patch added_cells] [dict get $patch new_registers]] {
         if {[dict get $cell name] eq $name} {
             set unit [dict get $cell unit]

@@ -19,6 +19,13 @@ KIT_LIBERTY = $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 ECO1_ANCHORS = u_label_out.reject_event_reg u_label_out.lbl_data[3]_reg \
 	u_reg_file.reject_count[%]_reg u_reg_file.rdata_core[%]_reg
 
+# Repeaters that the change itself does not need (eco/eco1.tcl, section repeaters): name, output net, tapped
+# net, load pin, master and start in um. One sg13g2_buf_2 takes the far load of u_train_accum.bank[0].rdata_q[11],
+# 520 um east of its sg13g2_sdfrbpq_1 driver. Without it the flight's rounds leave the net at 1.039 ns against the
+# flight's 1.0 ns (release 1.4), and with it a trial of both chains left no pin over 1.0 ns (record "ECO 1",
+# section Flight transition with ECO 1).
+ECO1_REPEATERS = eco1_rdata_q11_rep,eco1_rdata_q11_far,u_train_accum.bank[0].rdata_q[11],_71096_/A0,sg13g2_buf_2,740,240
+
 .PHONY: eco1 eco1-synth eco1-patch flight-eco1
 
 eco1: $(ECO1_OUT)/6_final.odb
@@ -51,12 +58,13 @@ $(ECO1_OUT)/patch.json: $(ECO1_OUT)/patch.stamp
 
 # netlist patch, placement, clock, scan and incremental route
 $(ECO1_OUT)/5_1_eco1.stamp: $(ECO1_OUT)/patch.json FORCE
-	$(call stamp,$(ECO1_BASE)/6_final.odb $(ECO1_OUT)/patch.json $(ECO1_BASE)/reports/scan_chains_order.txt flow/kit.tcl eco/eco1.tcl,$(ECO1_ANCHORS))
+	$(call stamp,$(ECO1_BASE)/6_final.odb $(ECO1_OUT)/patch.json $(ECO1_BASE)/reports/scan_chains_order.txt flow/kit.tcl eco/eco1.tcl,$(ECO1_ANCHORS) $(ECO1_REPEATERS))
 
 $(ECO1_OUT)/5_1_eco1.odb: $(ECO1_OUT)/5_1_eco1.stamp
 	cp $(ECO1_BASE)/6_final.odb $(ECO1_OUT)/base.odb
 	$(call run,env IN=$(ECO1_OUT)/base.odb OUT=$@ PATCH=$(ECO1_OUT)/patch.json REPORTS=$(ECO1_REPORTS) \
-		SCAN_ORDER=$(ECO1_BASE)/reports/scan_chains_order.txt ANCHORS='$(ECO1_ANCHORS)' $(OPENROAD) eco/eco1.tcl,$(ECO1_LOGS)/5_1_eco1.log)
+		SCAN_ORDER=$(ECO1_BASE)/reports/scan_chains_order.txt ANCHORS='$(ECO1_ANCHORS)' \
+		REPEATERS='$(ECO1_REPEATERS)' $(OPENROAD) eco/eco1.tcl,$(ECO1_LOGS)/5_1_eco1.log)
 
 # two repair rounds of the base's ECO stage, unchanged
 $(ECO1_OUT)/5_2_eco.stamp: $(ECO1_OUT)/5_1_eco1.odb FORCE
@@ -144,7 +152,7 @@ eco1-route-bad: $(ECO1_OUT)/patch.json
 	cp $(ECO1_BASE)/6_final.odb $(ECO1_OUT)/route-bad/base.odb
 	@if env IN=$(ECO1_OUT)/route-bad/base.odb OUT=$(ECO1_OUT)/route-bad/5_1_eco1.odb PATCH=$(ECO1_OUT)/patch.json \
 		REPORTS=$(ECO1_OUT)/route-bad SCAN_ORDER=$(ECO1_BASE)/reports/scan_chains_order.txt ANCHORS='$(ECO1_ANCHORS)' \
-		ROUTE_END_ITERATION=1 $(OPENROAD) eco/eco1.tcl > $(ECO1_OUT)/route-bad/run.log 2>&1; then \
+		REPEATERS='$(ECO1_REPEATERS)' ROUTE_END_ITERATION=1 $(OPENROAD) eco/eco1.tcl > $(ECO1_OUT)/route-bad/run.log 2>&1; then \
 		echo "eco/eco1.tcl passed a route stopped after its first iteration"; exit 1; fi
 	@grep -E 'detailed route left [1-9][0-9]* violations' $(ECO1_OUT)/route-bad/run.log && \
 		test -f $(ECO1_OUT)/route-bad/5_1_eco1_rejected.odb && test ! -f $(ECO1_OUT)/route-bad/5_1_eco1.odb || \

@@ -516,8 +516,62 @@ second trial's ECO 1 final database, legalized with every other cell locked
 The experiment was not finished or signed off. The repeater is a cell that
 the change itself does not need, so it widens the patch beyond the change
 (section Netlist patch), and the figures above are what would justify it as
-the smallest wider change. It is not in ECO 1's stage, and release 1.4's
-flight with ECO 1 keeps the miss.
+the smallest wider change. It is not in release 1.4's ECO stage, and release
+1.4's flight with ECO 1 keeps the miss. The stage adds it since (section
+Repeater in the ECO stage).
+
+Repeater in the ECO stage
+-------------------------
+
+Since release 1.4, ECO 1's stage adds the repeater of the experiment above
+(``ECO1_REPEATERS`` in ``eco/eco1_flow.mk``, section repeaters of
+``eco/eco1.tcl``): one ``sg13g2_buf_2``, ``eco1_rdata_q11_rep``, takes
+``_71096_/A0`` from ``u_train_accum.bank[0].rdata_q[11]``, starts at x 740,
+y 240 um, and is legalized after the gates within the same 50 um. It is the
+one cell of the stage that the change itself does not need, and the figures
+of the previous section are its reason.
+
+A trial ran both chains on release 1.4's base database, at the thread
+counts of release 1.4's run, with the stage's repeater written into a copy
+of the stage script; the stage as committed then ran again on the same
+inputs and gave the same stage database (SHA-256 a91801a39f46). Against
+release 1.4's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.4
+     - trial with the repeater
+   * - ECO stage
+     - 370 cells added, 695 nets routed, 0 and 0 violations
+     - 371 added, 697 routed, 0 and 0 violations; the repeater at x 758.4,
+       y 234.4 um, 24.0 um from its start; largest move 43.8 um
+   * - first repair round
+     - 72 added, 16 resized, 10 moved
+     - 73 added, 15 resized, 8 moved
+   * - second repair round
+     - 3 added, 2 resized; setup +0.490 ns, hold +0.061 ns
+     - 1 added; setup +0.483 ns, hold +0.061 ns; no pin over the
+       transition limit on the round's judge
+   * - flight, first round
+     - 23 added, 7 resized, 6 moved, GRT-0115
+     - the same counts, GRT-0115
+   * - flight, second round
+     - 3 resized by the repair, one of them undone; 3 pins over 1.0 ns left
+     - 2 resized, none undone; no pin over 1.0 ns; setup +0.380 ns, hold
+       +0.062 ns at the fast corner (the round's judge)
+
+After the flight's second round, the net reads 0.161 ns at the register
+and 0.387 ns at ``_71096_/A0`` (OpenSTA on the round's extraction at the
+slow corner). The trial's flight was finished with ``flow/finish.tcl`` and
+given to ``signoff run signoff/gunnison_flight_eco1.toml -D eco=trial_eco1
+-D flight=trial_flight_eco1 --only electrical,parasitics``: ``parasitics``
+passed, and ``electrical`` passed its 19 items of limits and failed only
+its pending item, since nothing failed under the row that then stood in
+``signoff/pending``. The row is now removed. The rest of the sign-off of
+both revisions with the repeater, its own checks and views have not run;
+release 1.5 is to run them from a clean ``make signoff``.
 
 Flight incremental route
 ------------------------

@@ -53,12 +53,21 @@ second round then undoes the driver's upsize, since the nearest free site
 lies 128.6 um away, beyond the flight's 100 um, as it does on release
 1.3's flight. In an experiment, one repeater on the net, added to ECO 1's
 final database, left no pin over 1.0 ns after the flight's two rounds
-(OpenSTA on the second round's extraction; not signed off). The
-repeater is not a cell that the change needs, and it is not in release 1.4.
+(OpenSTA on the second round's extraction). The repeater is not a cell
+that the change needs, and it is not in release 1.4.
 
-Release 1.3 is built by `make signoff` from release 1.4's commit, whose
-third branch signs off release 1.3's two levels, or from a checkout of
-142cf8d.
+**Since release 1.4, ECO 1's stage adds that repeater**
+(`ECO1_REPEATERS` in `eco/eco1_flow.mk`; run record "ECO 1", section
+Repeater in the ECO stage). A trial of both chains with it on release 1.4's
+base left no flight pin over 1.0 ns: the sign-off's `electrical` passed
+all its limits on the trial's flight (with `--only`), and the flight's
+setup read +0.380 ns on the stage's judge. The rest of the sign-off has not
+run with the repeater, and `signoff/pending` is empty again. Release 1.5,
+one clean `make signoff` from this commit, is to sign it off.
+
+Release 1.4 is built from a checkout of 32d841d. Release 1.3's two levels
+are built and signed off by the third branch of `make signoff` from this
+commit, as in release 1.4's run, or from a checkout of 142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
@@ -139,12 +148,13 @@ same run.
 
 ## Open
 
-Release 1.3 has no open item. Release 1.4 has these, from its run:
+Release 1.3 has no open item. Release 1.4 has these, from its run, and the
+repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| flight with ECO 1, transition | SIGNOFF OPEN: 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]` (`signoff/pending`). Cause traced: the flight's first round reroutes the net beside `net17729` on Metal5 (142 fF), and the second round's driver upsize finds no site within 100 um. A repeater on the net closed it in an experiment that is not in the ECO; no change has yet been tried through the ECO's chain | "ECO 1", section Flight transition with ECO 1 |
-| flight with ECO 1, `--release` | SIGNOFF FAIL, 30 checks pass and `electrical` fails, since an item is open | "ECO 1", section Release 1.4 run |
+| flight with ECO 1, transition | release 1.4: SIGNOFF OPEN, 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]`. Cause traced: the flight's first round reroutes the net beside `net17729` on Metal5 (142 fF), and the second round's driver upsize finds no site within 100 um. ECO 1's stage now adds a repeater on the net; in a trial of both chains no pin was over 1.0 ns and the sign-off's `electrical` passed (with `--only`). Not released: the full sign-off of both revisions with the repeater has not run | "ECO 1", sections Flight transition with ECO 1 and Repeater in the ECO stage |
+| flight with ECO 1, `--release` | release 1.4: SIGNOFF FAIL, 30 checks pass and `electrical` fails, since an item is open | "ECO 1", section Release 1.4 run |
 | flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow on Metal2 (GRT-0115) and then routes with 0 violations. The router wrote no report, marker or congested guide for the incremental route, so where on the die the track lay is not known. In the first trial the detailed router refused the guides (DRT-0352) once | "ECO 1", sections Flight incremental route and First trial |
 | ECO stage's congestion report | ECO 1's own stage lists the congested guides when the router refuses them. On an overflow that the router then routes, it gives the table by layer in its log and the total in its report, not a location. Its incremental route has not overflowed, so neither path has run | "ECO 1", section Routing |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
@@ -195,7 +205,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make finish` | clock tree, global and detailed routing, two post-route ECO rounds, extraction, timing views and GDS |
 | `make flight` | the flight revision, an ECO in two rounds on a copy of the base's final database, into `build/flight/` |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
-| `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl`, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
+| `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl` with its one repeater, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
 | `make signoff` | every level from scratch in three branches at pinned thread counts: ECO 1 and its sign-off, the flight with ECO 1 and its sign-off, and release 1.3's two levels with their sign-offs (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
