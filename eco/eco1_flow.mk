@@ -123,9 +123,9 @@ FLIGHT_ECO1_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_ECO1_OUT)/6_final_slow.spef SPEF_TYP
 # and the reject event in chain 6.
 ECO1_CHAIN_LENGTHS = 742 722 716 715 715 715 716 80
 
-ECO1_CHECKS = eco1-route-bad eco1-report eco1-report-bad eco1-floorplan eco1-floorplan-bad eco1-clock-report eco1-clock-report-bad \
+ECO1_CHECKS = eco1-route-bad eco1-overflow eco1-overflow-bad eco1-report eco1-report-bad eco1-floorplan eco1-floorplan-bad eco1-clock-report eco1-clock-report-bad \
 	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-read-data
-FLIGHT_ECO1_CHECKS = flight-eco1-checks flight-eco1-clock-report flight-eco1-scan-shift flight-eco1-four-state \
+FLIGHT_ECO1_CHECKS = flight-eco1-checks flight-eco1-overflow flight-eco1-clock-report flight-eco1-scan-shift flight-eco1-four-state \
 	flight-eco1-four-state-bad flight-eco1-views
 
 .PHONY: eco1-checks flight-eco1-all-checks $(ECO1_CHECKS) $(FLIGHT_ECO1_CHECKS)
@@ -157,6 +157,43 @@ eco1-route-bad: $(ECO1_OUT)/patch.json
 	@grep -E 'detailed route left [1-9][0-9]* violations' $(ECO1_OUT)/route-bad/run.log && \
 		test -f $(ECO1_OUT)/route-bad/5_1_eco1_rejected.odb && test ! -f $(ECO1_OUT)/route-bad/5_1_eco1.odb || \
 		{ tail -n 20 $(ECO1_OUT)/route-bad/run.log; echo "eco/eco1.tcl failed, but not on the route's violations"; exit 1; }
+
+# Congestion report of each incremental route: $(1) the stage's database, $(2) its input, $(3) its log, $(4) the
+# report, $(5) the report's log. The stage's own -congestion_report_file stays empty for an incremental route, so
+# the report reads the GCell grid that the router stores in the database (scripts/gcell_overflow.tcl).
+define gcell_overflow
+	$(call run,env DB=$(1) BASE_DB=$(2) LOG=$(3) REPORT=$(4) $(OPENROAD) scripts/gcell_overflow.tcl,$(5))
+	@grep -E '^(over|PASS)' $(5)
+endef
+
+eco1-overflow: $(ECO1_OUT)/6_final.odb
+	$(call gcell_overflow,$(ECO1_OUT)/5_1_eco1.odb,$(ECO1_OUT)/base.odb,$(ECO1_LOGS)/5_1_eco1.log,$(ECO1_REPORTS)/5_1_eco1_overflow.txt,$(ECO1_LOGS)/5_1_eco1_overflow.log)
+	$(call gcell_overflow,$(ECO1_OUT)/5_2_eco.odb,$(ECO1_OUT)/5_1_eco1.odb,$(ECO1_LOGS)/5_2_eco.log,$(ECO1_REPORTS)/5_2_eco_overflow.txt,$(ECO1_LOGS)/5_2_eco_overflow.log)
+	$(call gcell_overflow,$(ECO1_OUT)/5_3_eco.odb,$(ECO1_OUT)/5_2_eco.odb,$(ECO1_LOGS)/5_3_eco.log,$(ECO1_REPORTS)/5_3_eco_overflow.txt,$(ECO1_LOGS)/5_3_eco_overflow.log)
+
+flight-eco1-overflow: $(FLIGHT_ECO1_OUT)/6_final.odb
+	$(call gcell_overflow,$(FLIGHT_ECO1_OUT)/5_2_eco.odb,$(FLIGHT_ECO1_OUT)/base.odb,$(FLIGHT_ECO1_LOGS)/5_2_eco.log,$(FLIGHT_ECO1_REPORTS)/5_2_eco_overflow.txt,$(FLIGHT_ECO1_LOGS)/5_2_eco_overflow.log)
+	$(call gcell_overflow,$(FLIGHT_ECO1_OUT)/5_3_eco.odb,$(FLIGHT_ECO1_OUT)/5_2_eco.odb,$(FLIGHT_ECO1_LOGS)/5_3_eco.log,$(FLIGHT_ECO1_REPORTS)/5_3_eco_overflow.txt,$(FLIGHT_ECO1_LOGS)/5_3_eco_overflow.log)
+
+# The report must fail on the stage's database with its GCell grid emptied, and on the stage's log with a
+# congestion warning added where the grid has no GCell over capacity, each on that cause alone.
+ECO1_OVERFLOW_BAD = $(ECO1_OUT)/damaged/overflow
+eco1-overflow-bad: $(ECO1_OUT)/6_final.odb
+	@rm -rf $(ECO1_OVERFLOW_BAD) && mkdir -p $(ECO1_OVERFLOW_BAD)
+	$(call run,env IN=$(ECO1_OUT)/5_1_eco1.odb OUT=$(ECO1_OVERFLOW_BAD)/no_grid.odb KIND=gcell_grid $(OPENROAD) scripts/damage_flight.tcl,$(ECO1_OVERFLOW_BAD)/damage.log)
+	@if env DB=$(ECO1_OVERFLOW_BAD)/no_grid.odb BASE_DB=$(ECO1_OUT)/base.odb LOG=$(ECO1_LOGS)/5_1_eco1.log \
+		REPORT=$(ECO1_OVERFLOW_BAD)/no_grid.txt $(OPENROAD) scripts/gcell_overflow.tcl > $(ECO1_OVERFLOW_BAD)/no_grid.log 2>&1; then \
+		echo "gcell_overflow passed a database with an empty GCell grid"; exit 1; fi
+	@grep -E '^FAIL overflow: .* holds an empty GCell grid' $(ECO1_OVERFLOW_BAD)/no_grid.log || \
+		{ tail -n 20 $(ECO1_OVERFLOW_BAD)/no_grid.log; echo "gcell_overflow failed, but not on the empty grid"; exit 1; }
+	@{ cat $(ECO1_LOGS)/5_1_eco1.log; echo "[WARNING GRT-0115] Global routing finished with congestion. (added by make eco1-overflow-bad)"; } \
+		> $(ECO1_OVERFLOW_BAD)/warned.log
+	@if env DB=$(ECO1_OUT)/5_1_eco1.odb BASE_DB=$(ECO1_OUT)/base.odb LOG=$(ECO1_OVERFLOW_BAD)/warned.log \
+		REPORT=$(ECO1_OVERFLOW_BAD)/warned.txt $(OPENROAD) scripts/gcell_overflow.tcl > $(ECO1_OVERFLOW_BAD)/warned_run.log 2>&1; then \
+		echo "gcell_overflow passed a congestion warning without a GCell over capacity"; exit 1; fi
+	@grep -E '^FAIL overflow: 0 GCells over capacity; router congestion warning given, so the grid and the log disagree$$' \
+		$(ECO1_OVERFLOW_BAD)/warned_run.log || \
+		{ tail -n 20 $(ECO1_OVERFLOW_BAD)/warned_run.log; echo "gcell_overflow failed, but not on the disagreement"; exit 1; }
 
 # floorplan and scan check on the final database, with the chain lengths stated above
 eco1-floorplan: $(ECO1_OUT)/6_final.odb

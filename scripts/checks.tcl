@@ -55,6 +55,19 @@ proc read_extracted {corner path net_count} {
     return $unannotated
 }
 
+# a net's wires as their opcodes and data, equal for two nets exactly when their wires are the same
+proc wire_code {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set code {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend code [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $code
+}
+
 # placed standard cells, no macro, fill, decap, antenna diode, tap or end cap
 proc placed_standard_cells {block} {
     set cells {}

@@ -66,8 +66,16 @@ switch $kind {
             }
         }
     }
+    gcell_grid {
+        # the global router's GCell grid emptied, as in a database that no global route has written
+        set grid [$block getGCellGrid]
+        if {$grid eq "NULL"} {
+            error "the block has no GCell grid"
+        }
+        $grid resetGrid
+    }
     default {
-        error "KIND must be moves, hold_area, clock or macro, not $kind"
+        error "KIND must be moves, hold_area, clock, macro or gcell_grid, not $kind"
     }
 }
 

@@ -58,17 +58,6 @@ foreach name [lrange $moved 0 9] {
 }
 
 # nets whose wires changed
-proc wire_code {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set code {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        lappend code [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $code
-}
 set changed [dict create SIGNAL 0 CLOCK 0]
 set new_nets [dict create SIGNAL 0 CLOCK 0]
 foreach net [$eco getNets] {
