@@ -166,8 +166,18 @@ its usage and overflow by layer into the stage's log, and the stage's report
 gives the total (``global_route_overflow``). After an incremental route
 the router wrote no congestion report, left no congestion marker or
 congested guide in the database, and gave no congestion map (section Flight
-incremental route), so where an overflow lies is not known from the stage.
-When the detailed router refuses the
+incremental route), so the stage's log does not say where an overflow lies.
+The router does store its GCell grid, capacity and usage by GCell and
+layer, in the database. ``make eco1-overflow`` and ``make
+flight-eco1-overflow`` read it from the database of ECO 1's stage and of
+each repair round (``scripts/gcell_overflow.tcl``), and report each GCell
+over capacity with its place, the nets whose guides cross it and whether
+their wires changed in the stage, and the nearest added instance, in
+``reports/STAGE_overflow.txt``. Each fails when the database holds no grid,
+when the log shows no incremental route, and when the log's congestion
+warning (GRT-0115) and the grid disagree. ``make eco1-overflow-bad`` requires
+it to fail on ECO 1's stage database with its grid emptied, and on the
+stage's log with a congestion warning added. When the detailed router refuses the
 guides (DRT-0352), the stage lists the congested guides (net, layer, box) in
 ``5_1_eco1_congestion.rpt`` and fails. It fails,
 keeping the database as ``5_1_eco1_rejected.odb``, unless the detailed route
@@ -604,4 +614,26 @@ iteration of its detailed route, whose later iterations ended with 0
 violations), and no guide was marked congested. The congestion map
 (``gui::dump_heatmap Routing``), tried on ECO 1's stage database after an
 incremental route that changed nothing, stopped with GUI-0072 ("not populated with data"). Where
-on the die the one track lay is therefore not known.
+on the die the one track lay was therefore not known from the router.
+
+The router stores its GCell grid in the database, with the capacity and
+usage of every GCell on every layer. ``scripts/gcell_overflow.tcl`` (commit
+340676a) read it from release 1.4's run (commit 2d686c2, folder
+``build/flight_eco1``) with ``make flight-eco1-overflow``, and from
+release 1.3's flight in the same run by the same script (``build/flight``,
+run by hand). Both first rounds overflow the same GCell, and no other::
+
+    over Metal2 GCell 47 129: x 338.4 to 345.6 um, y 928.8 to 936.0 um, usage 16 of 15
+
+The GCell lies in lane 0's logic, beside
+``g_lane[0].u_lane.word_out_data[2]_reg``, with 12 nets whose Metal2 guides
+cross it. Its column already stood at 15 of 15 in each round's input
+database. Each first round places a delay cell 4.8 um from the GCell's
+centre (``hold17860`` with ECO 1, on ``g_lane[0].u_lane.band[7]``;
+``hold17786`` in release 1.3's flight). With ECO 1, the wires of all 12 nets
+through the GCell are the same after the round as before it; in release
+1.3's flight, one of them (``g_lane[0].u_lane.band[2]``) was rerouted. The
+second rounds' grids have no GCell over capacity, and ECO 1's stage and its
+two repair rounds none either (``make eco1-overflow`` on the same run).
+The overflow is one track in one GCell, at the global route's estimate;
+the detailed route of every round ended with 0 violations.
