@@ -235,7 +235,7 @@ requirements, the plan, the order and the released project.
        ``OUT`` or ``FLIGHT_OUT`` names a level with ECO 1 stops unless
        ``ECO_LEVEL`` is set, which leaves the base flow's rules out.
      - sign-off ``rtl`` and ``equiv`` of the flight with ECO 1 against the
-       patched RTL and netlist, in release 1.4's run (record *ECO 1*)
+       patched RTL and netlist, in release 1.5's run (record *ECO 1*)
    * - DR-19
      - The chains are cut into bands of equal flop count, so the 32 new
        registers beside the register file land in one or two chains, and
@@ -245,7 +245,7 @@ requirements, the plan, the order and the released project.
        the registers it takes. The floorplan and scan check states the
        lengths with ECO 1 instead of the balance rule.
      - ``make eco1-floorplan``, scan shift simulation of both revisions
-       with ECO 1, in release 1.4's run (record *ECO 1*)
+       with ECO 1, in release 1.5's run (record *ECO 1*)
    * - DR-20
      - Leaf clusters hold at most 8 sinks and the fanout limit is 8, so 32
        new registers need new leaf buffers, and a frozen clock tree with
@@ -256,7 +256,7 @@ requirements, the plan, the order and the released project.
        that has room. The buffers are excepted in ``[frozen]`` with a
        reason, and the clock report gives the new registers' latency.
      - sign-off ``frozen``, clock report of both revisions with ECO 1, in
-       release 1.4's run (record *ECO 1*)
+       release 1.5's run (record *ECO 1*)
    * - DR-21
      - A rule that lets 1% of cells move by up to 100 um unlocks the base.
        In release 1.0 a register moved 230 um put a ``scan_en`` leaf over
@@ -264,7 +264,7 @@ requirements, the plan, the order and the released project.
      - serious
      - Unchanged cells stay locked, and new cells are legalized within
        50 um of their starts, registers and clock buffers before the gates.
-     - ``make eco1-report`` (unchanged cells moved: 0) in release 1.4's run
+     - ``make eco1-report`` (unchanged cells moved: 0) in release 1.5's run
        (record *ECO 1*)
    * - DR-22
      - Branches named for side-by-side runs need 28 threads on 15 cores,

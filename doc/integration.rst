@@ -382,16 +382,16 @@ flops (742, 722 and 716), and the tester's patterns must follow the new
 order, which ``build/eco1/reports/scan_chains_order.txt`` lists.
 
 
-The views and figures of both revisions with ECO 1 come from release 1.4's
-run (``make signoff`` at 2d686c2). The base with ECO 1 is signed off. The
-flight revision with ECO 1 is not: three pins of one internal net, inside
-the block, reach 1.039 ns against its 1.0 ns transition limit (run record
-"ECO 1", section Flight transition with ECO 1). Since release 1.4, ECO 1's stage adds
-one repeater on that net, which changes no port, clock or constraint; the
-views with it come from the next release's run (record "ECO 1", section
-Repeater in the ECO stage).
+The views and figures of both revisions with ECO 1 come from release 1.5's
+run (``make signoff`` at 1bf2380), and both revisions with ECO 1 are signed
+off in it. ECO 1's stage there adds one repeater on an internal net of the
+training accumulator, which the change does not need, so that the flight
+revision meets its 1.0 ns transition limit (run record "ECO 1", sections
+Flight transition with ECO 1 and Repeater in the ECO stage). It changes no
+port, clock or constraint. Release 1.4's views of the flight revision with
+ECO 1 missed that limit on three pins inside the block.
 
-.. list-table:: clock insertion delay of the base with ECO 1, release 1.4's run (ns)
+.. list-table:: clock insertion delay of the base with ECO 1, release 1.5's run (ns)
    :header-rows: 1
 
    * - sinks
@@ -399,32 +399,32 @@ Repeater in the ECO stage).
      - typical
      - fast
    * - ``clk``, every register and SRAM clock pin
-     - 1.939 to 2.340
-     - 1.232 to 1.481
-     - 0.838 to 1.000
+     - 1.935 to 2.334
+     - 1.233 to 1.477
+     - 0.837 to 0.997
    * - ``clk``, free registers
-     - 1.949 to 2.074
-     - 1.232 to 1.315
-     - 0.838 to 0.899
+     - 1.946 to 2.070
+     - 1.233 to 1.313
+     - 0.838 to 0.898
    * - ``clk``, registers behind clock gates
-     - 1.954 to 2.340
-     - 1.241 to 1.481
-     - 0.839 to 1.000
+     - 1.951 to 2.334
+     - 1.239 to 1.477
+     - 0.837 to 0.997
    * - ``clk``, SRAM clock pins
-     - 1.939 to 2.093
-     - 1.241 to 1.315
-     - 0.841 to 0.886
+     - 1.935 to 2.089
+     - 1.238 to 1.313
+     - 0.839 to 0.885
    * - ``clk``, the 33 new registers
      - 2.000 to 2.012
-     - 1.263 to 1.276
-     - 0.857 to 0.873
+     - 1.265 to 1.274
+     - 0.858 to 0.872
    * - ``rclk``, registers on the ``reg_*`` ports
      - 0.541 to 0.550
      - 0.335 to 0.341
      - 0.219 to 0.225
 
-Skew is 0.401, 0.249 and 0.162 ns at the slow, typical and fast corners
+Skew is 0.399, 0.244 and 0.160 ns at the slow, typical and fast corners
 (release 1.3: 0.402, 0.251 and 0.163 ns), and insertion at the slow corner
-2.340 ns against release 1.3's 2.335 ns (``make eco1-clock-report``). The
+2.334 ns against release 1.3's 2.335 ns (``make eco1-clock-report``). The
 flight revision with ECO 1 gives the same figures within 1 ps, and skew
-0.402 ns at the slow corner (``make flight-eco1-clock-report``).
+0.400 ns at the slow corner (``make flight-eco1-clock-report``).

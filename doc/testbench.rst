@@ -312,7 +312,7 @@ Known weaknesses of the four-state bench:
 * ``test_mode`` is held low in every run and is not varied.
 * Continuous integration stops at global placement and runs only the RTL
   and synthesized-netlist targets. The routed targets, with their ``-bad``
-  runs, run only in ``make signoff`` (in release 1.4's run:
+  runs, run only in ``make signoff`` (in release 1.5's run:
   ``four-state-routed``, ``four-state-flight``, ``eco1-four-state`` and
   ``flight-eco1-four-state``, each passing and each damaged run failing).
 

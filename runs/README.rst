@@ -12,7 +12,7 @@ pictures that ``flow/finish.tcl`` writes of each revision's final
 database (``save_image``) in the run ``make signoff`` at a00c310,
 reduced to 800 pixels wide and 128 colours by ImageMagick
 (``convert -resize 800x -colors 128``). ``gunnison_eco1_routed.png`` and ``gunnison_flight_eco1_routed.png`` are
-the same pictures of both revisions with ECO 1, from release 1.4's run
+the same pictures of both revisions with ECO 1, from release 1.5's run
 (record "ECO 1"). ``gunnison_placed.png`` is the
 placement picture of the six-class placement at a density of 0.65, from
 an early run of the flow, and ``channel_blockage_placed.png`` belongs to
@@ -595,5 +595,23 @@ the record "Channel blockage trial".
      - 0
      - +0.043 (60 ps uncertainty)
      - 0 (first round GRT-0115, one track on Metal2)
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, release 1.5 run at 1bf2380, base with ECO 1 and its repeater (``make signoff``)
+     - 40,218 cells, 366 added and 186 removed by the patch
+     - GDS, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.483
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco1`, release 1.5 run at 1bf2380, flight revision with ECO 1
+     - ECO 1's netlist and 23 added
+     - GDS, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +0.380
+     - 0
+     - +0.042 (60 ps uncertainty)
+     - 0 (first round GRT-0115, one track on Metal2 at GCell 47 129)
      - 0 (sign-off decks)
      -

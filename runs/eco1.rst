@@ -579,9 +579,10 @@ given to ``signoff run signoff/gunnison_flight_eco1.toml -D eco=trial_eco1
 -D flight=trial_flight_eco1 --only electrical,parasitics``: ``parasitics``
 passed, and ``electrical`` passed its 19 items of limits and failed only
 its pending item, since nothing failed under the row that then stood in
-``signoff/pending``. The row is now removed. The rest of the sign-off of
-both revisions with the repeater, its own checks and views have not run;
-release 1.5 is to run them from a clean ``make signoff``.
+``signoff/pending``. The row was then removed. The full sign-off of both
+revisions with the repeater, with their own checks and views, ran in
+release 1.5's run (section Release 1.5 run), whose databases are equal to
+this trial's.
 
 Flight incremental route
 ------------------------
@@ -637,3 +638,132 @@ second rounds' grids have no GCell over capacity, and ECO 1's stage and its
 two repair rounds none either (``make eco1-overflow`` on the same run).
 The overflow is one track in one GCell, at the global route's estimate;
 the detailed route of every round ended with 0 violations.
+
+Release 1.5 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean checkout
+of commit 1bf2380 (ECO 1's stage with its repeater) into an empty build
+folder, from 23:24:18 to 02:23:55 (exit 0). Its databases are equal
+(SHA-256, first twelve digits) to those named below:
+
+- the base's, from ``build/gunnison/4_place.odb`` (279bc66fb9ce) to
+  ``6_final.odb`` (9d6b3ff702b2), and the flight's (``build/flight/6_final.odb``
+  9a1bb7f05431), to release 1.3's and 1.4's runs;
+- ECO 1's stage database (a91801a39f46) and final database
+  (7fa4109db4c0), and the flight with ECO 1's final database
+  (86008b8f15bf), to the trial of section Repeater in the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - threads
+     - result
+   * - base, synthesis to final database
+     - 44.4 min
+     - 8
+     - as release 1.3
+   * - ECO 1: synthesis, patches, stage, two rounds, finish
+     - 34.3 min (1.1, 0.6, 13.9, 9.6, 6.3, 2.8)
+     - 6
+     - 371 added at the stage (the repeater among them), 0 router and 0 antenna violations, largest move 43.8 um; rounds 73 and 1 added
+   * - flight ECO on ECO 1: two rounds, finish
+     - 25.6 min (8.3, 14.1, 3.1)
+     - 4
+     - first round 23 added, 7 resized, 6 moved (GRT-0115), 3 pins at up to 1.037 ns before it and none after; second round 2 resized, none undone
+   * - sign-off ``gunnison_eco1``
+     - 47.7 min
+     - 6
+     - SIGNOFF PASS, 30 checks
+   * - ECO 1's own checks
+     - 17.6 min
+     - 6
+     - pass, each ``-bad`` run failing
+   * - sign-off ``gunnison_flight_eco1``
+     - 65.3 min
+     - 4
+     - SIGNOFF PASS, 30 checks
+   * - the flight with ECO 1's own checks and views
+     - 8.4 min
+     - 4
+     - pass, each ``-bad`` run failing
+   * - sign-off ``gunnison`` and the base's own checks
+     - 51.0 min and 5.3 min
+     - 5
+     - SIGNOFF PASS, 29 checks
+   * - flight ECO on the base
+     - 22.0 min
+     - 5
+     - as release 1.3
+   * - sign-off ``gunnison_flight``
+     - 50.5 min
+     - 5
+     - SIGNOFF PASS, 30 checks
+   * - the flight's own checks and views
+     - 6.4 min
+     - 5
+     - pass, each ``-bad`` run failing
+
+The serial chain, from synthesis to the end of the flight with ECO 1's own
+checks, took 2 h 58 min (44.4 + 34.3 + 25.6 + 65.3 + 8.4 min), and the whole
+run 2 h 59 min, within the six hours that it must take. ECO 1 on the base
+took 34.3 min from its synthesis to its final database, against 44.4 min
+for the base flow; with the flight ECO on it, 59.9 min against 66.4 min.
+
+The sign-offs:
+
+- ``gunnison_eco1``: SIGNOFF PASS, 30 checks (``lock`` among them); setup
+  +0.483 ns, hold +0.061 ns, 48.63 mW; ``frozen`` counted 445 added, 186
+  removed, 6 resized and 3 moved cells (the 3 moved are resized cells) and
+  1,305 nets rerouted; ``rtl`` left 64 of 16,988 compare points to its
+  random runs.
+- ``gunnison_flight_eco1``: SIGNOFF PASS, 30 checks; setup +0.380 ns, hold
+  +0.042 ns, 48.64 mW; ``electrical`` passed all 19 items; ``frozen``
+  counted 23 added, 9 resized and 6 moved cells and 122 nets rerouted, and
+  the goals 0.012% of cells moved and 0.05% of the cell area as hold
+  buffers.
+- ``gunnison``: SIGNOFF PASS, 29 checks; ``gunnison_flight``: SIGNOFF
+  PASS, 30 checks; with the figures of release 1.3's run.
+
+ECO 1's own checks gave: 464 cells added against release 1.3 (445 logic
+and clock, 19 antenna diodes), 186 removed, 6 resized, no unchanged cell
+moved; 656 signal and 33 clock nets rerouted; the reject event's route
+2,620.0 um through 4 repeaters to 14 loads; chains 742, 722, 716, 715, 715,
+715, 716 and 80, each flushing in the shift simulation; insertion 2.334 ns
+and skew 0.399, 0.244 and 0.160 ns, the new registers at 2.000 to
+2.012 ns (slow); 139 of 4,894 um of the upper clock nets below Metal5; 31
+of 760 instances in the base's ECO budget; read data at most 20.05 fF; and
+1,814 violations in ``make eco1-route-bad``. The flight's: 6 of 50,675
+placed cells moved or removed, 27 added cells of 397.4 um2 (23 delay cells
+and 4 antenna diodes), no clock net over 1.0 ns (worst 0.249 ns), clock
+report as the base's with skew 0.400 ns at the slow corner, macros and grid
+unchanged, read data at most 21.39 fF, scan shift, four-state runs and
+views.
+
+Then, in the same checkout with this run's ``runs/signoff.csv``, each with
+its own ``--out``:
+
+- ``signoff run signoff/gunnison_eco1.toml --release -j 6``: SIGNOFF PASS,
+  31 checks (``record`` among them), in 22.2 min.
+- ``signoff run signoff/gunnison_flight_eco1.toml --release -j 4``:
+  SIGNOFF PASS, 31 checks (``record`` among them), in 37.3 min.
+- ``signoff lock``: LOCK PASS (0 of 1 locked files missing or changed).
+
+``runs/release15_signoff.txt`` holds the sign-off logs' lines other than
+passes and notes, and the step times. This run is release 1.5. Both
+revisions with ECO 1 are signed off, with ``--release``, and the miss of
+release 1.4 is closed by the repeater.
+
+After the run, from a checkout of commit 340676a with its build folder
+pointing at this run's, ``make eco1-overflow eco1-overflow-bad
+flight-eco1-overflow`` passed, its two damaged runs failing as required.
+The flight's first round overflowed one GCell, as in release 1.4's run::
+
+    over Metal2 GCell 47 129: x 338.4 to 345.6 um, y 928.8 to 936.0 um, usage 16 of 15
+
+The delay cell placed nearest to it is ``hold17858``, 4.8 um from its
+centre; of the 12 nets through it, ``g_lane[0].u_lane.band[2]`` was
+rerouted by the round and the other 11 kept their wires. ECO 1's stage, its
+two rounds and the flight's second round have no GCell over capacity.

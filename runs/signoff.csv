@@ -20,19 +20,19 @@ gunnison_eco1,bench_label_latency_cycles,531
 gunnison_eco1,bench_pixel_interval_cycles,525
 gunnison_eco1,bench_stream_end_ns,2.09861e+06
 gunnison_eco1,bench_stream_start_ns,1.80612e+06
-gunnison_eco1,cell_area_um2,809124
+gunnison_eco1,cell_area_um2,809099
 gunnison_eco1,core_area_um2,2.53914e+06
 gunnison_eco1,die_area_um2,2.61051e+06
-gunnison_eco1,excepted_endpoints,10320
+gunnison_eco1,excepted_endpoints,10322
 gunnison_eco1,exceptions,14
 gunnison_eco1,hold_slack_ns,0.060519
 gunnison_eco1,max_delays_ns,28.7
 gunnison_eco1,period_ns,8.7
-gunnison_eco1,power_mw,48.6319
-gunnison_eco1,setup_slack_ns,0.489909
+gunnison_eco1,power_mw,48.6294
+gunnison_eco1,setup_slack_ns,0.482558
 gunnison_eco1,synth_cells,42093
-gunnison_eco1,timed_endpoints,30871
-gunnison_eco1,wire_length_um,2.66484e+06
+gunnison_eco1,timed_endpoints,30872
+gunnison_eco1,wire_length_um,2.66479e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
@@ -56,18 +56,18 @@ gunnison_flight_eco1,bench_label_latency_cycles,531
 gunnison_flight_eco1,bench_pixel_interval_cycles,525
 gunnison_flight_eco1,bench_stream_end_ns,2.09861e+06
 gunnison_flight_eco1,bench_stream_start_ns,1.80612e+06
-gunnison_flight_eco1,cell_area_um2,809538
+gunnison_flight_eco1,cell_area_um2,809513
 gunnison_flight_eco1,core_area_um2,2.53914e+06
 gunnison_flight_eco1,die_area_um2,2.61051e+06
-gunnison_flight_eco1,excepted_endpoints,10320
+gunnison_flight_eco1,excepted_endpoints,10322
 gunnison_flight_eco1,exceptions,14
-gunnison_flight_eco1,hold_buffer_area_pct,0.0463945
-gunnison_flight_eco1,hold_slack_ns,0.04287
+gunnison_flight_eco1,hold_buffer_area_pct,0.0463959
+gunnison_flight_eco1,hold_slack_ns,0.042313
 gunnison_flight_eco1,max_delays_ns,28.7
-gunnison_flight_eco1,moved_cells_pct,0.0137833
+gunnison_flight_eco1,moved_cells_pct,0.0118147
 gunnison_flight_eco1,period_ns,8.7
-gunnison_flight_eco1,power_mw,48.6386
-gunnison_flight_eco1,setup_slack_ns,0.39171
+gunnison_flight_eco1,power_mw,48.6364
+gunnison_flight_eco1,setup_slack_ns,0.379877
 gunnison_flight_eco1,synth_cells,42093
-gunnison_flight_eco1,timed_endpoints,30871
-gunnison_flight_eco1,wire_length_um,2.66665e+06
+gunnison_flight_eco1,timed_endpoints,30872
+gunnison_flight_eco1,wire_length_um,2.66627e+06

@@ -21,57 +21,52 @@ corner.
 
 ## Status
 
-**Release 1.4 adds ECO 1. Its base is signed off; its flight revision is
-not, and misses the 1.0 ns transition limit on three pins. Release 1.3 is
-signed off on both revisions.** ECO 1 adds the register `REJECT_COUNT` and
-sets the revision in `ID` to 2 (specification, section Design freeze), as
-a script on release 1.3's routed databases (run record "ECO 1").
+**Release 1.5 signs off ECO 1 on both revisions, and release 1.3 stays
+signed off on both.** ECO 1 adds the register `REJECT_COUNT` and sets the
+revision in `ID` to 2 (specification, section Design freeze), as a script
+on release 1.3's routed databases (run record "ECO 1"). Its stage also adds
+one repeater that the change does not need, on the internal net
+`u_train_accum.bank[0].rdata_q[11]`, so that the flight revision meets its
+1.0 ns transition limit (run record "ECO 1", sections Flight transition
+with ECO 1 and Repeater in the ECO stage). Release 1.4, without the
+repeater, missed that limit on three pins of that net.
 
-Release 1.4's figures come from one `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit 2d686c2 into an
-empty build folder (run record "ECO 1", section Release 1.4 run). It
-exited 0 after 3 h 04 min, and rebuilt release 1.3's base with databases
+Release 1.5's figures come from one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit 1bf2380 into an
+empty build folder (run record "ECO 1", section Release 1.5 run). It
+exited 0 after 2 h 59 min, and rebuilt release 1.3's base with databases
 equal to release 1.3's run. In that run:
 
 - `signoff run signoff/gunnison_eco1.toml` gave SIGNOFF PASS (30 checks),
   and `signoff run signoff/gunnison_eco1.toml --release` SIGNOFF PASS
   (31 checks).
-- `signoff run signoff/gunnison_flight_eco1.toml` gave SIGNOFF OPEN: 29
-  checks pass, and `electrical` is open on three pins of the net
-  `u_train_accum.bank[0].rdata_q[11]` at up to 1.039 ns, against 1.0 ns,
-  listed in `signoff/pending`. `--release` gave SIGNOFF FAIL: 30 checks pass and `electrical` fails on the
-  same three pins, since a release admits no open item.
-- Release 1.3's two levels, signed off again in the same run, gave SIGNOFF
-  PASS (29 and 30 checks) with release 1.3's figures.
+- `signoff run signoff/gunnison_flight_eco1.toml` gave SIGNOFF PASS (30
+  checks), and `signoff run signoff/gunnison_flight_eco1.toml --release`
+  SIGNOFF PASS (31 checks).
+- Release 1.3's two levels, signed off again in the same run, gave
+  SIGNOFF PASS (29 and 30 checks) with release 1.3's figures.
 - `signoff lock` gave LOCK PASS.
+- Every own check passed, and every `-bad` run failed as required.
 
-The flight's miss is traced (run record "ECO 1", section Flight transition
-with ECO 1). The flight's first round reroutes the net, and on ECO 1's
-database the new route runs on Metal5 beside another long net, with 142 fF
-on one `sg13g2_sdfrbpq_1`, against 115 fF in release 1.3's flight. The
-second round then undoes the driver's upsize, since the nearest free site
-lies 128.6 um away, beyond the flight's 100 um, as it does on release
-1.3's flight. In an experiment, one repeater on the net, added to ECO 1's
-final database, left no pin over 1.0 ns after the flight's two rounds
-(OpenSTA on the second round's extraction). The repeater is not a cell
-that the change needs, and it is not in release 1.4.
+`make eco1-overflow` and `make flight-eco1-overflow` report where each
+incremental route of ECO 1 overflowed, from the GCell grid that the router
+stores in the database (commit 340676a, after 1bf2380; run record "ECO 1",
+sections Flight incremental route and Release 1.5 run). Run on release
+1.5's databases after its run, they place the flight's one track of
+overflow in its first round at one GCell of Metal2 in lane 0's logic, and
+find none in ECO 1's stage and its rounds. They are part of `make signoff`
+from that commit on, but have not yet run inside a full `make signoff`.
 
-**Since release 1.4, ECO 1's stage adds that repeater**
-(`ECO1_REPEATERS` in `eco/eco1_flow.mk`; run record "ECO 1", section
-Repeater in the ECO stage). A trial of both chains with it on release 1.4's
-base left no flight pin over 1.0 ns: the sign-off's `electrical` passed
-all its limits on the trial's flight (with `--only`), and the flight's
-setup read +0.380 ns on the stage's judge. The rest of the sign-off has not
-run with the repeater, and `signoff/pending` is empty again. Release 1.5,
-one clean `make signoff` from this commit, is to sign it off.
-
-Release 1.4 is built from a checkout of 32d841d. Release 1.3's two levels
-are built and signed off by the third branch of `make signoff` from this
-commit, as in release 1.4's run, or from a checkout of 142cf8d.
+Release 1.5 is built from a checkout of its commit in the table below,
+which differs from 1bf2380 by the congestion reports and the documents;
+they change no stage's inputs. Release 1.3's two
+levels are built and signed off by the third branch of `make signoff` from
+this commit, as in release 1.5's run, or from a checkout of 142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
-| 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
+| 1.5 | this commit | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
+| 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.2 | e5770a5 | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.1 | 6883f0d | `make signoff` at aed1de2 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF OPEN (113 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
@@ -79,34 +74,37 @@ commit, as in release 1.4's run, or from a checkout of 142cf8d.
 
 ## ECO 1 against release 1.3
 
-From release 1.4's run. Sign-off figures are those of `signoff run`, the
+From release 1.5's run. Sign-off figures are those of `signoff run`, the
 rest come from the stage reports and own checks of the same run.
 
 ![routed base with ECO 1](runs/gunnison_eco1_routed.png)
 
 | figure | release 1.3 | ECO 1, base | ECO 1, flight revision |
 | --- | --- | --- | --- |
-| setup slack, slow corner | +0.484 ns (base), +0.400 ns (flight) | +0.490 ns | +0.392 ns |
-| hold slack | +0.061 ns (base), +0.041 ns (flight) | +0.061 ns | +0.043 ns |
-| cells added, against the start | | 445 (sign-off `frozen`): 331 gates and 32 registers in `u_reg_file`, 1 gate and 1 register in `u_label_out`, 4 clock leaf buffers, 75 repair buffers; 21 antenna diodes besides | 23 added by the flight's rounds, 0.05% of the cell area counted as hold buffers (sign-off goal, limit 10%) |
-| cells removed, resized | | 186 gates of the old read path of `u_reg_file` removed, 9 resized | |
-| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 4 moved, all of them resized | 7 of 50,675 placed cells moved or removed (`make flight-moves`, budget 1,520); 27 added cells, 23 delay cells and 4 antenna diodes, of 397.4 um2 (`make flight-hold-area`, limit 80,867 um2) |
-| largest move of a new cell | | 43.8 um at the ECO stage (limit 50 um), 39.7 um in the repair rounds | 88.3 um (flight limit 100 um) |
-| nets with changed wires | | 675 signal and 34 clock nets; 441 signal and 4 clock nets added, 186 removed | |
-| reject event | | registered at x 1,951 um beside `lbl_data[3]`, 2,616 um of route to 14 loads in the register file through 4 repeaters | |
-| clock insertion, skew | 2.335 ns; 0.402, 0.251, 0.163 ns | 2.340 ns; 0.401, 0.249, 0.162 ns; the 33 new registers at 2.000 to 2.012 ns (slow), 1.263 to 1.276 (typical), 0.857 to 0.873 (fast) | 2.340 ns; 0.402, 0.249, 0.162 ns |
+| setup slack, slow corner | +0.484 ns (base), +0.400 ns (flight) | +0.483 ns | +0.380 ns |
+| hold slack | +0.061 ns (base), +0.041 ns (flight) | +0.061 ns | +0.042 ns |
+| maximum transition on core nets | 1.5 ns (base), 1.0 ns (flight) | within 1.5 ns | within 1.0 ns (release 1.4: 3 pins at up to 1.039 ns) |
+| cells added, against the start | | 445 (sign-off `frozen`): 332 gates and 32 registers in `u_reg_file`, 1 gate and 1 register in `u_label_out`, 4 clock leaf buffers, 1 repeater on `u_train_accum.bank[0].rdata_q[11]`, 74 repair buffers; 19 antenna diodes besides | 23 added by the flight's rounds, 0.05% of the cell area counted as hold buffers (sign-off goal, limit 10%) |
+| cells removed, resized | | 186 gates of the old read path of `u_reg_file` removed, 6 resized | |
+| unchanged cells moved | | none (`make eco1-report`); the sign-off counts 3 moved, all of them resized | 6 of 50,675 placed cells moved or removed (`make flight-moves`, budget 1,520); 27 added cells, 23 delay cells and 4 antenna diodes, of 397.4 um2 (`make flight-hold-area`, limit 80,865 um2) |
+| largest move of a new cell | | 43.8 um at the ECO stage (limit 50 um), 35.0 um in the repair rounds | 84.0 um (flight limit 100 um) |
+| nets with changed wires | | 656 signal and 33 clock nets; 441 signal and 4 clock nets added, 186 removed | |
+| reject event | | registered at x 1,951 um beside `lbl_data[3]`, 2,620 um of route to 14 loads in the register file through 4 repeaters | |
+| clock insertion, skew | 2.335 ns; 0.402, 0.251, 0.163 ns | 2.334 ns; 0.399, 0.244, 0.160 ns; the 33 new registers at 2.000 to 2.012 ns (slow), 1.265 to 1.274 (typical), 0.858 to 0.872 (fast) | 2.334 ns; 0.400, 0.244, 0.160 ns |
 | scan chains | 716 x 3, 715 x 4, 80 | 742, 722, 716, 715, 715, 715, 716, 80 | the same |
 | compare points on random simulation (`rtl`) | 74 of 16,889 | 64 of 16,988 | |
+| incremental route overflow | one track on Metal2 in the flight's first round | none in the stage and its two rounds | one track on Metal2 in the first round, at GCell 47 129 (x 338.4 um, y 928.8 um) in lane 0's logic, as in release 1.3's flight (`make flight-eco1-overflow`, run after release 1.5's run) |
 | power (workload) | 48.37 mW (base), 48.38 mW (flight) | 48.63 mW | 48.64 mW |
 
-Run time, wall clock, on this machine, in release 1.4's run: synthesis to
-the base's final database 48.2 min at 8 threads; ECO 1 from its synthesis
-to its final database 33.0 min at 6 threads, and the flight ECO on it
-24.7 min at 4 threads, beside release 1.3's sign-offs. So ECO 1's path
-took 57.7 min against the full flow's 70.5 min (48.2 min for the base and
-22.3 min for its flight). ECO 1's sign-off took 45.0 min at 6 threads and
-the flight's 64.3 min at 4 threads. The serial chain, from synthesis to the
-flight with ECO 1's own checks, took 2 h 59 min, within the six hours that
+Run time, wall clock, on this machine, in release 1.5's run: synthesis to
+the base's final database 44.4 min at 8 threads; ECO 1 from its synthesis
+to its final database 34.3 min at 6 threads, and the flight ECO on it
+25.6 min at 4 threads, beside release 1.3's sign-offs. So ECO 1's path
+took 59.9 min against the full flow's 66.4 min (44.4 min for the base and
+22.0 min for its flight). ECO 1's sign-off took 47.7 min at 6 threads and
+the flight's 65.3 min at 4 threads. The serial chain, from synthesis to the
+flight with ECO 1's own checks, took 2 h 58 min (44.4 + 34.3 + 25.6 +
+65.3 + 8.4 min), within the six hours that
 `make signoff` must take.
 
 ## Targets
@@ -114,8 +112,8 @@ flight with ECO 1's own checks, took 2 h 59 min, within the six hours that
 This table gives release 1.3's two levels. Every figure comes from one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
 commit a00c310 into an empty build folder (`build/gunnison` and
-`build/flight`), with extracted parasitics. Release 1.4's run rebuilt both
-levels with the same databases and sign-off figures; ECO 1's figures are in
+`build/flight`), with extracted parasitics. Release 1.4's and 1.5's runs
+rebuilt both levels with the same databases and sign-off figures; ECO 1's figures are in
 the section above. The
 sign-off figures are those of `signoff run signoff/gunnison.toml` and
 `signoff run signoff/gunnison_flight.toml` in that run, recorded in
@@ -148,23 +146,22 @@ same run.
 
 ## Open
 
-Release 1.3 has no open item. Release 1.4 has these, from its run, and the
-repository since:
+Releases 1.3 and 1.5 have no open item in `signoff/pending`, which is
+empty. These remain, from release 1.5's run and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| flight with ECO 1, transition | release 1.4: SIGNOFF OPEN, 3 pins over 1.0 ns, worst 1.039 ns on `u_train_accum.bank[0].rdata_q[11]`. Cause traced: the flight's first round reroutes the net beside `net17729` on Metal5 (142 fF), and the second round's driver upsize finds no site within 100 um. ECO 1's stage now adds a repeater on the net; in a trial of both chains no pin was over 1.0 ns and the sign-off's `electrical` passed (with `--only`). Not released: the full sign-off of both revisions with the repeater has not run | "ECO 1", sections Flight transition with ECO 1 and Repeater in the ECO stage |
-| flight with ECO 1, `--release` | release 1.4: SIGNOFF FAIL, 30 checks pass and `electrical` fails, since an item is open | "ECO 1", section Release 1.4 run |
-| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow on Metal2 (GRT-0115) and then routes with 0 violations. The router wrote no report, marker or congested guide for the incremental route, so where on the die the track lay is not known. In the first trial the detailed router refused the guides (DRT-0352) once | "ECO 1", sections Flight incremental route and First trial |
-| ECO stage's congestion report | ECO 1's own stage lists the congested guides when the router refuses them. On an overflow that the router then routes, it gives the table by layer in its log and the total in its report, not a location. Its incremental route has not overflowed, so neither path has run | "ECO 1", section Routing |
+| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow, at Metal2 GCell 47 129 (x 338.4 to 345.6 um, y 928.8 to 936.0 um, 16 of 15 tracks) in lane 0's logic, and then routes with 0 violations; release 1.3's flight overflows the same GCell. The 12 nets through it are left as the router made them, and the overflow is not removed | "ECO 1", section Flight incremental route |
+| congestion report | `make eco1-overflow` and `make flight-eco1-overflow` ran on release 1.5's databases after its run, not within a full `make signoff`. ECO 1's stage lists congested guides itself only when the detailed router refuses them (DRT-0352), which has not happened since the first trial | "ECO 1", sections Routing and First trial |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
-| clock wires redrawn | 34 clock nets with changed wires in ECO 1's base against release 1.3, ten of them the upper clock nets that every round reroutes on purpose | "ECO legalization", section Clock wires |
+| clock wires redrawn | 33 clock nets with changed wires in ECO 1's base against release 1.3, ten of them the upper clock nets that every round reroutes on purpose | "ECO legalization", section Clock wires |
+| repeater | ECO 1's one repeater is a cell that the change does not need; it serves the flight's transition limit on a net whose route ECO 1's repair rounds changed | "ECO 1", section Repeater in the ECO stage |
 
 Release 1.3's run at a00c310 met the stage's other aims: no pin of the
 flight over 0.9 ns on the flow's extraction, and a second flight round that
 kept its setup. ECO 1's stage fails on router or antenna violations, and
 `make eco1-route-bad` shows it failing on a route stopped after its first
-iteration (1,812 violations in release 1.4's run).
+iteration (1,814 violations in release 1.5's run).
 
 Known limitations are kept with their subject, one line each here:
 
@@ -209,7 +206,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make signoff` | every level from scratch in three branches at pinned thread counts: ECO 1 and its sign-off, the flight with ECO 1 and its sign-off, and release 1.3's two levels with their sign-offs (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
-| `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
+| `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
 | `make eco1-src`, `make eco1-bench`, `make eco1-bench-bad`, `make eco1-model` | the patched RTL, bench and model under `build/eco1/src/`, the bench run `reject_count`, its two damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
