@@ -65,7 +65,7 @@ this commit, as in release 1.5's run, or from a checkout of 142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
-| 1.5 | this commit | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
+| 1.5 | 1224841 | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.2 | e5770a5 | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
