@@ -156,6 +156,7 @@ include eco/flight.mk
 endif
 include eco/eco1.mk
 include eco/eco1_flow.mk
+include eco/spares.mk
 
 # Runs the clock report on database $(1) with settings $(2), into log $(3).
 define clock_report
@@ -241,7 +242,7 @@ endef
 check-floorplan:
 	@mkdir -p $(LOGS)
 	$(call run,env DB=$(OUT)/4_place.odb $(CHECK_FLOORPLAN),$(LOGS)/check_floorplan.log)
-	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
+	@grep -E '^(PASS|FAIL|note)' $(LOGS)/check_floorplan.log
 
 # A second copy with one link of chain 3 tied back to its own flop must fail on the chains alone.
 check-floorplan-bad:
@@ -300,7 +301,7 @@ SCAN_WORK = $(OUT)/scan_shift
 
 scan-shift:
 	$(call run,$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_WORK) --order $(SCAN_ORDER),$(LOGS)/scan_shift.log)
-	@grep -E '^(PASS|FAIL)' $(LOGS)/scan_shift.log
+	@grep -E '^(PASS|FAIL|note)' $(LOGS)/scan_shift.log
 
 # one SCD of chain 3 tied low must fail chain 3 alone
 scan-shift-bad:

@@ -151,6 +151,132 @@ repeaters and larger drivers find their sites before the routes are drawn.
 The base's ECO rounds aim at it as well. The sign-off of the base still
 reads the base SDC's 1.5 ns (record "Flight transition at placement").
 
+Spare cells
+-----------
+
+ECO 1's revision carries an array of spare cells, so that a later fix
+changes only the metal and via masks. ECO 1's stage places the array once
+its own cells hold their sites (``eco/spares.tcl``, settings in
+``eco/spares.mk``). Every cell of the array is named
+``spare_<cluster>_<kind>_<n>``, with clusters numbered ``c00`` upwards.
+
+Each cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - area (um2)
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 29.0
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.1
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.3
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.5
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - 5.4
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - 7.3
+   * - ``tielo`` (tie cells)
+     - ``sg13g2_tielo``
+     - 4
+     - 29.0
+   * - cluster
+     -
+     - 19
+     - 221.4
+
+The buffer and the delay cell let a metal fix repair its own setup or hold,
+and the diode its own antenna, since a metal-only change cannot add a cell.
+The ``tiehi`` gives such a fix a constant 1. Every input of a cluster, 29
+in all, is tied low through the cluster's four tie cells, at most eight on
+each because of the kit's fanout limit, and every output is open. Every
+spare and tie cell is ``dont_touch``, so that no repair resizes, moves or
+uses it.
+
+The spare flop is the design's scan flop with reset. Its clock, data, scan
+and reset pins are tied, so it stays off the clock tree and off the scan
+chains, and their lengths do not change. A fix that uses one joins it to a
+leaf of the tree nearby. The floorplan and scan check and the scan shift
+simulation leave out the cells named ``spare_*`` and print their count, and
+the sign-off of ECO 1's revision lists the spare flops as exceptions to its
+frozen clock tree.
+
+The clusters follow a grid over the core. Grid rows are 125 um apart, a
+target stands every 250 um along a row, and every second row is offset by
+125 um, so that every point of the core lies within 125 um (Manhattan) of a
+target. Targets on a bank or without room move out in steps of 20 um. Late
+changes are likeliest in the register file at the south-west corner, the
+label output at the east edge and the row control (``score_seq``), so each
+of these units gets a cluster of its own at its median register, and a
+grid target within 62.5 um of such a cluster is left out. A cell
+that is still more than 140 um from a cluster gets one of its own. The
+margin of 10 um under the reach of 150 um is left for the cells that ECO 1's
+repair rounds add after the array.
+
+A cluster's cells take the free sites nearest to its target, within 40 um.
+A site is used only where the row's fill over 80 um around it stays at or
+below 80% and where no placement blockage lies. The bands held in front of
+the SRAM pins (section Keep-outs and repair room) and the channel between
+the training rows, where cells cover 93% of the rows, therefore keep their
+sites for the flight ECO. Every other cell is locked while the array is
+placed, and the array's cells go straight into free sites, so that no
+existing cell moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - ECO 1's stage, trial
+   * - clusters
+     -
+     - 80
+   * - spare and tie cells
+     -
+     - 1,520
+   * - spare area, share of the standard-cell area
+     - 1 to 3%
+     - 17,708 um2, 2.19%
+   * - largest distance from a standard cell to a cluster
+     - 150 um
+     - 138.5 um
+   * - register file, label output, row control to their nearest cluster
+     - 50 um
+     - 8.1, 1.9, 4.1 um
+
 Pins
 ----
 

@@ -641,6 +641,9 @@ foreach entry [setting REPEATERS ""] {
 }
 set added [concat $added $repeaters]
 
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 set largest_move 0
 set largest_name ""
 set far {}
@@ -801,6 +804,7 @@ set lines [list \
 dict for {unit count} $by_unit {
     lappend lines "added_in $unit $count"
 }
+set lines [concat $lines $spare_summary]
 foreach line [concat $clock_lines $scan_lines] {
     lappend lines "note $line"
 }

@@ -58,13 +58,14 @@ $(ECO1_OUT)/patch.json: $(ECO1_OUT)/patch.stamp
 
 # netlist patch, placement, clock, scan and incremental route
 $(ECO1_OUT)/5_1_eco1.stamp: $(ECO1_OUT)/patch.json FORCE
-	$(call stamp,$(ECO1_BASE)/6_final.odb $(ECO1_OUT)/patch.json $(ECO1_BASE)/reports/scan_chains_order.txt flow/kit.tcl eco/eco1.tcl,$(ECO1_ANCHORS) $(ECO1_REPEATERS))
+	$(call stamp,$(ECO1_BASE)/6_final.odb $(ECO1_OUT)/patch.json $(ECO1_BASE)/reports/scan_chains_order.txt flow/kit.tcl eco/eco1.tcl \
+		eco/spares.tcl,$(ECO1_ANCHORS) $(ECO1_REPEATERS) $(SPARE_VALUES))
 
 $(ECO1_OUT)/5_1_eco1.odb: $(ECO1_OUT)/5_1_eco1.stamp
 	cp $(ECO1_BASE)/6_final.odb $(ECO1_OUT)/base.odb
 	$(call run,env IN=$(ECO1_OUT)/base.odb OUT=$@ PATCH=$(ECO1_OUT)/patch.json REPORTS=$(ECO1_REPORTS) \
 		SCAN_ORDER=$(ECO1_BASE)/reports/scan_chains_order.txt ANCHORS='$(ECO1_ANCHORS)' \
-		REPEATERS='$(ECO1_REPEATERS)' $(OPENROAD) eco/eco1.tcl,$(ECO1_LOGS)/5_1_eco1.log)
+		REPEATERS='$(ECO1_REPEATERS)' $(SPARE_SETTINGS) $(OPENROAD) eco/eco1.tcl,$(ECO1_LOGS)/5_1_eco1.log)
 
 # two repair rounds of the base's ECO stage, unchanged
 $(ECO1_OUT)/5_2_eco.stamp: $(ECO1_OUT)/5_1_eco1.odb FORCE
@@ -124,9 +125,10 @@ FLIGHT_ECO1_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_ECO1_OUT)/6_final_slow.spef SPEF_TYP
 ECO1_CHAIN_LENGTHS = 742 722 716 715 715 715 716 80
 
 ECO1_CHECKS = eco1-route-bad eco1-overflow eco1-overflow-bad eco1-report eco1-report-bad eco1-floorplan eco1-floorplan-bad eco1-clock-report eco1-clock-report-bad \
-	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-read-data
+	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-read-data \
+	spare-report spare-report-bad
 FLIGHT_ECO1_CHECKS = flight-eco1-checks flight-eco1-overflow flight-eco1-clock-report flight-eco1-scan-shift flight-eco1-four-state \
-	flight-eco1-four-state-bad flight-eco1-views
+	flight-eco1-four-state-bad flight-eco1-views flight-spare-report
 
 .PHONY: eco1-checks flight-eco1-all-checks $(ECO1_CHECKS) $(FLIGHT_ECO1_CHECKS)
 
@@ -152,7 +154,7 @@ eco1-route-bad: $(ECO1_OUT)/patch.json
 	cp $(ECO1_BASE)/6_final.odb $(ECO1_OUT)/route-bad/base.odb
 	@if env IN=$(ECO1_OUT)/route-bad/base.odb OUT=$(ECO1_OUT)/route-bad/5_1_eco1.odb PATCH=$(ECO1_OUT)/patch.json \
 		REPORTS=$(ECO1_OUT)/route-bad SCAN_ORDER=$(ECO1_BASE)/reports/scan_chains_order.txt ANCHORS='$(ECO1_ANCHORS)' \
-		REPEATERS='$(ECO1_REPEATERS)' ROUTE_END_ITERATION=1 $(OPENROAD) eco/eco1.tcl > $(ECO1_OUT)/route-bad/run.log 2>&1; then \
+		REPEATERS='$(ECO1_REPEATERS)' $(SPARE_SETTINGS) ROUTE_END_ITERATION=1 $(OPENROAD) eco/eco1.tcl > $(ECO1_OUT)/route-bad/run.log 2>&1; then \
 		echo "eco/eco1.tcl passed a route stopped after its first iteration"; exit 1; fi
 	@grep -E 'detailed route left [1-9][0-9]* violations' $(ECO1_OUT)/route-bad/run.log && \
 		test -f $(ECO1_OUT)/route-bad/5_1_eco1_rejected.odb && test ! -f $(ECO1_OUT)/route-bad/5_1_eco1.odb || \
@@ -198,7 +200,7 @@ eco1-overflow-bad: $(ECO1_OUT)/6_final.odb
 # floorplan and scan check on the final database, with the chain lengths stated above
 eco1-floorplan: $(ECO1_OUT)/6_final.odb
 	$(call run,env DB=$(ECO1_OUT)/6_final.odb CHAIN_LENGTHS='$(ECO1_CHAIN_LENGTHS)' $(CHECK_FLOORPLAN),$(ECO1_LOGS)/check_floorplan.log)
-	@grep -E '^(PASS|FAIL)' $(ECO1_LOGS)/check_floorplan.log
+	@grep -E '^(PASS|FAIL|note)' $(ECO1_LOGS)/check_floorplan.log
 
 # release 1.3's chain lengths must fail on the lengths alone
 eco1-floorplan-bad: $(ECO1_OUT)/6_final.odb

@@ -274,11 +274,20 @@ proc few {names} {
     return $shown
 }
 
+# Spare flops are left out. Every input of theirs is tied low, which the spare report checks.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+            continue
+        }
         dict set scan_flops [$inst getName] $inst
     }
+}
+if {$spare_flops} {
+    puts "note: $spare_flops spare flops left out"
 }
 
 # A database from before scan insertion, such as the ports-and-banks floorplan, is checked for having no chain at all.

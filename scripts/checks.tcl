@@ -156,3 +156,15 @@ proc walk {net {gated 0}} {
         }
     }
 }
+
+# a net's pins as instance/pin and port names, sorted
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}

@@ -13,7 +13,7 @@ TESTBENCH = REPOSITORY / "tb" / "scan_shift_tb.sv"
 CHAINS = 8
 EXTRA_CYCLES = 256
 SRAM_MASTERS = ("RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")
-SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s", re.MULTILINE)
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s+\\?(\S+)", re.MULTILINE)
 
 
 def fail(message):
@@ -75,7 +75,12 @@ def main():
     for port in ("input [7:0] scan_in", "output [7:0] scan_out"):
         if not re.search(r"^\s*" + re.escape(port) + r"\s*;", text, re.MULTILINE):
             fail(f"{args.netlist} declares no '{port}'")
-    scan_flops = len(SCAN_FLOP.findall(text))
+    # Spare flops are left out. Every input of theirs is tied low, which the spare report checks.
+    flop_names = SCAN_FLOP.findall(text)
+    spare_flops = sum(1 for name in flop_names if name.startswith("spare_"))
+    scan_flops = len(flop_names) - spare_flops
+    if spare_flops:
+        print(f"note: {spare_flops} spare flops left out")
     srams = sum(len(re.findall(r"^\s*" + master + r"\s", text, re.MULTILINE)) for master in SRAM_MASTERS)
     if scan_flops == 0:
         fail(f"{args.netlist} holds no scan flop")

@@ -20,10 +20,10 @@ sdc = ["constraints/gunnison_func.sdc"]
 name = "shift"
 sdc = ["constraints/gunnison_shift.sdc"]
 
-# ECO 1 adds registers, their logic and their clock leaves on the routed base, and leaves the rest of its clock
-# tree, pins and outline as they are.
+# ECO 1 adds registers, their logic, their clock leaves and the spare-cell array on the routed base, and leaves the
+# rest of its clock tree, pins and outline as they are.
 [frozen]
 start = "build/$build/6_final.odb"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_reg_file.reject_count*", "u_label_out.reject_event_reg", "eco1_clock_leaf_*"]
-reason = "the new REJECT_COUNT and reject event registers join the tree under new leaf buffers of at most 8 sinks, driven from the input nets of sibling leaves, or on a sibling leaf that has room"
+except = ["u_reg_file.reject_count*", "u_label_out.reject_event_reg", "eco1_clock_leaf_*", "spare_*_flop_*"]
+reason = "the new REJECT_COUNT and reject event registers join the tree under new leaf buffers of at most 8 sinks, driven from the input nets of sibling leaves, or on a sibling leaf that has room; the spare flops of the spare-cell array have their clock pins tied low and stay off the tree until a later fix joins one to a leaf nearby"
