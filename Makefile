@@ -156,6 +156,7 @@ include eco/flight.mk
 endif
 include eco/eco1.mk
 include eco/eco1_flow.mk
+include eco/eco2.mk
 include eco/spares.mk
 
 # Runs the clock report on database $(1) with settings $(2), into log $(3).

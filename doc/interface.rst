@@ -156,7 +156,8 @@ high and ``lbl_ready`` is low. Labels leave in the order of their pixels.
 ``LABEL_COUNT`` counts each label in the ``clk`` cycle after it is taken,
 and from ECO 1 on ``REJECT_COUNT`` counts it in the same cycle when its
 ``REJECT`` bit is set. That cycle is the counted event of the table in
-Requests that meet.
+Requests that meet. From ECO 2 on a read of either counter clears it
+(Counters).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,7 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - read
      - 0x474D\ *nn*\ *rr*
      - [31:16] 0x474D, [15:8] ``NUM_CLASSES``, [7:0] revision: 1 in
-       release 1.3, 2 from ECO 1 on
+       release 1.3, 2 with ECO 1, 3 with ECO 2
    * - 0x01
      - ``CTRL``
      - read, write
@@ -267,9 +268,9 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - [15:0] training pixels dropped, stops at 0xFFFF
    * - 0x07
      - ``LABEL_COUNT``
-     - read, write clears
+     - read, write clears; from ECO 2 on a read clears too
      - 0
-     - [31:0] labels sent, wrapping
+     - [31:0] labels sent since the last clear, wrapping (Counters)
    * - 0x08
      - ``WIN_ADDR``
      - read, write
@@ -284,10 +285,11 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
        words use bits [15:0] and read 0 above
    * - 0x0A
      - ``REJECT_COUNT``
-     - read, write clears
+     - read, write clears; from ECO 2 on a read clears too
      - 0
-     - [31:0] labels sent with ``REJECT`` set, wrapping; from ECO 1 on
-       (in release 1.3 the address reads 0)
+     - [31:0] labels sent with ``REJECT`` set since the last clear,
+       wrapping (Counters); from ECO 1 on (in release 1.3 the address
+       reads 0)
 
 ``STATUS`` fields:
 
@@ -328,6 +330,30 @@ the end of a command, a refusal included. A core reset clears
 ``ENGINE_RESULT``, ``ENGINE_CLASS``, ``CLEAR_REFUSED`` and ``BAD_CLASS``,
 and keeps ``ABORT``. ``ENGINE_BUSY`` and ``TRAIN_BUSY`` show the units'
 state as it is.
+
+Counters
+~~~~~~~~
+
+``DROP_COUNT`` counts each dropped training pixel, and ``LABEL_COUNT`` and
+``REJECT_COUNT`` each label of the label stream (Label stream), one event a
+``clk`` cycle. The block performs an access to any register but
+``WIN_DATA`` in one ``clk`` cycle, after ``reg_req`` has passed to ``clk``
+and before ``reg_ack`` rises, and a read returns the register as it stood
+before that cycle. A write to a counter clears it in that cycle. A core
+reset clears all three.
+
+From ECO 2 on, a read of ``LABEL_COUNT`` or ``REJECT_COUNT`` also clears it
+in the cycle in which the block performs the read. Every label counted
+before that cycle is in the value read, and every label counted from that
+cycle on is left in the counter, so consecutive reads return each label
+exactly once and software needs no write after a read. A read of one
+counter leaves the other. An event in the cycle of a clearing read or
+write is counted after the clear, so the counter then holds 1. A read of
+``DROP_COUNT`` leaves it in every revision, and a write alone clears it.
+
+In release 1.3 and with ECO 1 a read leaves every counter as it is. A
+count read and then cleared by a write loses the labels counted between
+the two accesses.
 
 Window
 ------
@@ -403,6 +429,35 @@ Requests that meet
    * - write to ``DROP_COUNT``, ``LABEL_COUNT`` or ``REJECT_COUNT`` in
        the cycle of a counted event
      - the counter is cleared and the event counted, so it reads 1
+   * - read of ``LABEL_COUNT`` or ``REJECT_COUNT`` in the cycle of a
+       counted event
+     - from ECO 2 on: the read returns the count before the event, and the
+       counter is cleared and the event counted, so it then holds 1, as
+       after a write; the next read returns the event. In release 1.3 and
+       with ECO 1 the read returns the count before the event and the
+       counter keeps counting
+   * - read and write of ``LABEL_COUNT`` or ``REJECT_COUNT``
+     - never in one cycle, as the block performs one access at a time.
+       From ECO 2 on each clears the counter in its own cycle: a read
+       after a write returns the labels counted since the write, and a
+       write after a read clears those counted since the read, which no
+       read then returns
+   * - core reset during a read of ``LABEL_COUNT`` or ``REJECT_COUNT``
+     - from ECO 2 on: a read that the reset meets before it is performed
+       waits until the reset ends and is then performed on the counter as
+       the reset left it. It returns 0 and leaves 0, because no label is
+       counted in the first cycles after a core reset. A read performed
+       before the reset is acknowledged normally with the count from
+       before the reset, and the reset then clears the counter, as it
+       clears every counter
+   * - register-port reset during a read of ``LABEL_COUNT`` or
+       ``REJECT_COUNT``
+     - from ECO 2 on: the read is cancelled as any access. If the reset
+       reaches the core half of the port before the read is performed, the
+       counter is not cleared and keeps counting. If the read was
+       performed first, it has cleared the counter, and the count that it
+       returned is lost unless the master took ``reg_rdata`` with
+       ``reg_ack`` before the reset. The other counter is left as it is
 
 Software sequences
 ------------------

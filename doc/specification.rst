@@ -419,3 +419,32 @@ builds release 1.3. The label output registers each taken label's
 ``REJECT`` bit as a reject event, in the same cycle as the label event that
 ``LABEL_COUNT`` counts, and the register file counts it.
 
+ECO 2 makes a read of ``LABEL_COUNT`` or ``REJECT_COUNT`` clear the counter
+in the same access, and raises the revision in ``ID`` from 2 to 3. Software
+of the processor read each count and then cleared it by a write, so a label
+counted between the read and the write was lost from the count. With a read
+that clears, consecutive reads return every label once. The read returns the
+count as it stood before the ``clk`` cycle in which the block performs the
+access. A label counted in that cycle is left out of the value read and
+counted after the clear, so the counter then holds 1, as after a write in
+that cycle. A write still clears either counter, and ``DROP_COUNT`` keeps
+its clear by a write alone. A register-port reset cancels a clearing read as
+it cancels any access. If the reset reaches the core half of the port before
+the read is performed, the counter keeps its count. If the read was
+performed first, it has cleared the counter, and the count that it read is
+lost unless the master took ``reg_rdata`` with ``reg_ack`` before the reset.
+A core reset holds a clearing read that it meets before the read is
+performed until the reset ends, as it holds any register access. The read is
+then performed on the counter as the reset left it, so it returns 0 and
+loses no label, because no label is counted in the first cycles after a core
+reset. A read performed before a core reset returns the count from before
+the reset, and the reset then clears the counter as it clears every counter.
+Nothing else changes. The streams, the timing of every output and every
+other register behave as with ECO 1. The RTL change is a patch applied after
+ECO 1's (``eco/eco2_rtl.patch``), so the frozen RTL still builds release 1.3
+and ECO 1's patches alone still build ECO 1. The sign-off configuration
+``signoff/gunnison_eco2.toml`` takes ECO 2 as a change in metal alone on ECO
+1's final database. :doc:`interface` gives each behaviour with the revision
+that it belongs to, in the register table and the table of requests that
+meet.
+

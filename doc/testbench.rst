@@ -82,9 +82,13 @@ Runs
    * - ``flag_change`` (seed 10)
      - label order and label credits with a source that breaks the hold
        rule on band 29
-   * - ``reject_count`` (seed 11, ECO 1 only)
+   * - ``reject_count`` (seed 11, ECO 1 and ECO 2)
      - ``REJECT_COUNT`` against the patched model, with threshold writes,
        held labels, both resets and a clear in the cycle of a label
+   * - ``read_clear`` (seed 12, ECO 2 only)
+     - ``LABEL_COUNT`` and ``REJECT_COUNT`` cleared by reads, against the
+       patched model, with a read in the cycle of a label, a write after a
+       read, both resets during a clearing read and revision 3 in ``ID``
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -154,6 +158,28 @@ reached by any run.
 ``make eco1-bench-bad`` builds two damaged copies of the patched RTL, in
 which a clearing write loses the label of its cycle and in which every label
 counts as rejected, and the run must fail on the count alone.
+
+Bench with ECO 2
+~~~~~~~~~~~~~~~~
+
+ECO 2's bench patch (``eco/eco2_tb.patch``) follows ECO 1's, and
+``make eco2-src`` applies both revisions' patches to copies under
+``build/eco2/src``. The patched bench expects revision 3 in ``ID``, and
+``reject_count`` counts from each counter's last read. A clear that meets a
+label is swept as before, with a read or a write as the clearing access.
+
+The new run ``read_clear`` (seed 12) plays the 31 steps of
+``read_clear.hex`` and compares every read with the patched model's value.
+It reads each counter twice with labels between and twice with none, reads
+in the cycle of a counted label, writes a counter after a read, reads
+``DROP_COUNT``, which a read leaves, and reads ``ID``. It also applies
+``rrst_n`` and ``rst_n`` each during a clearing read. Both resets together
+during one read are not applied.
+
+``make eco2-bench-bad`` builds three damaged copies of the ECO 2 RTL. In the
+first a read of ``LABEL_COUNT`` does not clear it, in the second a clear
+loses the label of its cycle, and in the third ``ID`` keeps revision 2. The
+run must fail on its cause alone in each.
 
 Four-state bench
 ----------------
