@@ -48,16 +48,17 @@ route: $(OUT)/5_route.odb
 eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
 
-# A level with ECO 1 (build/eco1, build/flight_eco1) is made only by eco/eco1_flow.mk. Its own checks run in a
-# make with ECO_LEVEL set, which leaves the rules of the base flow and of the flight ECO out, so that no rule can
-# rebuild such a folder from a synthesis of the released RTL.
-ECO_FOLDERS = build/eco1 build/flight_eco1
+# A level with ECO 1 or ECO 2 (build/eco1, build/flight_eco1, build/eco2, build/flight_eco2) is made only by
+# eco/eco1_flow.mk and eco/eco2_flow.mk. Its own checks run in a make with ECO_LEVEL set, which leaves the rules of
+# the base flow and of the flight ECO out, so that no rule can rebuild such a folder from a synthesis of the
+# released RTL.
+ECO_FOLDERS = build/eco1 build/flight_eco1 build/eco2 build/flight_eco2
 FLIGHT_OUT ?= build/flight
 FLIGHT_SDC = constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
 	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
 ifneq ($(filter $(ECO_FOLDERS),$(OUT) $(FLIGHT_OUT)),)
 ifndef ECO_LEVEL
-$(error OUT=$(OUT) or FLIGHT_OUT=$(FLIGHT_OUT) is a level with ECO 1, which only eco/eco1_flow.mk builds: set ECO_LEVEL=1)
+$(error OUT=$(OUT) or FLIGHT_OUT=$(FLIGHT_OUT) is a level with an ECO, which only eco/eco1_flow.mk or eco/eco2_flow.mk builds: set ECO_LEVEL=1)
 endif
 endif
 
@@ -158,6 +159,8 @@ include eco/eco1.mk
 include eco/eco1_flow.mk
 include eco/eco2.mk
 include eco/spares.mk
+include eco/eco2_patch.mk
+include eco/eco2_flow.mk
 
 # Runs the clock report on database $(1) with settings $(2), into log $(3).
 define clock_report
@@ -441,66 +444,94 @@ four-state-flight-bad:
 
 OWN_CHECKS += four-state-routed four-state-routed-bad
 
-# Every level from one make, once the base is finished. ECO 1 starts first, since its chain (ECO 1, the flight
-# ECO on it and that flight's sign-off) is the longest. Three branches run side by side, each a sequence of steps
-# at a pinned thread count, 6 + 4 + 5 = 15 on this machine's 15 cores:
-#   eco1        ECO 1's stage and repair rounds, its sign-off and its own checks (6)
-#   flight-eco1 the flight ECO on ECO 1's final database, its sign-off and its own checks (4)
-#   release13   release 1.3's base sign-off and own checks, then its flight revision, checks, views and sign-off (5)
-# SIGNOFF_RELEASE13=0 leaves the third branch out: the base is then built as ECO 1's start and not signed off.
-# Every step runs, whatever another gave, and the target fails if any of them fails. SIGNOFF_ARGS can add
-# --record or --release. Each step's start, end and status go to build/signoff_times.txt.
+# Every level from one make, once the base is finished. Each database is built by one step, at a pinned thread
+# count, as soon as its start exists, and each level's sign-off and own checks follow in a branch of their own.
+# The counts never add up to more than this machine's 15 cores:
+#   eco1-db             ECO 1's stage, rounds and finish on the base's final database (6, alone)
+#   flight-eco1-db      the flight ECO on ECO 1's final database (4)
+#   eco2-db             ECO 2 on ECO 1's final database (3)
+#   flight-eco2-db      ECO 2 on the flight's final database with ECO 1 (3)
+#   branch-eco1         sign-off and own checks of gunnison_eco1 (5)
+#   branch-flight-eco1  the same for gunnison_flight_eco1 (4)
+#   branch-eco2         the same for gunnison_eco2 (3)
+#   branch-flight-eco2  the same for gunnison_flight_eco2 (3)
+#   branch-release13    release 1.3's sign-offs, checks and views, once branch-eco1 has ended and freed its 5
+# SIGNOFF_RELEASE13=0 leaves the last branch out: the base is then built as ECO 1's start and not signed off.
+# Every step runs, whatever another gave, and records its name, start, end and status in build/signoff_times.txt,
+# and the target fails if any step failed. SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_RELEASE13 ?= 1
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 $(if $(filter 1,$(SIGNOFF_RELEASE13)),branch-release13)
+SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 branch-eco2 branch-flight-eco2 \
+	$(if $(filter 1,$(SIGNOFF_RELEASE13)),branch-release13)
 
 # Runs step $(1), the command $(2), and appends its name, start, end and status to the times file.
 define timed
 	start=$$(date +%s); $(2) && code=0 || code=$$?; echo "$(1) $$start $$(date +%s) $$code" >> $(SIGNOFF_TIMES); test $$code = 0
 endef
 
-.PHONY: branch-eco1 branch-flight-eco1 branch-release13
+# Runs the sign-off of configuration $(1) at $(2) threads into log $(3) as step $(4), then the own checks of make
+# target $(5) as step $(6).
+define signoff_branch
+	@mkdir -p $(dir $(3)); echo "=== signoff $(1), into $(3)"; \
+	$(call timed,$(4),signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) > $(3) 2>&1) || true; \
+	$(call timed,$(6),$(MAKE) --no-print-directory THREADS=$(2) $(5)) || true
+endef
+
+.PHONY: eco1-db flight-eco1-db eco2-db flight-eco2-db branch-eco1 branch-flight-eco1 branch-eco2 branch-flight-eco2 \
+	branch-release13
 
 signoff:
 	@mkdir -p build && : > $(SIGNOFF_TIMES)
-	@$(call timed,base,$(MAKE) --no-print-directory finish)
-	@$(MAKE) --no-print-directory -k -j 3 THREADS=6 $(SIGNOFF_BRANCHES); status=$$?; \
-	for log in $(ECO1_LOGS)/signoff.log $(FLIGHT_ECO1_LOGS)/signoff.log \
-		$(if $(filter 1,$(SIGNOFF_RELEASE13)),$(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log); do \
-		echo "=== $$log"; tail -n 30 $$log; done; \
-	cat $(SIGNOFF_TIMES); exit $$status
+	@$(call timed,base,$(MAKE) --no-print-directory finish) || { cat $(SIGNOFF_TIMES); exit 1; }
+	@$(MAKE) --no-print-directory -k -j 8 $(SIGNOFF_BRANCHES) || true
+	@for log in $(ECO1_LOGS)/signoff.log $(FLIGHT_ECO1_LOGS)/signoff.log $(ECO2_OUT)/logs/signoff.log \
+		$(FLIGHT_ECO2_OUT)/logs/signoff.log $(if $(filter 1,$(SIGNOFF_RELEASE13)),$(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log); do \
+		echo "=== $$log"; tail -n 30 $$log; done
+	@cat $(SIGNOFF_TIMES)
+	@awk '$$4 != 0 { print "FAIL step " $$1; failed = 1 } END { exit failed }' $(SIGNOFF_TIMES)
 
-branch-eco1: $(ECO1_OUT)/6_final.odb
-	@echo "=== signoff gunnison_eco1, into $(ECO1_LOGS)/signoff.log"; status=0; \
-	$(call timed,signoff-eco1,signoff run signoff/gunnison_eco1.toml -j 6 $(SIGNOFF_ARGS) > $(ECO1_LOGS)/signoff.log 2>&1) || status=1; \
-	$(call timed,eco1-checks,$(MAKE) --no-print-directory THREADS=6 eco1-checks) || status=1; \
-	exit $$status
+# Each step that builds a database fails the steps behind it when it fails, and records its status all the same.
+eco1-db:
+	@$(call timed,eco1,$(MAKE) --no-print-directory THREADS=6 eco1)
 
-branch-flight-eco1: $(ECO1_OUT)/6_final.odb
-	@status=0; \
-	if $(call timed,flight-eco1,$(MAKE) --no-print-directory THREADS=4 flight-eco1); then \
-		echo "=== signoff gunnison_flight_eco1, into $(FLIGHT_ECO1_LOGS)/signoff.log"; \
-		$(call timed,signoff-flight-eco1,signoff run signoff/gunnison_flight_eco1.toml -j 4 $(SIGNOFF_ARGS) > $(FLIGHT_ECO1_LOGS)/signoff.log 2>&1) || status=1; \
-	else status=1; fi; \
-	$(call timed,flight-eco1-checks,$(MAKE) --no-print-directory THREADS=4 flight-eco1-all-checks) || status=1; \
-	exit $$status
+flight-eco1-db: eco1-db
+	@$(call timed,flight-eco1,$(MAKE) --no-print-directory THREADS=4 flight-eco1)
 
-branch-release13:
-	@mkdir -p $(LOGS) $(FLIGHT_LOGS); status=0; \
+eco2-db: eco1-db
+	@$(call timed,eco2,$(MAKE) --no-print-directory THREADS=3 eco2)
+
+flight-eco2-db: flight-eco1-db
+	@$(call timed,flight-eco2,$(MAKE) --no-print-directory THREADS=3 flight-eco2)
+
+branch-eco1: eco1-db
+	$(call signoff_branch,gunnison_eco1,5,$(ECO1_LOGS)/signoff.log,signoff-eco1,eco1-checks,eco1-checks)
+
+branch-flight-eco1: flight-eco1-db
+	$(call signoff_branch,gunnison_flight_eco1,4,$(FLIGHT_ECO1_LOGS)/signoff.log,signoff-flight-eco1,flight-eco1-all-checks,flight-eco1-checks)
+
+branch-eco2: eco2-db
+	$(call signoff_branch,gunnison_eco2,3,$(ECO2_OUT)/logs/signoff.log,signoff-eco2,eco2-checks,eco2-checks)
+
+branch-flight-eco2: flight-eco2-db
+	$(call signoff_branch,gunnison_flight_eco2,3,$(FLIGHT_ECO2_OUT)/logs/signoff.log,signoff-flight-eco2,flight-eco2-all-checks,flight-eco2-checks)
+
+# A failed step of the base's own checks or of its flight is recorded as the step "release13-checks".
+branch-release13: branch-eco1
+	@mkdir -p $(LOGS) $(FLIGHT_LOGS); \
 	echo "=== signoff gunnison, into $(LOGS)/signoff.log"; \
-	$(call timed,signoff-base,signoff run signoff/gunnison.toml -j 5 $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(call timed,signoff-base,signoff run signoff/gunnison.toml -j 5 $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1) || true; \
+	status=0; for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; $(MAKE) --no-print-directory THREADS=5 $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	echo "=== flight, its checks, the views and signoff gunnison_flight, into $(FLIGHT_LOGS)/signoff.log"; \
 	if $(call timed,flight,$(MAKE) --no-print-directory THREADS=5 flight); then \
-		$(call timed,signoff-flight,signoff run signoff/gunnison_flight.toml -j 5 $(SIGNOFF_ARGS) > $(FLIGHT_LOGS)/signoff.log 2>&1) || status=1; \
-	else status=1; fi; \
+		$(call timed,signoff-flight,signoff run signoff/gunnison_flight.toml -j 5 $(SIGNOFF_ARGS) > $(FLIGHT_LOGS)/signoff.log 2>&1) || true; \
+	fi; \
 	for step in flight-checks four-state-flight four-state-flight-bad views; do \
 		echo "=== $$step"; $(MAKE) --no-print-directory THREADS=5 $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
-	exit $$status
+	echo "release13-checks 0 0 $$status" >> $(SIGNOFF_TIMES)
 
 # flight checks and hand-off views
 include flow/views.mk
