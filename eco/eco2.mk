@@ -3,6 +3,7 @@
 ECO2_OUT = build/eco2
 ECO2_SRC = $(ECO2_OUT)/src
 FLIGHT_ECO2_OUT = build/flight_eco2
+ECO2_JSON = eco/gunnison_eco2.json
 ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch eco/eco2_model.patch
 
 .PHONY: eco2-src eco2-bench eco2-bench-bad eco2-model eco2-cases

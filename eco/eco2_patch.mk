@@ -1,10 +1,8 @@
 # ECO 2 as a metal-only patch of ECO 1's routed and synthesized netlists, checked against a synthesis of the ECO 2 RTL
 ECO2_PATCH_DEV = $(ECO2_OUT)/patch
-ECO2_PATCH_SRC = $(ECO2_PATCH_DEV)/src
 ECO2_PATCH_SYNTH = $(ECO2_PATCH_DEV)/synth
 ECO2_PATCH_DESIGN = $(ECO2_PATCH_DEV)/design.json
 ECO2_PATCH_LOGS = $(ECO2_PATCH_DEV)/logs
-ECO2_PATCH_RTL_PATCHES = eco/eco1_rtl.patch eco/eco2_rtl.patch
 ECO2_PATCH_JSON = $(ECO2_OUT)/patch.json
 ECO2_PATCH_REPORT = $(ECO2_OUT)/reports/patch.txt
 ECO2_PATCH_NETLIST = $(ECO2_OUT)/1_synth.v
@@ -20,24 +18,18 @@ endef
 
 eco2-patch: $(ECO2_PATCH_NETLIST)
 
-# ECO 2 RTL on a copy of the released RTL, and a design file that names it
-$(ECO2_PATCH_DEV)/src.stamp: FORCE
-	$(call eco2_patch_stamp,$(RTL_FILES) $(ECO2_PATCH_RTL_PATCHES) $(ECO1_JSON),)
-
-$(ECO2_PATCH_SRC)/done: $(ECO2_PATCH_DEV)/src.stamp
-	rm -rf $(ECO2_PATCH_SRC)
-	mkdir -p $(ECO2_PATCH_SRC)
-	cp -r rtl $(ECO2_PATCH_SRC)/
-	for patch in $(ECO2_PATCH_RTL_PATCHES); do patch -d $(ECO2_PATCH_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+# a design file that names the patched copies of eco/eco2.mk, which eco/gunnison_eco2.json names at their
+# default place
+$(ECO2_PATCH_DESIGN): $(ECO2_SRC)/done $(ECO2_JSON)
+	@mkdir -p $(dir $@)
 	$(PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
 		design["files"] = [os.path.join(sys.argv[2], "rtl", os.path.basename(name)) for name in design["files"]]; \
 		design["generator"] = "eco/eco2_patch.mk from " + sys.argv[1]; json.dump(design, sys.stdout, indent=2)' \
-		$(ECO1_JSON) $(ECO2_PATCH_SRC) > $(ECO2_PATCH_DESIGN)
-	touch $@
+		$(ECO2_JSON) $(ECO2_SRC) > $@
 
 # synthesis with the base's script and settings
-$(ECO2_PATCH_SYNTH)/1_synth.stamp: $(ECO2_PATCH_SRC)/done FORCE
-	$(call eco2_patch_stamp,$(ECO2_PATCH_DESIGN) $(addprefix $(ECO2_PATCH_SRC)/,$(RTL_FILES)) flow/synth.tcl,$(NUM_CLASSES) \
+$(ECO2_PATCH_SYNTH)/1_synth.stamp: $(ECO2_PATCH_DESIGN) FORCE
+	$(call eco2_patch_stamp,$(ECO2_PATCH_DESIGN) $(addprefix $(ECO2_SRC)/,$(RTL_FILES)) flow/synth.tcl,$(NUM_CLASSES) \
 		$(STDCELL_SLOW_LIB) $(SRAM_DIR) $(DONT_USE_CELLS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF) $(ABC_CLOCK_PS) \
 		$(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 

@@ -1,6 +1,11 @@
 # Spare-cell array of ECO 1's revision (floorplan reference, section Spare cells): each cluster's kinds as
 # kind:master:count, the grid pitch, the reach and its margin in um, the units that get a cluster of their own,
-# and the row fill above which no spare takes a site.
+# the row fill above which no spare takes a site, how far beyond the bands in front of the bank pins the rows stay
+# clear, in um, on the north and the south side of a bank, and boxes in um (x0 y0 x1 y1) that take no spare,
+# whose cells are held to a reach of their own.
+# The one box holds the sites beside bank 0's read-data registers where the flight ECO resized and moved seven of
+# them in release 1.5 (x 702 to 907 um, y 238 to 276 um), which a cluster took in a trial (record "Spare cells and
+# ECO 2", section Third trial).
 SPARE_KINDS = mux2:sg13g2_mux2_1:1 flop:sg13g2_sdfrbpq_1:1 delay:sg13g2_dlygate4sd3_1:1 xor2:sg13g2_xor2_1:1 \
 	a21oi:sg13g2_a21oi_1:1 o21ai:sg13g2_o21ai_1:1 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 \
 	inv:sg13g2_inv_1:2 tiehi:sg13g2_tiehi:1 diode:sg13g2_antennanp:1
@@ -10,10 +15,14 @@ SPARE_MARGIN = 10
 SPARE_UNITS = u_reg_file u_label_out u_score_seq
 SPARE_UNIT_REACH = 50
 SPARE_MAX_FILL = 0.8
-SPARE_BAND_EXTRA = 40
+SPARE_BAND_NORTH = 40
+SPARE_BAND_SOUTH = 40
+SPARE_RELIEF = 598 202 1015 362
+SPARE_RELIEF_REACH = 300
 SPARE_SETTINGS = SPARE_KINDS='$(SPARE_KINDS)' SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) SPARE_MARGIN=$(SPARE_MARGIN) \
-	SPARE_UNITS='$(SPARE_UNITS)' SPARE_UNIT_REACH=$(SPARE_UNIT_REACH) SPARE_MAX_FILL=$(SPARE_MAX_FILL) SPARE_BAND_EXTRA=$(SPARE_BAND_EXTRA)
-SPARE_VALUES = $(SPARE_KINDS) $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_MARGIN) $(SPARE_UNITS) $(SPARE_UNIT_REACH) $(SPARE_MAX_FILL) $(SPARE_BAND_EXTRA)
+	SPARE_UNITS='$(SPARE_UNITS)' SPARE_UNIT_REACH=$(SPARE_UNIT_REACH) SPARE_MAX_FILL=$(SPARE_MAX_FILL) SPARE_BAND_NORTH=$(SPARE_BAND_NORTH) SPARE_BAND_SOUTH=$(SPARE_BAND_SOUTH) \
+	SPARE_RELIEF='$(SPARE_RELIEF)' SPARE_RELIEF_REACH=$(SPARE_RELIEF_REACH)
+SPARE_VALUES = $(SPARE_KINDS) $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_MARGIN) $(SPARE_UNITS) $(SPARE_UNIT_REACH) $(SPARE_MAX_FILL) $(SPARE_BAND_NORTH) $(SPARE_BAND_SOUTH) $(SPARE_RELIEF) $(SPARE_RELIEF_REACH)
 
 # spare report on each level
 # The database and log paths can be pointed elsewhere, for example at a trial: make spare-report SPARE_DB=build/trial_eco1/6_final.odb

@@ -53,9 +53,11 @@ dict for {y stretches} $occupied {
 }
 
 # Every placement blockage is kept clear, and a band held in front of a bank's pins (a partial blockage) is kept
-# clear SPARE_BAND_EXTRA um deeper, away from its bank, where the read-data registers stand that the flight ECO
-# resizes.
-set band_extra [to_dbu [setting SPARE_BAND_EXTRA 40]]
+# clear deeper, away from its bank, where the read-data registers stand that the flight ECO resizes and moves:
+# SPARE_BAND_NORTH um beyond a band on the north side of its bank, SPARE_BAND_SOUTH um beyond one on the south.
+set band_north [to_dbu [setting SPARE_BAND_NORTH 60]]
+set band_south [to_dbu [setting SPARE_BAND_SOUTH 20]]
+set band_reach [expr {max($band_north, $band_south)}]
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -71,15 +73,35 @@ foreach blockage [$block getBlockages] {
         foreach bank $banks {
             lassign $bank a b c d
             if {$x0 < $c && $x1 > $a} {
-                if {$b >= $y1 && $b - $y1 < $band_extra} {
-                    set y0 [expr {$y0 - $band_extra}]
-                } elseif {$d <= $y0 && $y0 - $d < $band_extra} {
-                    set y1 [expr {$y1 + $band_extra}]
+                if {$b >= $y1 && $b - $y1 < $band_reach} {
+                    set y0 [expr {$y0 - $band_south}]
+                } elseif {$d <= $y0 && $y0 - $d < $band_reach} {
+                    set y1 [expr {$y1 + $band_north}]
                 }
             }
         }
     }
     lappend blockages [list $x0 $y0 $x1 $y1]
+}
+
+# Boxes in um where the flight ECO needs the free sites, from its records, take no spare either. A cell inside
+# one is held to SPARE_RELIEF_REACH rather than SPARE_REACH.
+set relief {}
+foreach {x0 y0 x1 y1} [setting SPARE_RELIEF ""] {
+    lappend relief [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+}
+set blockages [concat $blockages $relief]
+set relief_reach [to_dbu [setting SPARE_RELIEF_REACH 250]]
+proc in_relief {point} {
+    global relief
+    lassign $point x y
+    foreach box $relief {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc row_fill {y x0 x1} {
@@ -215,19 +237,26 @@ proc cluster_sites {target masters} {
 # cluster contents: kinds in order of width, then the tie cells for their inputs
 set spare_masters {}
 set input_count 0
+set widest 0
 foreach entry $spare_kinds {
     lassign [split $entry :] kind master_name count
     set master [find_master $master_name]
-    for {set index 0} {$index < $count} {incr index} {
-        lappend spare_masters [list $kind $index $master]
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                incr input_count
-            }
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            incr inputs
         }
     }
+    set widest [expr {max($widest, $inputs)}]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend spare_masters [list $kind $index $master]
+        incr input_count $inputs
+    }
 }
-set tie_count [expr {($input_count + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+
+# No two inputs of one cell share a tie net. The router can join two such pins by a jog inside the cell, which
+# leaves one of them without parasitics in the extraction (a trial's spare_c70_tie2).
+set tie_count [expr {max(($input_count + $spare_tie_fanout - 1) / $spare_tie_fanout, $widest)}]
 for {set index 0} {$index < $tie_count} {incr index} {
     lappend spare_masters [list tielo $index [find_master $spare_tie_master]]
 }
@@ -267,28 +296,39 @@ proc build_cluster {target} {
         }
     }
 
-    # each tie net takes the inputs nearest its cell, at most the kit's fanout limit of 8
-    set inputs {}
-    foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                lappend inputs $iterm
-            }
-        }
-    }
-    set inputs [lsort -command {apply {{a b} {
-        expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]}
-    }}} $inputs]
+    # Each input takes the tie net with the fewest loads that its cell does not use yet, within the kit's
+    # fanout limit of 8.
     set ties [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $ties]
-    set per_tie [expr {([llength $inputs] + [llength $ties] - 1) / [llength $ties]}]
+    set tie_nets {}
+    set tie_loads [dict create]
     foreach tie $ties {
         set net [odb::dbNet_create $block [string map {_tielo_ _tie} [$tie getName]]]
         [$tie findITerm L_LO] connect $net
-        foreach iterm [lrange $inputs 0 [expr {$per_tie - 1}]] {
-            $iterm connect $net
+        lappend tie_nets $net
+        dict set tie_loads $net 0
+    }
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $cells] {
+        set used {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set choice ""
+            foreach net $tie_nets {
+                if {$net in $used} {
+                    continue
+                }
+                if {$choice eq "" || [dict get $tie_loads $net] < [dict get $tie_loads $choice]} {
+                    set choice $net
+                }
+            }
+            $iterm connect $choice
+            dict incr tie_loads $choice
+            lappend used $choice
         }
-        set inputs [lrange $inputs $per_tie end]
+    }
+    foreach net $tie_nets {
         $net setDoNotTouch 1
     }
     # Supplies are joined here, because global_connect skips a dont_touch cell.
@@ -398,6 +438,9 @@ for {set round 0} {$round < 50} {incr round} {
     set worst ""
     set worst_distance 0
     foreach point $standard_cells {
+        if {[in_relief $point]} {
+            continue
+        }
         set distance [lindex [nearest_cluster $point] 1]
         if {$distance > $worst_distance} {
             set worst $point
@@ -437,8 +480,14 @@ foreach inst [$block getInsts] {
     }
 }
 set largest 0
+set relief_largest 0
 foreach point $standard_cells {
-    set largest [expr {max($largest, [lindex [nearest_cluster $point] 1])}]
+    set distance [lindex [nearest_cluster $point] 1]
+    if {[in_relief $point]} {
+        set relief_largest [expr {max($relief_largest, $distance)}]
+    } else {
+        set largest [expr {max($largest, $distance)}]
+    }
 }
 set unit_lines {}
 dict for {unit target} $unit_clusters {
@@ -453,11 +502,16 @@ set spare_summary [list \
     "spare_cells $spare_cells" \
     [format "spare_area_um2 %.1f" $spare_area] \
     [format "spare_area_pct %.2f" [expr {100.0 * $spare_area / $cell_area}]] \
-    [format "spare_largest_distance_um %.1f" [microns $largest]]]
+    [format "spare_largest_distance_um %.1f" [microns $largest]] \
+    [format "spare_relief_largest_distance_um %.1f" [microns $relief_largest]]]
 set channel [open $reports/spares.txt w]
 puts $channel [join [concat $spare_summary $unit_lines $lines] \n]
 close $channel
 puts [join [concat $spare_summary $unit_lines] \n]
 if {$largest > $spare_reach} {
     error "spares: a standard cell lies [format %.1f [microns $largest]] um from the nearest cluster"
+}
+if {$relief_largest > $relief_reach} {
+    error "spares: a standard cell in a relief box lies [format %.1f [microns $relief_largest]] um from the nearest\
+        cluster"
 }

@@ -71,6 +71,7 @@ set tie_fanout [setting SPARE_TIE_FANOUT 8]
 set kind_master [dict create]
 set kind_count [dict create]
 set cluster_inputs 0
+set widest 0
 foreach entry $kinds {
     if {[llength [split $entry :]] != 3} {
         give_up "SPARE_KINDS entry $entry is not kind:master:count"
@@ -82,14 +83,20 @@ foreach entry $kinds {
     }
     dict set kind_master $kind $master_name
     dict set kind_count $kind $count
+    set inputs 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-            incr cluster_inputs $count
+            incr inputs
         }
     }
+    incr cluster_inputs [expr {$inputs * $count}]
+    set widest [expr {max($widest, $inputs)}]
 }
+
+# one tie cell for each 8 inputs, and at least one for each input of the widest cell, since no two inputs of a
+# cell share a tie net
 dict set kind_master tielo $tie_master
-dict set kind_count tielo [expr {($cluster_inputs + $tie_fanout - 1) / $tie_fanout}]
+dict set kind_count tielo [expr {max(($cluster_inputs + $tie_fanout - 1) / $tie_fanout, $widest)}]
 
 # spares used by ECO 2
 set used [dict create]
@@ -220,6 +227,7 @@ proc connection {iterm cluster} {
 # Used spares belong to ECO 2's logic, so only a floating input fails them, or all of their pins left as they were.
 set floating {}
 set untied {}
+set shared {}
 set connected {}
 set floating_used {}
 set still_spare {}
@@ -248,12 +256,17 @@ dict for {cluster members} $clusters {
         set cell_floating {}
         set cell_untied {}
         set cell_connected {}
+        set cell_nets {}
         foreach iterm $inputs {
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 lappend cell_floating [pin_name $iterm]
             } elseif {[tie_driver $net $cluster] eq ""} {
                 lappend cell_untied [pin_name $iterm]
+            } elseif {$net in $cell_nets} {
+                lappend shared [pin_name $iterm]
+            } else {
+                lappend cell_nets $net
             }
         }
         foreach iterm $outputs {
@@ -295,6 +308,9 @@ if {[llength $untied]} {
 }
 if {[llength $connected]} {
     fail "$label outputs connected, [llength $connected] of $output_count: [few $connected]"
+}
+if {[llength $shared]} {
+    fail "spare inputs on a tie net that another input of their cell takes, [llength $shared]: [few $shared]"
 }
 puts "ties: [expr {$input_count - [llength $floating] - [llength $untied]}] of $input_count $label inputs tied"
 puts "outputs: [expr {$output_count - [llength $connected]}] of $output_count $label outputs open"
@@ -411,21 +427,42 @@ proc nearest {point} {
 if {[dict size $complete] == 0} {
     reach_verdict 0 "no complete cluster"
 } else {
-    set farthest ""
-    set largest -1
+    # Cells inside a relief box, which takes no spare, are held to the relief reach instead.
+    set relief {}
+    foreach {x0 y0 x1 y1} [optional_env SPARE_RELIEF ""] {
+        lappend relief [list [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    }
+    set relief_reach [to_dbu [setting SPARE_RELIEF_REACH 250]]
+    foreach group {outside inside} {
+        set farthest($group) ""
+        set largest($group) -1
+    }
     foreach inst $standard_cells {
         set point [center $inst]
+        lassign $point x y
+        set group outside
+        foreach box $relief {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set group inside
+            }
+        }
         set distance [lindex [nearest $point] 1]
-        if {$distance > $largest} {
-            set largest $distance
-            set farthest $inst
+        if {$distance > $largest($group)} {
+            set largest($group) $distance
+            set farthest($group) $inst
         }
     }
-    set point [center $farthest]
-    lassign [nearest $point] cluster distance
-    set message [format "largest distance %.1f um (limit %.1f um), from %s at %s to cluster %s" \
-        [microns $distance] [microns $reach] [plain [$farthest getName]] [place $point] $cluster]
-    reach_verdict [expr {$distance <= $reach}] $message
+    foreach {group limit label} [list outside $reach "" inside $relief_reach " inside a relief box"] {
+        if {$farthest($group) eq ""} {
+            continue
+        }
+        set point [center $farthest($group)]
+        lassign [nearest $point] cluster distance
+        set message [format "largest distance%s %.1f um (limit %.1f um), from %s at %s to cluster %s" $label \
+            [microns $distance] [microns $limit] [plain [$farthest($group) getName]] [place $point] $cluster]
+        reach_verdict [expr {$distance <= $limit}] $message
+    }
 
     # Each unit's median register is taken coordinate by coordinate over the unit's flip-flops and latches.
     foreach unit $units {
