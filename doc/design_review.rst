@@ -276,3 +276,76 @@ requirements, the plan, the order and the released project.
        measured each stage's wall time before the release run.
      - stage times of the trial and the release run in the run record
        *ECO 1*
+
+Spare cells and ECO 2 work order
+--------------------------------
+
+The order for the spare-cell array in ECO 1's revision and ECO 2 in metal
+only (counts cleared by a read, ID revision 3) was reviewed once before
+work began, by a reviewer who had the requirements, the plan, the order and
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - A spare scan flop off the chains, with its inputs tied, fails the
+       floorplan and scan check twice (a scan flop on no chain, an SCE pin
+       off ``scan_en``), and the scan shift simulation counts it into the
+       chain lengths.
+     - serious
+     - Every spare is named ``spare_*``. The floorplan and scan check and
+       the scan shift simulation leave those cells out and print their
+       count. Their ``-bad`` runs are unchanged.
+     - ``make eco1-floorplan``, ``make eco2-floorplan`` and
+       ``make eco2-scan-shift`` on the fourth trial's databases (record
+       *Spare cells and ECO 2*); release 1.6's run not yet made
+   * - DR-24
+     - Sign-off's frozen ``clock_tree`` item records every cell with a
+       clock pin, so ECO 1's configuration fails on every spare flop, and
+       ECO 2's ``clock_tree`` with no ``except`` forbids using one.
+     - serious
+     - ECO 1's ``[frozen]`` lists the spare flops under ``except`` with the
+       reason. ECO 2 uses no spare flop.
+     - sign-off ``frozen`` of the four levels in the fourth trial (record
+       *Spare cells and ECO 2*); release 1.6's run not yet made
+   * - DR-25
+     - ECO 1's patch method copies each changed register's cone, which for
+       ECO 2 needs 70 to 140 gates, more than the spares in reach, and its
+       removals break ``base_layers``.
+     - serious
+     - ``scripts/eco2_patch.py`` patches at the roots of the clear terms
+       and at the read data's bit 0 for address 0, leaves the replaced
+       gates in place, and the stage binds every gate to a spare in reach
+       before routing.
+     - ECO 2's change list (10 reconnections, 2 spares), sign-off
+       ``frozen``, ``equiv`` and ``rtl`` in the third and fourth trials
+       (record *Spare cells and ECO 2*)
+   * - DR-26
+     - After ECO 2 the register file's cluster has given up gates, so a
+       spare report that fails on a short cluster or on a spare that is
+       not tied and open fails on the result that the order asks for.
+     - serious
+     - With ECO 2's list of used spares the report holds only the unused
+       spares to tied and open, and notes completeness and distances
+       without failing on them.
+     - ``make eco2-spare-report`` in the fourth trial (record *Spare cells
+       and ECO 2*)
+   * - DR-27
+     - The array takes free sites that ECO 1's 50 um bound and the flight
+       ECO's 100 um bound need.
+     - serious
+     - The array is placed after ECO 1's cells, outside every placement
+       blockage and 40 um beyond the bands in front of the bank pins, and
+       in rows under 80% fill. The trials report the largest moves and the
+       flight's pins over 1.0 and 0.9 ns. After two flight trials missed
+       1.0 ns on bank 0's read data, the channel in front of bank 0 takes
+       no spare (floorplan reference, section Spare cells).
+     - ECO 1 and flight move reports and the flight's transition in the
+       trials (record *Spare cells and ECO 2*)

@@ -211,18 +211,21 @@ Each cluster holds the cells below.
      - 7.3
    * - ``tielo`` (tie cells)
      - ``sg13g2_tielo``
-     - 4
-     - 29.0
+     - 5
+     - 36.3
    * - cluster
      -
-     - 19
-     - 221.4
+     - 20
+     - 228.7
 
 The buffer and the delay cell let a metal fix repair its own setup or hold,
 and the diode its own antenna, since a metal-only change cannot add a cell.
 The ``tiehi`` gives such a fix a constant 1. Every input of a cluster, 29
-in all, is tied low through the cluster's four tie cells, at most eight on
-each because of the kit's fanout limit, and every output is open. Every
+in all, is tied low through the cluster's five tie cells, and every output
+is open. No two inputs of one cell share a tie cell, because the router can
+join two such pins by a jog inside the cell, which the extraction then
+leaves without parasitics, and no tie cell takes more than eight inputs,
+the kit's fanout limit. Every
 spare and tie cell is ``dont_touch``, so that no repair resizes, moves or
 uses it.
 
@@ -249,33 +252,51 @@ repair rounds add after the array.
 A cluster's cells take the free sites nearest to its target, within 40 um.
 A site is used only where the row's fill over 80 um around it stays at or
 below 80% and where no placement blockage lies. The bands held in front of
-the SRAM pins (section Keep-outs and repair room) and the channel between
-the training rows, where cells cover 93% of the rows, therefore keep their
-sites for the flight ECO. Every other cell is locked while the array is
+the SRAM pins (section Keep-outs and repair room) are kept clear 40 um
+deeper than their own 20 um, away from the bank, because the read-data
+registers stand there. Every other cell is locked while the array is
 placed, and the array's cells go straight into free sites, so that no
 existing cell moves.
+
+The channel between the training rows in front of bank 0 (x 598 to
+1015 um, y 202 to 362 um) takes no spare at all. Its rows are 88 to 98%
+full except between y 257 and 295 um, and the flight ECO resizes bank 0's
+read-data registers there and moves them into those middle rows, because
+their nets run about 550 um east to the read mux and sit near the flight's
+1.0 ns transition limit. Release 1.5's flight moved seven of them to
+x 702 to 907 um, y 238 to 276 um. With clusters in that stretch, two trials
+of the flight left three pins at 1.023 and 1.025 ns (record "Spare cells
+and ECO 2", sections First trial and Third trial), so the array is thinned
+there. A cell in the stretch is then up to about 276 um from a cluster,
+against 150 um elsewhere, and is held to 300 um instead.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - target
-     - ECO 1's stage, trial
+     - ECO 1's stage, fourth trial
    * - clusters
      -
      - 80
    * - spare and tie cells
      -
-     - 1,520
+     - 1,600
    * - spare area, share of the standard-cell area
      - 1 to 3%
-     - 17,708 um2, 2.19%
+     - 18,289 um2, 2.26%
    * - largest distance from a standard cell to a cluster
      - 150 um
-     - 138.5 um
+     - 138.9 um
+   * - the same, in the channel in front of bank 0
+     - 300 um
+     - 275.7 um
    * - register file, label output, row control to their nearest cluster
      - 50 um
-     - 8.1, 1.9, 4.1 um
+     - 8.1, 3.8, 3.6 um
+
+The figures are those of the fourth trial's stage report (record "Spare
+cells and ECO 2", section Fourth trial).
 
 Pins
 ----

@@ -615,3 +615,75 @@ the record "Channel blockage trial".
      - 0 (first round GRT-0115, one track on Metal2 at GCell 47 129)
      - 0 (sign-off decks)
      -
+   * - :doc:`eco2`, first trial, ECO 1 with the array
+     - ECO 1's netlist, 80 clusters (1,520 cells)
+     - GDS; sign-off 28 checks pass, ``grid`` and ``ir`` fail (spare supply pins on no net)
+     - +0.339
+     - 0
+     - +0.063
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, first trial, flight revision with ECO 1 and the array
+     - ECO 1's netlist and the flight's cells
+     - GDS; 3 pins at 1.023 ns after the second round
+     - +0.339
+     - 0
+     - +0.064 (60 ps uncertainty)
+     -
+     - 0
+     -
+   * - :doc:`eco2`, third trial, ECO 1 with the array
+     - ECO 1's netlist, 84 clusters (1,596 cells)
+     - GDS; sign-off 29 checks pass, ``parasitics`` fails on one tie net, ``record`` on the cell area
+     - +0.502
+     - 0
+     - +0.057
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, third trial, flight revision with ECO 1 and the array
+     - ECO 1's netlist and the flight's cells
+     - GDS; 3 pins at 1.025 ns after the second round
+     - +0.402 (stage report)
+     - 0
+     - +0.064 (stage report)
+     -
+     - 0
+     -
+   * - :doc:`eco2`, fourth trial, ECO 1 with the array
+     - ECO 1's netlist, 80 clusters (1,600 cells)
+     - GDS; sign-off 30 checks pass, ``record`` fails on release 1.5's recorded figures
+     - +0.492
+     - 0
+     - +0.065
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, fourth trial, flight revision with ECO 1 and the array
+     - ECO 1's netlist and the flight's cells
+     - GDS; sign-off 30 checks pass, ``record`` fails on release 1.5's recorded figures
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, fourth trial, ECO 2 on ECO 1's revision
+     - ECO 1's netlist, 10 reconnections and 2 spares
+     - GDS; sign-off 30 checks pass, ``record`` has no row yet
+     - +0.492
+     - 0
+     - +0.065
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, fourth trial, ECO 2 on the flight with ECO 1
+     - the flight's netlist, 10 reconnections and 2 spares
+     - GDS; sign-off 30 checks pass, ``record`` has no row yet
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -

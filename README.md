@@ -22,14 +22,34 @@ corner.
 ## Status
 
 **Release 1.5 signs off ECO 1 on both revisions, and release 1.3 stays
-signed off on both.** ECO 1 adds the register `REJECT_COUNT` and sets the
-revision in `ID` to 2 (specification, section Design freeze), as a script
-on release 1.3's routed databases (run record "ECO 1"). Its stage also adds
-one repeater that the change does not need, on the internal net
-`u_train_accum.bank[0].rdata_q[11]`, so that the flight revision meets its
-1.0 ns transition limit (run record "ECO 1", sections Flight transition
-with ECO 1 and Repeater in the ECO stage). Release 1.4, without the
-repeater, missed that limit on three pins of that net.
+signed off on both. This commit adds the spare-cell array to ECO 1's
+revision and ECO 2 in metal only; they are trialled, not released.**
+
+- ECO 1 (release 1.5) adds the register `REJECT_COUNT` and sets the
+  revision in `ID` to 2, as a script on release 1.3's routed databases
+  (specification, section Design freeze; run record "ECO 1").
+- ECO 1's revision now also carries an array of spare cells, placed by
+  ECO 1's stage, so that a later fix changes only metal and via masks
+  (floorplan reference, section Spare cells).
+- ECO 2 makes a read of `LABEL_COUNT` or `REJECT_COUNT` clear the counter
+  and sets the revision in `ID` to 3 (specification, section Design
+  freeze). It is made in metal alone on both revisions with ECO 1, as
+  levels `gunnison_eco2` and `gunnison_flight_eco2` (run record "Spare
+  cells and ECO 2").
+- Release 1.6, which is to sign off the four levels with the array from
+  one `make signoff`, has not been run. The trials of this commit are in
+  the run record "Spare cells and ECO 2" and in the section Spare cells
+  and ECO 2 (trials) below. In the fourth trial every sign-off check of
+  the four levels passed but `record`, which compares with figures
+  recorded for release 1.5 or has no row for a new level, and which the
+  release run's `--record` writes anew.
+- Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
+  892bf04, 17 steps, the ECO 2 bench, coverage and mutants among them.
+
+Release 1.5's levels, without the array, are built from a checkout of its
+commit (1224841), and release 1.3's from a checkout of 142cf8d. From this
+commit on, `make signoff` builds ECO 1's revision with the array, and
+release 1.3's levels as the start and as its third branch.
 
 Release 1.5's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit 1bf2380 into an
@@ -47,21 +67,6 @@ equal to release 1.3's run. In that run:
   SIGNOFF PASS (29 and 30 checks) with release 1.3's figures.
 - `signoff lock` gave LOCK PASS.
 - Every own check passed, and every `-bad` run failed as required.
-
-`make eco1-overflow` and `make flight-eco1-overflow` report where each
-incremental route of ECO 1 overflowed, from the GCell grid that the router
-stores in the database (commit 340676a, after 1bf2380; run record "ECO 1",
-sections Flight incremental route and Release 1.5 run). Run on release
-1.5's databases after its run, they place the flight's one track of
-overflow in its first round at one GCell of Metal2 in lane 0's logic, and
-find none in ECO 1's stage and its rounds. They are part of `make signoff`
-from that commit on, but have not yet run inside a full `make signoff`.
-
-Release 1.5 is built from a checkout of its commit in the table below,
-which differs from 1bf2380 by the congestion reports and the documents;
-they change no stage's inputs. Release 1.3's two
-levels are built and signed off by the third branch of `make signoff` from
-this commit, as in release 1.5's run, or from a checkout of 142cf8d.
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
@@ -107,6 +112,39 @@ flight with ECO 1's own checks, took 2 h 58 min (44.4 + 34.3 + 25.6 +
 65.3 + 8.4 min), within the six hours that
 `make signoff` must take.
 
+## Spare cells and ECO 2 (trials)
+
+From the fourth trial of this commit's flow (run record "Spare cells and
+ECO 2", section Fourth trial), started from release 1.5's base database.
+It is a trial, not a release run: release 1.6 is still to be made by one
+`make signoff` from a clean checkout.
+
+| figure | release 1.5 | ECO 1 with the array | flight with ECO 1 and the array |
+| --- | --- | --- | --- |
+| spare array (`make spare-report`) | none | 80 clusters of 20 spare and tie cells, 18,289 um2 (2.26% of the standard-cell area); largest distance from a standard cell to a cluster 138.9 um (limit 150 um), and 275.7 um in the channel in front of bank 0, which takes no spare (floorplan reference, section Spare cells) | the same cells, none moved |
+| setup, hold (sign-off) | +0.483 ns, +0.061 ns (base with ECO 1); +0.380 ns, +0.042 ns (flight with ECO 1) | +0.492 ns, +0.065 ns | +0.399 ns, +0.045 ns |
+| cells added, removed, resized (`make eco1-report`) | 445, 186, 6 | 2,056 (1,600 of them the array), 186, 9 | |
+| unchanged cells moved | none | none; largest new-cell move 43.8 um at the stage (limit 50 um) | 6 moved by the flight's first round, largest move 84.0 um (limit 100 um) |
+| nets routed by ECO 1's stage | 697 | 1,097 | |
+| flight pins over 1.0 ns and over 0.9 ns | 0 | | 3 at up to 1.022 ns after the first round, 0 after the second; none over 0.9 ns on the finish's extraction, also with ECO 2 |
+| clock insertion, skew | 2.334 ns; 0.399, 0.244, 0.160 ns | 2.319 ns; 0.382, 0.244, 0.159 ns | |
+| power (workload) | 48.63 mW (base with ECO 1), 48.64 mW (flight) | 48.64 mW | 48.65 mW |
+| sign-off in the trial | | 30 checks pass; `record` fails on the cell area (827,300 um2 against 809,100 um2 recorded in release 1.5) and on 10,314 excepted endpoints against 10,322, which a run with `--record` records anew; 57.6 min at 5 threads | 30 checks pass, `electrical` among them; `record` fails on the cell area, the excepted endpoints and the two flight goals, which stay within their limits (moved cells 0.011% against 3%, hold-buffer area 0.043% against 10%); 67.7 min at 4 threads |
+
+ECO 2 against its start, on both revisions:
+
+| figure | ECO 2 on ECO 1's revision | ECO 2 on the flight with ECO 1 |
+| --- | --- | --- |
+| change | 10 pin reconnections, a spare `xor2` for ID bit 0 and a spare buffer that keeps `_69588_` within the fanout limit (`scripts/eco2_patch.py`) | the same change list |
+| spares used | `spare_c19_xor2_0` (66.8 um from its pins), `spare_c00_buf_0` (62.8 um) | the same two |
+| nets with changed wires | 13, the nets whose pins changed; no clock net | the same 13; no clock net |
+| router and antenna violations | 0, 0 | 0, 0 |
+| spare report (`make eco2-spare-report`) | every unused spare tied and open; the register file's nearest complete cluster is now 108.9 um away, its own having given up its buffer | the same |
+| masks changed (`make eco2-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 3 shapes (0.04 um2) at pins; nothing below Metal1 and nothing from Via4 up | the same 7, with the same XOR areas |
+| sign-off in the trial | 30 checks pass, `frozen` (no cell changed, the held layers unchanged), `equiv`, `rtl`, `drc` and `lvs` among them; `record` stops because `runs/signoff.csv` has no row for the new level yet, which a run with `--record` writes; setup +0.492 ns, hold +0.065 ns, 48.64 mW; 94.2 min at 3 threads | 30 checks pass, `frozen`, `electrical`, `equiv`, `rtl`, `drc` and `lvs` among them; `record` has no row yet; setup +0.399 ns, hold +0.045 ns, 48.65 mW; 93.3 min at 3 threads |
+| compare points on random simulation (`rtl`) | 66 of 16,988, against 64 with ECO 1 | |
+| run time | 10.9 min at 3 threads, against ECO 1's 37.8 min at 6 threads | 9.4 min at 3 threads |
+
 ## Targets
 
 This table gives release 1.3's two levels. Every figure comes from one
@@ -147,10 +185,16 @@ same run.
 ## Open
 
 Releases 1.3 and 1.5 have no open item in `signoff/pending`, which is
-empty. These remain, from release 1.5's run and the repository since:
+empty. These remain, from release 1.5's run, the trials of this commit and
+the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
+| release 1.6 | the four levels with the array and ECO 2 have sign-off runs of the trials only (section Spare cells and ECO 2 (trials)); the `make signoff` of this commit, with its new branches, has not run whole | "Spare cells and ECO 2", section Fourth trial |
+| spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Fourth trial |
+| flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", section Fourth trial |
+| ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials | "Spare cells and ECO 2", section Held wires |
+| ECO 2's patch check | `scripts/eco2_patch.py` checks its patch by simulation (12,288 vectors); sign-off `equiv` and `rtl` prove it | "Spare cells and ECO 2", section Patch at the roots |
 | flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow, at Metal2 GCell 47 129 (x 338.4 to 345.6 um, y 928.8 to 936.0 um, 16 of 15 tracks) in lane 0's logic, and then routes with 0 violations; release 1.3's flight overflows the same GCell. The 12 nets through it are left as the router made them, and the overflow is not removed | "ECO 1", section Flight incremental route |
 | congestion report | `make eco1-overflow` and `make flight-eco1-overflow` ran on release 1.5's databases after its run, not within a full `make signoff`. ECO 1's stage lists congested guides itself only when the detailed router refuses them (DRT-0352), which has not happened since the first trial | "ECO 1", sections Routing and First trial |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
@@ -203,11 +247,15 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make flight` | the flight revision, an ECO in two rounds on a copy of the base's final database, into `build/flight/` |
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
 | `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl` with its one repeater, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
-| `make signoff` | every level from scratch in three branches at pinned thread counts: ECO 1 and its sign-off, the flight with ECO 1 and its sign-off, and release 1.3's two levels with their sign-offs (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
+| `make eco2`, `make flight-eco2` | ECO 2 in metal only on the final databases of both revisions with ECO 1, into `build/eco2/` and `build/flight_eco2/`: patched sources, the synthesis of the ECO 2 RTL, the change list (`scripts/eco2_patch.py`) and the patched netlist, `eco/eco2.tcl`, finish |
+| `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3) and each level's sign-off and own checks in a branch of its own (5, 4, 3 and 3 threads), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
 | `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
 | `make eco1-src`, `make eco1-bench`, `make eco1-bench-bad`, `make eco1-model` | the patched RTL, bench and model under `build/eco1/src/`, the bench run `reject_count`, its two damaged copies, and the patched model's self-check |
+| `make eco2-checks`, `make flight-eco2-all-checks` | the own checks of both revisions with ECO 2: the stage report, the route-violation failure of the stage, the mask list by GDS XOR against the start (`eco2-masks`, with `eco2-masks-bad` on a GDS with one cell moved), the spare report with the spares used, the patch's failure on damaged inputs, floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `read_clear` and its damaged copies, and the flight checks and views |
+| `make spare-report`, `make spare-report-bad` | the spare report of ECO 1's revision (`flight-spare-report` for the flight): spares by kind and cluster, ties, open outputs, tie-net loads, the largest distance from a standard cell to a complete cluster, and two damaged databases that must fail |
+| `make eco2-src`, `make eco2-bench`, `make eco2-bench-bad`, `make eco2-model` | the RTL, bench and model with ECO 1's and ECO 2's patches under `build/eco2/src/`, the bench run `read_clear`, its three damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
 | `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
@@ -223,11 +271,11 @@ Each stage is redone only when the content of its inputs changes. Set
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and its pending list |
 | `model/` | the reference model and the vector generators |
-| `tests/cases/` | vectors written by `model/make_cases.py` and `model/make_copy_case.py`, and a ports-and-banks netlist |
+| `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and a hand-written change list of ECO 2 |
 | `constraints/` | SDC by mode, for the base and the flight revision |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `eco/` | the flight revision's ECO settings, ECO 1's patches, stage script and design description, and their make rules |
+| `eco/` | the flight revision's ECO settings, ECO 1's and ECO 2's patches, stage scripts and design descriptions, the spare-cell array, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
-| `signoff/` | sign-off configurations of both revisions, locked limits, the flight's limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and of both with ECO 1 and with ECO 2, locked limits, the flight's limits and the pending list |
 | `doc/` | specification, interface, row, factoring, floorplan, integration, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
