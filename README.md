@@ -114,8 +114,9 @@ flight with ECO 1's own checks, took 2 h 58 min (44.4 + 34.3 + 25.6 +
 
 ## Spare cells and ECO 2 (trials)
 
-From the fourth trial of this commit's flow (run record "Spare cells and
-ECO 2", section Fourth trial), started from release 1.5's base database.
+From the fourth trial (run record "Spare cells and ECO 2", section Fourth
+trial), run on the flow of commit 892bf04 and started from release 1.5's
+base database.
 It is a trial, not a release run: release 1.6 is still to be made by one
 `make signoff` from a clean checkout.
 
