@@ -41,7 +41,7 @@ FLIGHT_ECO2_SPARES_USED ?= $(FLIGHT_ECO2_SPARE_LEVEL)/reports/spares_used.txt
 SPARE_BAD ?= $(ECO1_OUT)/damaged/spares
 SPARE_REPORT = $(SPARE_SETTINGS) $(OPENROAD) scripts/spare_report.tcl
 
-.PHONY: spare-report flight-spare-report eco2-spare-report flight-eco2-spare-report spare-report-bad
+.PHONY: spare-report flight-spare-report eco2-spare-report flight-eco2-spare-report spare-report-bad spare-map
 
 # $(1) database, $(2) log folder, $(3) further settings
 define spare_report
@@ -78,3 +78,12 @@ spare-report-bad: $(SPARE_DB)
 	@grep -E '^FAIL' $(SPARE_BAD)/kind.log
 	@test "$$(grep -Ec '^FAIL' $(SPARE_BAD)/kind.log)" = 1 && grep -Eq '^FAIL spares: clusters short of a kind, 1 of [0-9]+: c[0-9]+ \(xor2 0 of 1\)$$' $(SPARE_BAD)/kind.log || \
 		{ echo "spare_report failed, but not on the missing kind alone"; exit 1; }
+
+# Picture of the array on ECO 1's final database (or SPARE_DB): standard cells grey, macros blue, spares red, the
+# boxes that take no spare framed in orange. runs/gunnison_eco1_spares.png is this picture, reduced.
+SPARE_MAP = $(SPARE_LOGS)/../reports/spare_map
+
+spare-map: $(SPARE_DB)
+	@mkdir -p $(dir $(SPARE_MAP)) $(SPARE_LOGS)
+	$(call run,env DB=$(SPARE_DB) OUT=$(SPARE_MAP).tsv $(OPENROAD) scripts/spare_map.tcl,$(SPARE_LOGS)/spare_map.log)
+	$(PYTHON_EXE) scripts/spare_map.py $(SPARE_MAP).tsv --relief '$(SPARE_RELIEF)' --out $(SPARE_MAP).png
