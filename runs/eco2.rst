@@ -340,6 +340,16 @@ Sign-off of the four levels in the fourth trial:
      - +0.399 ns, +0.045 ns
      - 93.3 min (3)
 
+The 8 fewer excepted endpoints and 4 fewer timed endpoints come from the
+antenna diodes. In the shift mode, the input pin of a diode on the reset
+tree counts as a timed endpoint, under both exceptions on the resets (the
+half-period ``set_max_delay`` and the hold ``set_false_path``). The
+trial's route put 9 diodes there against 13 in release 1.5, so each
+exception covers 4,914 endpoints instead of 4,918. The comparison is of the
+sign-off's audit lists (``timing/shift/slow_1p08V_125C/audit.tsv``) of the
+trial and of release 1.5's ``--release`` run. The function mode's lists
+are the same in both.
+
 Run time
 --------
 
