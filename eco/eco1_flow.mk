@@ -125,7 +125,7 @@ FLIGHT_ECO1_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_ECO1_OUT)/6_final_slow.spef SPEF_TYP
 ECO1_CHAIN_LENGTHS = 742 722 716 715 715 715 716 80
 
 ECO1_CHECKS = eco1-route-bad eco1-overflow eco1-overflow-bad eco1-report eco1-report-bad eco1-floorplan eco1-floorplan-bad eco1-clock-report eco1-clock-report-bad \
-	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-read-data \
+	eco1-clock-layers eco1-scan-shift eco1-scan-shift-bad eco1-four-state eco1-four-state-bad eco1-eco-budget eco1-spef-bad eco1-read-data \
 	spare-report spare-report-bad
 FLIGHT_ECO1_CHECKS = flight-eco1-checks flight-eco1-overflow flight-eco1-clock-report flight-eco1-scan-shift flight-eco1-four-state \
 	flight-eco1-four-state-bad flight-eco1-views flight-spare-report
@@ -137,6 +137,18 @@ eco1-report: $(ECO1_OUT)/6_final.odb
 	@mkdir -p $(ECO1_LOGS)
 	$(call run,env BASE_DB=$(ECO1_BASE)/6_final.odb ECO_DB=$(ECO1_OUT)/6_final.odb $(OPENROAD) scripts/eco1_report.tcl,$(ECO1_LOGS)/eco1_report.log)
 	@grep -vE '^\[|^OpenROAD|^Features|^This|^license|^Components' $(ECO1_LOGS)/eco1_report.log
+
+# The checks that read a SPEF leave out drivers without a load (the spares' open outputs) and allow 1% of the nets
+# unannotated besides. A slow SPEF without every 20th net must fail the ECO budget on the loaded drivers alone.
+eco1-spef-bad: $(ECO1_OUT)/6_final.odb
+	@rm -rf $(ECO1_OUT)/damaged/spef && mkdir -p $(ECO1_OUT)/damaged/spef
+	awk '/^\*D_NET/ { n++; skip = (n % 20 == 0) } !skip { print } /^\*END/ { skip = 0 }' $(ECO1_OUT)/6_final_slow.spef \
+		> $(ECO1_OUT)/damaged/spef/slow.spef
+	@if env DB=$(ECO1_OUT)/6_final.odb SPEF_SLOW=$(ECO1_OUT)/damaged/spef/slow.spef SPEF_FAST=$(ECO1_OUT)/6_final_fast.spef \
+		REPORT=$(ECO1_OUT)/damaged/spef/eco_budget.txt $(OPENROAD) scripts/eco_budget.tcl > $(ECO1_OUT)/damaged/spef/eco_budget.log 2>&1; then \
+		echo "eco_budget passed a slow SPEF without every 20th net"; exit 1; fi
+	@grep -E '^FAIL eco budget: .*slow.spef leaves [0-9]+ drivers with a load, of [0-9]+ nets, unannotated$$' $(ECO1_OUT)/damaged/spef/eco_budget.log || \
+		{ echo "eco_budget failed, but not on the unannotated drivers"; exit 1; }
 
 # every 25th placed cell one site east must fail on the moves
 eco1-report-bad: $(ECO1_OUT)/6_final.odb

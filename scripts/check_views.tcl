@@ -108,11 +108,14 @@ if {![parses $netlist {read_verilog $views/$netlist; link_design $design}]} {
 if {![parses $spef {read_spef -corner $corner $views/$spef}]} {
     exit 1
 }
-tee -quiet -variable annotation [list report_parasitic_annotation -name $corner]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Drivers without a load (the spare cells' open outputs) have no wire and are left out (scripts/checks.tcl).
+set counts [unannotated_drivers $corner]
+if {$counts eq {}} {
     bad $spef "gives no annotation report"
-} elseif {$unannotated > 0.01 * [llength [get_nets *]]} {
-    bad $spef "leaves $unannotated drivers unannotated"
+} elseif {[lindex $counts 0] > 0.01 * [llength [get_nets *]]} {
+    bad $spef "leaves [lindex $counts 0] drivers with a load unannotated"
+} elseif {[lindex $counts 1] > 0} {
+    puts "note: $spef leaves [lindex $counts 1] drivers without a load unannotated, which are left out"
 }
 
 # The constraints must stand alone: no file sourced, no delay against a pin inside the block.

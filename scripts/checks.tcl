@@ -39,20 +39,57 @@ proc read_block {path} {
     return [$chip getBlock]
 }
 
-# corner's SPEF, returning its unannotated drivers
-# A SPEF of another netlist leaves most drivers unannotated, while a few (unloaded ports, for one) are bare in any
-# SPEF, so up to 1% of the nets may go without. read_spef files each SPEF under its corner's name. Giving it a
-# name of its own with -name detaches it from the corner, and the timing then runs without wires.
+# Unannotated drivers of corner $corner after read_spef, as the count of those that drive a load and the count of
+# those that drive none. A driver with no load has no wire, so no SPEF holds it: the spare cells' open outputs
+# (floorplan reference, section Spare cells) and their unused tie cells are such drivers, as is an unloaded port.
+# A pin that cannot be found again by its name counts as loaded. Returns {} when the report cannot be read.
+proc unannotated_drivers {corner} {
+    tee -quiet -variable annotation [list report_parasitic_annotation -report_unannotated -name $corner]
+    set lines [split $annotation \n]
+    if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> total]} {
+        return {}
+    }
+    set names [lmap line [lrange $lines 1 $total] {string trim $line}]
+    if {[llength $names] != $total || [lsearch -exact $names ""] >= 0} {
+        return {}
+    }
+    set unloaded 0
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+                continue
+            }
+        }
+        incr unloaded
+    }
+    return [list [expr {$total - $unloaded}] $unloaded]
+}
+
+# corner's SPEF, returning its unannotated drivers that drive a load
+# A SPEF of another netlist leaves most drivers unannotated, while a few loaded ones may be bare in any SPEF, so up
+# to 1% of the nets may go without. Drivers with no load are left out and counted in a note. read_spef files each
+# SPEF under its corner's name. Giving it a name of its own with -name detaches it from the corner, and the timing
+# then runs without wires.
 proc read_extracted {corner path net_count} {
     read_spef -corner $corner $path
-    tee -quiet -variable annotation [list report_parasitic_annotation -name $corner]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    set counts [unannotated_drivers $corner]
+    if {$counts eq {}} {
         give_up "no annotation report for $path"
     }
-    if {$unannotated > 0.01 * $net_count} {
-        give_up "$path leaves $unannotated drivers of $net_count nets unannotated"
+    lassign $counts loaded unloaded
+    if {$unloaded > 0} {
+        puts "note: $path leaves $unloaded drivers without a load unannotated, which are left out"
     }
-    return $unannotated
+    if {$loaded > 0.01 * $net_count} {
+        give_up "$path leaves $loaded drivers with a load, of $net_count nets, unannotated"
+    }
+    return $loaded
 }
 
 # a net's wires as their opcodes and data, equal for two nets exactly when their wires are the same
