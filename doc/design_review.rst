@@ -303,9 +303,10 @@ release 1.5.
      - Every spare is named ``spare_*``. The floorplan and scan check and
        the scan shift simulation leave those cells out and print their
        count. Their ``-bad`` runs are unchanged.
-     - ``make eco1-floorplan``, ``make eco2-floorplan`` and
-       ``make eco2-scan-shift`` on the fourth trial's databases (record
-       *Spare cells and ECO 2*); release 1.6's run not yet made
+     - ``make eco1-floorplan``, ``make eco1-scan-shift``,
+       ``make eco2-floorplan`` and ``make eco2-scan-shift`` with their
+       ``-bad`` runs in release 1.6's run (record *Spare cells and ECO 2*,
+       section Release 1.6 run)
    * - DR-24
      - Sign-off's frozen ``clock_tree`` item records every cell with a
        clock pin, so ECO 1's configuration fails on every spare flop, and
@@ -313,8 +314,8 @@ release 1.5.
      - serious
      - ECO 1's ``[frozen]`` lists the spare flops under ``except`` with the
        reason. ECO 2 uses no spare flop.
-     - sign-off ``frozen`` of the four levels in the fourth trial (record
-       *Spare cells and ECO 2*); release 1.6's run not yet made
+     - sign-off ``frozen`` of the four levels in release 1.6's run (record
+       *Spare cells and ECO 2*, section Release 1.6 run)
    * - DR-25
      - ECO 1's patch method copies each changed register's cone, which for
        ECO 2 needs 70 to 140 gates, more than the spares in reach, and its
@@ -325,8 +326,8 @@ release 1.5.
        gates in place, and the stage binds every gate to a spare in reach
        before routing.
      - ECO 2's change list (10 reconnections, 2 spares), sign-off
-       ``frozen``, ``equiv`` and ``rtl`` in the third and fourth trials
-       (record *Spare cells and ECO 2*)
+       ``frozen``, ``equiv`` and ``rtl`` of both ECO 2 levels in release
+       1.6's run (record *Spare cells and ECO 2*, section Release 1.6 run)
    * - DR-26
      - After ECO 2 the register file's cluster has given up gates, so a
        spare report that fails on a short cluster or on a spare that is
@@ -335,8 +336,9 @@ release 1.5.
      - With ECO 2's list of used spares the report holds only the unused
        spares to tied and open, and notes completeness and distances
        without failing on them.
-     - ``make eco2-spare-report`` in the fourth trial (record *Spare cells
-       and ECO 2*)
+     - ``make eco2-spare-report`` and ``flight-eco2-spare-report`` in
+       release 1.6's run (record *Spare cells and ECO 2*, section Release
+       1.6 run)
    * - DR-27
      - The array takes free sites that ECO 1's 50 um bound and the flight
        ECO's 100 um bound need.
@@ -348,4 +350,4 @@ release 1.5.
        1.0 ns on bank 0's read data, the channel in front of bank 0 takes
        no spare (floorplan reference, section Spare cells).
      - ECO 1 and flight move reports and the flight's transition in the
-       trials (record *Spare cells and ECO 2*)
+       trials and in release 1.6's run (record *Spare cells and ECO 2*)

@@ -275,7 +275,7 @@ against 150 um elsewhere, and is held to 300 um instead.
 
    * - quantity
      - target
-     - ECO 1's stage, fourth trial
+     - release 1.6's run
    * - clusters
      -
      - 80
@@ -293,10 +293,12 @@ against 150 um elsewhere, and is held to 300 um instead.
      - 275.7 um
    * - register file, label output, row control to their nearest cluster
      - 50 um
-     - 8.1, 3.8, 3.6 um
+     - 8.1, 3.8, 5.0 um
 
-The figures are those of the fourth trial's stage report (record "Spare
-cells and ECO 2", section Fourth trial).
+The figures are those of ``make spare-report`` on ECO 1's final database in
+release 1.6's run (record "Spare cells and ECO 2", section Release 1.6
+run), which measures a unit from the median of its registers. The fourth
+trial gave the same array.
 
 Pins
 ----

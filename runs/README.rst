@@ -13,7 +13,10 @@ database (``save_image``) in the run ``make signoff`` at a00c310,
 reduced to 800 pixels wide and 128 colours by ImageMagick
 (``convert -resize 800x -colors 128``). ``gunnison_eco1_routed.png`` and ``gunnison_flight_eco1_routed.png`` are
 the same pictures of both revisions with ECO 1, from release 1.5's run
-(record "ECO 1"). ``gunnison_placed.png`` is the
+(record "ECO 1"). ``gunnison_eco1_spares.png`` is the spare array on
+ECO 1's final database in release 1.6's run, drawn by ``make spare-map``
+(``scripts/spare_map.py``) and reduced in the same way (record "Spare
+cells and ECO 2"). ``gunnison_placed.png`` is the
 placement picture of the six-class placement at a density of 0.65, from
 an early run of the flow, and ``channel_blockage_placed.png`` belongs to
 the record "Channel blockage trial".
@@ -681,6 +684,42 @@ the record "Channel blockage trial".
    * - :doc:`eco2`, fourth trial, ECO 2 on the flight with ECO 1
      - the flight's netlist, 10 reconnections and 2 spares
      - GDS; sign-off 30 checks pass, ``record`` has no row yet
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, release 1.6 run, ECO 1 with the array
+     - ECO 1's netlist, 80 clusters (1,600 cells)
+     - GDS; SIGNOFF PASS
+     - +0.492
+     - 0
+     - +0.065
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, release 1.6 run, flight revision with ECO 1 and the array
+     - ECO 1's netlist and the flight's cells
+     - GDS; SIGNOFF PASS
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     - 0
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, release 1.6 run, ECO 2 on ECO 1's revision
+     - ECO 1's netlist, 10 reconnections and 2 spares
+     - GDS; SIGNOFF PASS
+     - +0.492
+     - 0
+     - +0.065
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco2`, release 1.6 run, ECO 2 on the flight with ECO 1
+     - the flight's netlist, 10 reconnections and 2 spares
+     - GDS; SIGNOFF PASS
      - +0.399
      - 0
      - +0.045 (60 ps uncertainty)

@@ -350,6 +350,155 @@ sign-off's audit lists (``timing/shift/slow_1p08V_125C/audit.tsv``) of the
 trial and of release 1.5's ``--release`` run. The function mode's lists
 are the same in both.
 
+Release 1.6 run
+---------------
+
+One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean
+checkout of commit fb04cf6 into an empty build folder, started at the
+beginning of a session. It built the base and every level from the
+sources and signed off all six levels. The databases of ECO 1, of the
+flight ECO and of both ECO 2 levels gave the fourth trial's figures: the
+same spare report, stage reports, change list, spares used and mask list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off with ``--record``
+     - setup, hold, power
+     - time (threads)
+   * - ECO 1 with the array
+     - SIGNOFF PASS, 30 checks
+     - +0.492 ns, +0.065 ns, 48.64 mW
+     - 57.6 min (5)
+   * - flight with ECO 1 and the array
+     - SIGNOFF PASS, 30 checks
+     - +0.399 ns, +0.045 ns, 48.65 mW
+     - 72.1 min (4)
+   * - ECO 2 on ECO 1's revision
+     - SIGNOFF PASS, 30 checks
+     - +0.492 ns, +0.065 ns, 48.64 mW
+     - 98.4 min (3)
+   * - ECO 2 on the flight with ECO 1
+     - SIGNOFF PASS, 30 checks
+     - +0.399 ns, +0.045 ns, 48.65 mW
+     - 97.7 min (3)
+   * - release 1.3's base, rebuilt as ECO 1's start
+     - SIGNOFF PASS, 29 checks, release 1.3's figures
+     - +0.484 ns, +0.061 ns, 48.37 mW
+     - 56.6 min (5)
+   * - release 1.3's flight revision
+     - SIGNOFF PASS, 30 checks, release 1.3's figures
+     - +0.400 ns, +0.041 ns, 48.38 mW
+     - 60.9 min (5)
+
+``--record`` wrote the rows of the four levels into ``runs/signoff.csv``.
+After each level's branch had ended, ``signoff run --release`` gave
+SIGNOFF PASS on each of the four levels (31 checks each; 41.5 and 40 min at 4
+threads for ECO 1 and its flight, 58 and 56 min at 3 threads for the two
+ECO 2 levels, beside release 1.3's branch), and after the run ``signoff lock`` gave LOCK PASS.
+The base's and the flight's final DEF and netlist are those of release 1.5,
+byte for byte.
+
+The run exited 1. Every own check ran, and three steps failed on one
+cause:
+
+.. code-block:: text
+
+   FAIL eco budget: build/eco1/6_final_slow.spef leaves 1121 drivers of 51435 nets unannotated
+   FAIL clock transition slow: build/flight_eco1/6_final_slow.spef leaves 1121 drivers of 51457 nets unannotated
+   FAIL views: gunnison_slow.spef leaves 1121 drivers unannotated
+
+The checks that read a SPEF allowed 1% of the nets (514) to have an
+unannotated driver. The spare cells' 1,120 open outputs, with their
+unused tie cells, and one unloaded buffer of the base are drivers with no
+load, so no wire, and no SPEF holds them. They took ECO 1's revision and
+both flight levels over that share in ``make eco1-eco-budget``,
+``flight-clock-transition`` (and its ``-bad`` run, which failed on the
+same line before its damage was judged) and the views check of
+``flight-eco1-views`` and ``flight-eco2-views``. Every other own check and
+``-bad`` run passed or failed as required, those of ECO 2's revision
+(``make eco2-checks``) and release 1.3's among them. The fourth trial had
+run the spare report, the ECO 1 and ECO 2 reports, the floorplan, clock
+and mask checks, but not these three.
+
+Commit 93b2bfe makes the 1% count only drivers with a load, and notes the
+others. ``make eco1-spef-bad`` (a slow SPEF without every 20th net) fails
+on 2,571 loaded drivers, and the views check fails on the same damage.
+The three failed steps were then rerun at 93b2bfe on copies of the run's
+databases: ``flight-eco1-all-checks`` and ``flight-eco2-all-checks``
+whole, and ``eco1-eco-budget`` with the new ``eco1-spef-bad``. All
+passed, and every ``-bad`` run among them failed as required. The copy of
+ECO 2's flight stage ran again, because its stage reads
+``scripts/checks.tcl``; it gave the same database content, so the finish
+was not redone, and the final DEF, netlist and GDS equal the run's byte for
+byte. The run itself stays as it ended, with status 2.
+
+``runs/release16_signoff.txt`` holds the sign-off logs' lines other than
+passes and notes, of the run and of the ``--release`` runs, the lock, the
+spare reports, ECO 2's stage reports, spares used and mask lists, and the
+step times. ``runs/eco2_trial4_excerpts.txt`` holds the fourth trial's.
+
+Stage times in the run, wall clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - start
+     - time
+   * - base, synthesis to its final database
+     - 8
+     - 0
+     - 45.6 min
+   * - ECO 1, from the patched sources to its final database
+     - 6
+     - 45.6 min
+     - 35.4 min
+   * - ECO 2 on it
+     - 3
+     - 81.0 min
+     - 11.8 min
+   * - flight ECO on ECO 1's database
+     - 4
+     - 81.0 min
+     - 28.6 min
+   * - ECO 2 on the flight's database
+     - 3
+     - 109.6 min
+     - 10.1 min
+   * - sign-off of ECO 1, then its own checks
+     - 5
+     - 81.0 min
+     - 57.6 + 25.7 min
+   * - sign-off of the flight with ECO 1, then its own checks
+     - 4
+     - 109.6 min
+     - 72.1 + 9.9 min
+   * - sign-off of ECO 2, then its own checks
+     - 3
+     - 92.8 min
+     - 98.4 + 17.3 min
+   * - sign-off of the flight with ECO 2, then its own checks
+     - 3
+     - 119.7 min
+     - 97.7 + 12.8 min
+   * - release 1.3's sign-off, own checks, flight, its sign-off and views
+     - 5
+     - 164.3 min
+     - 56.6 min, then the checks, the flight (24.2 min) and its sign-off
+       (60.9 min)
+
+The run took 5 h 17 min, within the six hours that ``make signoff`` must
+take. Its serial chain was release 1.3's branch, which started when ECO 1's
+branch ended at 164.3 min.
+
+ECO 2's path, from its patched sources to its final database, took
+11.8 min at 3 threads against ECO 1's 35.4 min at 6 threads, and
+10.1 min on the flight revision against the flight ECO's 28.6 min at 4
+threads.
+
 Run time
 --------
 
@@ -363,5 +512,7 @@ to about 44.4 + 37.8 + 28.9 + 9.4 min and the flight-with-ECO-2 sign-off
 at 3 threads (93.3 min in the trial), 3 h 34 min, and about 3 h 50 min with the own checks that follow. Release 1.3's sign-offs start when ECO 1's
 branch has ended, at about 44.4 + 37.8 + 57.6 min and ECO 1's own checks
 (17.6 min in release 1.5), and take about 133 min at 5 threads in release
-1.5's run, so the run ends at about 4 h 50 min. The whole of
-``make signoff`` has not been run with these branches.
+1.5's run, so the run ends at about 4 h 50 min. Release 1.6's run took
+5 h 17 min: ECO 1's own checks took 25.7 min and release 1.3's branch
+about 2 h 33 min beside the ``--release`` runs and the other branches
+(section Release 1.6 run).

@@ -20,19 +20,36 @@ gunnison_eco1,bench_label_latency_cycles,531
 gunnison_eco1,bench_pixel_interval_cycles,525
 gunnison_eco1,bench_stream_end_ns,2.09861e+06
 gunnison_eco1,bench_stream_start_ns,1.80612e+06
-gunnison_eco1,cell_area_um2,809099
+gunnison_eco1,cell_area_um2,827303
 gunnison_eco1,core_area_um2,2.53914e+06
 gunnison_eco1,die_area_um2,2.61051e+06
-gunnison_eco1,excepted_endpoints,10322
+gunnison_eco1,excepted_endpoints,10314
 gunnison_eco1,exceptions,14
-gunnison_eco1,hold_slack_ns,0.060519
+gunnison_eco1,hold_slack_ns,0.064827
 gunnison_eco1,max_delays_ns,28.7
 gunnison_eco1,period_ns,8.7
-gunnison_eco1,power_mw,48.6294
-gunnison_eco1,setup_slack_ns,0.482558
+gunnison_eco1,power_mw,48.6399
+gunnison_eco1,setup_slack_ns,0.49188
 gunnison_eco1,synth_cells,42093
-gunnison_eco1,timed_endpoints,30872
-gunnison_eco1,wire_length_um,2.66479e+06
+gunnison_eco1,timed_endpoints,30868
+gunnison_eco1,wire_length_um,2.68579e+06
+gunnison_eco2,bench_label_latency_cycles,531
+gunnison_eco2,bench_pixel_interval_cycles,525
+gunnison_eco2,bench_stream_end_ns,2.09861e+06
+gunnison_eco2,bench_stream_start_ns,1.80612e+06
+gunnison_eco2,cell_area_um2,827303
+gunnison_eco2,core_area_um2,2.53914e+06
+gunnison_eco2,die_area_um2,2.61051e+06
+gunnison_eco2,excepted_endpoints,10314
+gunnison_eco2,exceptions,14
+gunnison_eco2,hold_slack_ns,0.06482
+gunnison_eco2,max_delays_ns,28.7
+gunnison_eco2,period_ns,8.7
+gunnison_eco2,power_mw,48.6395
+gunnison_eco2,setup_slack_ns,0.491857
+gunnison_eco2,synth_cells,42095
+gunnison_eco2,timed_endpoints,30868
+gunnison_eco2,wire_length_um,2.68617e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
@@ -56,18 +73,35 @@ gunnison_flight_eco1,bench_label_latency_cycles,531
 gunnison_flight_eco1,bench_pixel_interval_cycles,525
 gunnison_flight_eco1,bench_stream_end_ns,2.09861e+06
 gunnison_flight_eco1,bench_stream_start_ns,1.80612e+06
-gunnison_flight_eco1,cell_area_um2,809513
+gunnison_flight_eco1,cell_area_um2,827700
 gunnison_flight_eco1,core_area_um2,2.53914e+06
 gunnison_flight_eco1,die_area_um2,2.61051e+06
-gunnison_flight_eco1,excepted_endpoints,10322
+gunnison_flight_eco1,excepted_endpoints,10314
 gunnison_flight_eco1,exceptions,14
-gunnison_flight_eco1,hold_buffer_area_pct,0.0463959
-gunnison_flight_eco1,hold_slack_ns,0.042313
+gunnison_flight_eco1,hold_buffer_area_pct,0.0434035
+gunnison_flight_eco1,hold_slack_ns,0.044827
 gunnison_flight_eco1,max_delays_ns,28.7
-gunnison_flight_eco1,moved_cells_pct,0.0118147
+gunnison_flight_eco1,moved_cells_pct,0.0114558
 gunnison_flight_eco1,period_ns,8.7
-gunnison_flight_eco1,power_mw,48.6364
-gunnison_flight_eco1,setup_slack_ns,0.379877
+gunnison_flight_eco1,power_mw,48.6453
+gunnison_flight_eco1,setup_slack_ns,0.398964
 gunnison_flight_eco1,synth_cells,42093
-gunnison_flight_eco1,timed_endpoints,30872
-gunnison_flight_eco1,wire_length_um,2.66627e+06
+gunnison_flight_eco1,timed_endpoints,30868
+gunnison_flight_eco1,wire_length_um,2.68702e+06
+gunnison_flight_eco2,bench_label_latency_cycles,531
+gunnison_flight_eco2,bench_pixel_interval_cycles,525
+gunnison_flight_eco2,bench_stream_end_ns,2.09861e+06
+gunnison_flight_eco2,bench_stream_start_ns,1.80612e+06
+gunnison_flight_eco2,cell_area_um2,827700
+gunnison_flight_eco2,core_area_um2,2.53914e+06
+gunnison_flight_eco2,die_area_um2,2.61051e+06
+gunnison_flight_eco2,excepted_endpoints,10314
+gunnison_flight_eco2,exceptions,14
+gunnison_flight_eco2,hold_slack_ns,0.044821
+gunnison_flight_eco2,max_delays_ns,28.7
+gunnison_flight_eco2,period_ns,8.7
+gunnison_flight_eco2,power_mw,48.6449
+gunnison_flight_eco2,setup_slack_ns,0.398964
+gunnison_flight_eco2,synth_cells,42095
+gunnison_flight_eco2,timed_endpoints,30868
+gunnison_flight_eco2,wire_length_um,2.68739e+06

@@ -21,37 +21,60 @@ corner.
 
 ## Status
 
-**Release 1.5 signs off ECO 1 on both revisions, and release 1.3 stays
-signed off on both. This commit adds the spare-cell array to ECO 1's
-revision and ECO 2 in metal only; they are trialled, not released.**
+**Release 1.6's run signed off ECO 1's revision with the spare-cell array
+and ECO 2 in metal only, on both revisions: SIGNOFF PASS on
+`gunnison_eco1`, `gunnison_flight_eco1`, `gunnison_eco2` and
+`gunnison_flight_eco2`, and `signoff run --release` SIGNOFF PASS on each (31 checks). The run exited 1, because three own
+checks of the levels with the array failed on their SPEF tolerance, which
+the spares' open outputs exceeded. The checks are corrected at 93b2bfe
+and pass on that run's databases (the three steps rerun at that commit on copies of the run's databases); a clean
+`make signoff` that exits 0 is still to be run. Releases 1.5 and 1.3 stay
+signed off.**
 
 - ECO 1 (release 1.5) adds the register `REJECT_COUNT` and sets the
   revision in `ID` to 2, as a script on release 1.3's routed databases
   (specification, section Design freeze; run record "ECO 1").
-- ECO 1's revision now also carries an array of spare cells, placed by
-  ECO 1's stage, so that a later fix changes only metal and via masks
-  (floorplan reference, section Spare cells).
+- ECO 1's revision now carries an array of 80 clusters of spare cells,
+  placed by ECO 1's stage, so that a later fix changes only metal and via
+  masks (floorplan reference, section Spare cells).
 - ECO 2 makes a read of `LABEL_COUNT` or `REJECT_COUNT` clear the counter
   and sets the revision in `ID` to 3 (specification, section Design
   freeze). It is made in metal alone on both revisions with ECO 1, as
-  levels `gunnison_eco2` and `gunnison_flight_eco2` (run record "Spare
-  cells and ECO 2").
-- Release 1.6, which is to sign off the four levels with the array from
-  one `make signoff`, has not been run. The trials of this commit are in
-  the run record "Spare cells and ECO 2" and in the section Spare cells
-  and ECO 2 (trials) below. In the fourth trial every sign-off check of
-  the four levels passed but `record`, which compares with figures
-  recorded for release 1.5 or has no row for a new level, and which the
-  release run's `--record` writes anew.
+  levels `gunnison_eco2` and `gunnison_flight_eco2`, with 10 pin
+  reconnections and two spare cells, and changes 7 masks, Metal1 to
+  Metal4 and Via1 to Via3 (run record "Spare cells and ECO 2").
 - Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
   892bf04, 17 steps, the ECO 2 bench, coverage and mutants among them.
 
-Release 1.5's levels, without the array, are built from a checkout of its
-commit (1224841), and release 1.3's from a checkout of 142cf8d. From this
-commit on, `make signoff` builds ECO 1's revision with the array, and
-release 1.3's levels as the start and as its third branch.
+Release 1.6's figures come from one `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit fb04cf6 into an
+empty build folder, started at the beginning of a session (run record
+"Spare cells and ECO 2", section Release 1.6 run). It ran 5 h 17 min and exited with status 2 (make's code for a failed step). In
+that run:
 
-Release 1.5's figures come from one `make signoff THREADS=8
+- `signoff run` gave SIGNOFF PASS on each of the four levels (30 checks
+  each), and `signoff run --release` SIGNOFF PASS on each (31 checks), each run after its level's branch had ended.
+- Release 1.3's two levels, signed off again in the same run, gave
+  SIGNOFF PASS (29 and 30 checks) with release 1.3's figures.
+- `signoff lock` gave LOCK PASS.
+- Every own check ran. Three steps failed: `eco1-eco-budget`,
+  `flight-clock-transition` with its `-bad` run (on both flight levels),
+  and the views check of `flight-eco1-views` and `flight-eco2-views`, each
+  on the 1% of unannotated drivers that a SPEF may leave, against 1,121
+  drivers without a load (the spares' open outputs among them). Every
+  other own check passed and every other `-bad` run failed as required.
+  At 93b2bfe those checks count only drivers with a load; rerun at that commit on copies of the run's databases,
+  `flight-eco1-all-checks` and `flight-eco2-all-checks` passed whole, and
+  `eco1-eco-budget` passed, with the new `eco1-spef-bad` failing as
+  required. The rerun of ECO 2's flight stage gave the same final DEF,
+  netlist and GDS, byte for byte, so the finish was not redone.
+
+Release 1.5's levels, without the array, are built from a checkout of its
+commit (1224841), and release 1.3's from a checkout of 142cf8d. From
+release 1.6 on, `make signoff` builds ECO 1's revision with the array, and
+release 1.3's levels as the start and as its last branch.
+
+Release 1.5's figures (section ECO 1 against release 1.3) come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit 1bf2380 into an
 empty build folder (run record "ECO 1", section Release 1.5 run). It
 exited 0 after 2 h 59 min, and rebuilt release 1.3's base with databases
@@ -70,6 +93,7 @@ equal to release 1.3's run. In that run:
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
+| 1.6 | this commit | `make signoff` at fb04cf6, exited with status 2: three own-check steps failed on the SPEF tolerance (corrected at 93b2bfe, and passing there on the run's databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.5 | 1224841 | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
@@ -112,47 +136,59 @@ flight with ECO 1's own checks, took 2 h 58 min (44.4 + 34.3 + 25.6 +
 65.3 + 8.4 min), within the six hours that
 `make signoff` must take.
 
-## Spare cells and ECO 2 (trials)
+## Spare cells and ECO 2
 
-From the fourth trial (run record "Spare cells and ECO 2", section Fourth
-trial), run on the flow of commit 892bf04 and started from release 1.5's
-base database.
-It is a trial, not a release run: release 1.6 is still to be made by one
-`make signoff` from a clean checkout.
+From release 1.6's run (run record "Spare cells and ECO 2", section
+Release 1.6 run; four trials before it in the same record). Sign-off
+figures are those of `signoff run`, the rest come from the stage reports
+and own checks of the same run.
+
+![spare array of ECO 1's revision](runs/gunnison_eco1_spares.png)
+
+The picture is the array on ECO 1's final database in release 1.6's run
+(`make spare-map`): standard cells grey, SRAM macros blue, spare cells red
+(drawn 4 um larger), and, framed in orange, the channel in front of
+bank 0, which takes no spare.
+
+ECO 1 with the array against release 1.5:
 
 | figure | release 1.5 | ECO 1 with the array | flight with ECO 1 and the array |
 | --- | --- | --- | --- |
-| spare array (`make spare-report`) | none | 80 clusters of 20 spare and tie cells, 18,289 um2 (2.26% of the standard-cell area); largest distance from a standard cell to a cluster 138.9 um (limit 150 um), and 275.7 um in the channel in front of bank 0, which takes no spare (floorplan reference, section Spare cells) | the same cells, none moved |
+| spare array (`make spare-report`) | none | 80 clusters of 20 cells, 1,200 spare cells and 400 tie cells, 18,289 um2 (2.26% of the standard-cell area); largest distance from a standard cell to a complete cluster 138.9 um (limit 150 um), and 275.7 um in the channel in front of bank 0, held to 300 um (floorplan reference, section Spare cells); the register file 8.1 um, the label output 3.8 um and the row control 5.0 um from a cluster (limit 50 um) | the same cells, none moved (`make flight-spare-report`) |
 | setup, hold (sign-off) | +0.483 ns, +0.061 ns (base with ECO 1); +0.380 ns, +0.042 ns (flight with ECO 1) | +0.492 ns, +0.065 ns | +0.399 ns, +0.045 ns |
-| cells added, removed, resized (`make eco1-report`) | 445, 186, 6 | 2,056 (1,600 of them the array), 186, 9 | |
-| unchanged cells moved | none | none; largest new-cell move 43.8 um at the stage (limit 50 um) | 6 moved by the flight's first round, largest move 84.0 um (limit 100 um) |
-| nets routed by ECO 1's stage | 697 | 1,097 | |
-| flight pins over 1.0 ns and over 0.9 ns | 0 | | 3 at up to 1.022 ns after the first round, 0 after the second; none over 0.9 ns on the finish's extraction, also with ECO 2 |
-| clock insertion, skew | 2.334 ns; 0.399, 0.244, 0.160 ns | 2.319 ns; 0.382, 0.244, 0.159 ns | |
+| cells added, removed, resized (`make eco1-report`) | 445, 186, 6 | 2,056 (1,600 of them the array, 95 antenna diodes), 186, 9 | 26 added by the flight's rounds, 381.0 um2 (`make flight-hold-area`, limit 82,644 um2) |
+| unchanged cells moved | none | none; largest new-cell move 43.8 um at the stage (limit 50 um) | 6 of 52,191 placed cells moved by the flight's first round (budget 1,566), largest move 84.0 um (limit 100 um) |
+| nets with changed wires (`make eco1-report`) | 656 signal and 33 clock nets; 441 signal and 4 clock nets added, 186 removed | 976 signal and 55 clock nets; 837 signal and 4 clock nets added, 186 removed; the stage routed 1,097 nets against 697 | |
+| incremental route overflow (`make eco1-overflow`, `flight-eco1-overflow`) | none in ECO 1; one Metal2 track in the flight's first round | none in the stage and its two rounds | none in either round |
+| flight pins over 1.0 ns and over 0.9 ns | 0 | | 3 at up to 1.022 ns on bank 0's `rdata_q[17]` after the first round, 0 after the second; sign-off `electrical` passes at 1.0 ns |
+| clock insertion, skew (`make eco1-clock-report`) | 2.334 ns; 0.399, 0.244, 0.160 ns | 2.319 ns; 0.382, 0.244, 0.159 ns; the 33 registers of ECO 1 at 1.994 to 2.010 ns (slow) | 2.319 ns; 0.382 ns slow |
 | power (workload) | 48.63 mW (base with ECO 1), 48.64 mW (flight) | 48.64 mW | 48.65 mW |
-| sign-off in the trial | | 30 checks pass; `record` fails on the cell area (827,300 um2 against 809,100 um2 recorded in release 1.5) and on 10,314 excepted endpoints against 10,322, which a run with `--record` records anew; 57.6 min at 5 threads | 30 checks pass, `electrical` among them; `record` fails on the cell area, the excepted endpoints and the two flight goals, which stay within their limits (moved cells 0.011% against 3%, hold-buffer area 0.043% against 10%); 67.7 min at 4 threads |
+| compare points on random simulation (`rtl`) | 64 of 16,988 | 64 of 16,988 | |
 
 ECO 2 against its start, on both revisions:
 
 | figure | ECO 2 on ECO 1's revision | ECO 2 on the flight with ECO 1 |
 | --- | --- | --- |
-| change | 10 pin reconnections, a spare `xor2` for ID bit 0 and a spare buffer that keeps `_69588_` within the fanout limit (`scripts/eco2_patch.py`) | the same change list |
-| spares used | `spare_c19_xor2_0` (66.8 um from its pins), `spare_c00_buf_0` (62.8 um) | the same two |
-| nets with changed wires | 13, the nets whose pins changed; no clock net | the same 13; no clock net |
+| change | 10 pin reconnections, a spare `xor2` for ID bit 0 and a spare buffer that keeps `_69588_` within the fanout limit of 8 (`scripts/eco2_patch.py`) | the same change list |
+| spares used | `spare_c19_xor2_0`, `spare_c00_buf_0` | the same two |
+| nets with changed wires | 13: the 4 reconnected nets, the 4 nets that lost pins, the 3 tie nets that gave up a spare input, and the 2 new outputs; no clock net | the same 13; no clock net |
+| cells added, removed, resized or moved | none (sign-off `frozen` with `base_layers`, `clock_tree`, `pins`, `pin_order` and `outline`, and the held layers Via4 to TopMetal1 unchanged) | none |
 | router and antenna violations | 0, 0 | 0, 0 |
-| spare report (`make eco2-spare-report`) | every unused spare tied and open; the register file's nearest complete cluster is now 108.9 um away, its own having given up its buffer | the same |
-| masks changed (`make eco2-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 3 shapes (0.04 um2) at pins; nothing below Metal1 and nothing from Via4 up | the same 7, with the same XOR areas |
-| sign-off in the trial | 30 checks pass, `frozen` (no cell changed, the held layers unchanged), `equiv`, `rtl`, `drc` and `lvs` among them; `record` stops because `runs/signoff.csv` has no row for the new level yet, which a run with `--record` writes; setup +0.492 ns, hold +0.065 ns, 48.64 mW; 94.2 min at 3 threads | 30 checks pass, `frozen`, `electrical`, `equiv`, `rtl`, `drc` and `lvs` among them; `record` has no row yet; setup +0.399 ns, hold +0.045 ns, 48.65 mW; 93.3 min at 3 threads |
-| compare points on random simulation (`rtl`) | 66 of 16,988, against 64 with ECO 1 | |
-| run time | 10.9 min at 3 threads, against ECO 1's 37.8 min at 6 threads | 9.4 min at 3 threads |
+| masks changed (`make eco2-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 3 shapes (0.04 um2) at the spares' pins; nothing below Metal1 and nothing from Via4 up | the same 7 |
+| spare report (`make eco2-spare-report`) | every unused spare tied and open; with the two used spares gone, the register file's nearest complete cluster is 108.9 um away and the largest distance 216.4 um, noted | the same |
+| setup, hold (sign-off) | +0.492 ns, +0.065 ns, as its start | +0.399 ns, +0.045 ns, as its start |
+| compare points on random simulation (`rtl`) | 66 of 16,988, against 64 with ECO 1 | 66 of 16,988 |
+| run time, wall clock | 11.8 min at 3 threads from its patched sources to its final database, against ECO 1's 35.4 min at 6 threads | 10.1 min at 3 threads, against the flight ECO's 28.6 min at 4 threads |
+| sign-off time | 98.4 min at 3 threads | 97.7 min at 3 threads |
 
 ## Targets
 
 This table gives release 1.3's two levels. Every figure comes from one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
 commit a00c310 into an empty build folder (`build/gunnison` and
-`build/flight`), with extracted parasitics. Release 1.4's and 1.5's runs
-rebuilt both levels with the same databases and sign-off figures; ECO 1's figures are in
+`build/flight`), with extracted parasitics. Release 1.4's, 1.5's and 1.6's runs
+rebuilt both levels with the same databases and sign-off figures (release
+1.6's final DEF and netlists equal release 1.5's byte for byte); ECO 1's figures are in
 the section above. The
 sign-off figures are those of `signoff run signoff/gunnison.toml` and
 `signoff run signoff/gunnison_flight.toml` in that run, recorded in
@@ -186,27 +222,30 @@ same run.
 ## Open
 
 Releases 1.3 and 1.5 have no open item in `signoff/pending`, which is
-empty. These remain, from release 1.5's run, the trials of this commit and
-the repository since:
+empty, and release 1.6's four levels have none either. These remain, from
+release 1.6's run and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| release 1.6 | the four levels with the array and ECO 2 have sign-off runs of the trials only (section Spare cells and ECO 2 (trials)); the `make signoff` of this commit, with its new branches, has not run whole | "Spare cells and ECO 2", section Fourth trial |
-| spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Fourth trial |
-| flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", section Fourth trial |
-| ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials | "Spare cells and ECO 2", section Held wires |
+| release 1.6's exit status | release 1.6's `make signoff` exited 1: three own-check steps (`eco1-checks`, `flight-eco1-checks`, `flight-eco2-checks`) failed on the SPEF tolerance of the ECO budget, the flight clock transition and the views check, against 1,121 drivers without a load. Corrected at 93b2bfe, and the three steps pass at that commit on copies of the run's databases; a clean `make signoff` that exits 0 has not run since | "Spare cells and ECO 2", section Release 1.6 run |
+| spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
+| flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
+| ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where release 1.5 changed 656 and 33; the stage routes the 400 tie nets and the repair rounds follow, but which clock nets the array moved has not been traced | "Spare cells and ECO 2", section Release 1.6 run |
+| ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials or in release 1.6's run | "Spare cells and ECO 2", section Held wires |
 | ECO 2's patch check | `scripts/eco2_patch.py` checks its patch by simulation (12,288 vectors); sign-off `equiv` and `rtl` prove it | "Spare cells and ECO 2", section Patch at the roots |
-| flight with ECO 1, incremental route | the flight ECO's first round ends its global route with one track of overflow, at Metal2 GCell 47 129 (x 338.4 to 345.6 um, y 928.8 to 936.0 um, 16 of 15 tracks) in lane 0's logic, and then routes with 0 violations; release 1.3's flight overflows the same GCell. The 12 nets through it are left as the router made them, and the overflow is not removed | "ECO 1", section Flight incremental route |
-| congestion report | `make eco1-overflow` and `make flight-eco1-overflow` ran on release 1.5's databases after its run, not within a full `make signoff`. ECO 1's stage lists congested guides itself only when the detailed router refuses them (DRT-0352), which has not happened since the first trial | "ECO 1", sections Routing and First trial |
+| spare report and array script | the array's script measures a unit from the median of all its cells, the spare report from the median of its registers (row control 3.6 against 5.0 um; both within 50 um) | floorplan reference, section Spare cells |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
-| clock wires redrawn | 33 clock nets with changed wires in ECO 1's base against release 1.3, ten of them the upper clock nets that every round reroutes on purpose | "ECO legalization", section Clock wires |
+| clock wires redrawn | ten upper clock nets are rerouted on purpose by every round of ECO 1 and of the flight ECO | "ECO legalization", section Clock wires |
 | repeater | ECO 1's one repeater is a cell that the change does not need; it serves the flight's transition limit on a net whose route ECO 1's repair rounds changed | "ECO 1", section Repeater in the ECO stage |
 
-Release 1.3's run at a00c310 met the stage's other aims: no pin of the
-flight over 0.9 ns on the flow's extraction, and a second flight round that
-kept its setup. ECO 1's stage fails on router or antenna violations, and
+Release 1.5's flight overflowed one Metal2 track in its first round (record
+"ECO 1", section Flight incremental route); with the array, release 1.6's
+flight and ECO 1 rounds overflow none (`make eco1-overflow`,
+`flight-eco1-overflow`, both run within the release's `make signoff`).
+ECO 1's stage fails on router or antenna violations, and
 `make eco1-route-bad` shows it failing on a route stopped after its first
-iteration (1,814 violations in release 1.5's run).
+iteration (5,338 violations in release 1.6's run). ECO 2's stage fails the
+same way (`make eco2-route-bad`, 2 violations).
 
 Known limitations are kept with their subject, one line each here:
 
@@ -252,10 +291,11 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3) and each level's sign-off and own checks in a branch of its own (5, 4, 3 and 3 threads), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
-| `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
+| `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the SPEF tolerance's failure on a SPEF without every 20th net (`eco1-spef-bad`), the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
 | `make eco1-src`, `make eco1-bench`, `make eco1-bench-bad`, `make eco1-model` | the patched RTL, bench and model under `build/eco1/src/`, the bench run `reject_count`, its two damaged copies, and the patched model's self-check |
 | `make eco2-checks`, `make flight-eco2-all-checks` | the own checks of both revisions with ECO 2: the stage report, the route-violation failure of the stage, the mask list by GDS XOR against the start (`eco2-masks`, with `eco2-masks-bad` on a GDS with one cell moved), the spare report with the spares used, the patch's failure on damaged inputs, floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `read_clear` and its damaged copies, and the flight checks and views |
 | `make spare-report`, `make spare-report-bad` | the spare report of ECO 1's revision (`flight-spare-report` for the flight): spares by kind and cluster, ties, open outputs, tie-net loads, the largest distance from a standard cell to a complete cluster, and two damaged databases that must fail |
+| `make spare-map` | the picture of the spare array on ECO 1's final database (`build/eco1/reports/spare_map.png`), from `scripts/spare_map.tcl` and `scripts/spare_map.py` |
 | `make eco2-src`, `make eco2-bench`, `make eco2-bench-bad`, `make eco2-model` | the RTL, bench and model with ECO 1's and ECO 2's patches under `build/eco2/src/`, the bench run `read_clear`, its three damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
