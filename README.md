@@ -44,7 +44,7 @@ signed off.**
   reconnections and two spare cells, and changes 7 masks, Metal1 to
   Metal4 and Via1 to Via3 (run record "Spare cells and ECO 2").
 - Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
-  892bf04, 17 steps, the ECO 2 bench, coverage and mutants among them.
+  a95f666, 17 steps, the ECO 2 bench, coverage and mutants among them.
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fb04cf6 into an
