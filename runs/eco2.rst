@@ -400,7 +400,7 @@ ECO 2 levels, beside release 1.3's branch), and after the run ``signoff lock`` g
 The base's and the flight's final DEF and netlist are those of release 1.5,
 byte for byte.
 
-The run exited 1. Every own check ran, and three steps failed on one
+The run exited with status 2. Every own check ran, and three steps failed on one
 cause:
 
 .. code-block:: text

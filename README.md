@@ -24,7 +24,7 @@ corner.
 **Release 1.6's run signed off ECO 1's revision with the spare-cell array
 and ECO 2 in metal only, on both revisions: SIGNOFF PASS on
 `gunnison_eco1`, `gunnison_flight_eco1`, `gunnison_eco2` and
-`gunnison_flight_eco2`, and `signoff run --release` SIGNOFF PASS on each (31 checks). The run exited 1, because three own
+`gunnison_flight_eco2`, and `signoff run --release` SIGNOFF PASS on each (31 checks). The run exited with status 2, because three own
 checks of the levels with the array failed on their SPEF tolerance, which
 the spares' open outputs exceeded. The checks are corrected at 93b2bfe
 and pass on that run's databases (the three steps rerun at that commit on copies of the run's databases); a clean
@@ -227,7 +227,7 @@ release 1.6's run and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| release 1.6's exit status | release 1.6's `make signoff` exited 1: three own-check steps (`eco1-checks`, `flight-eco1-checks`, `flight-eco2-checks`) failed on the SPEF tolerance of the ECO budget, the flight clock transition and the views check, against 1,121 drivers without a load. Corrected at 93b2bfe, and the three steps pass at that commit on copies of the run's databases; a clean `make signoff` that exits 0 has not run since | "Spare cells and ECO 2", section Release 1.6 run |
+| release 1.6's exit status | release 1.6's `make signoff` exited with status 2: three own-check steps (`eco1-checks`, `flight-eco1-checks`, `flight-eco2-checks`) failed on the SPEF tolerance of the ECO budget, the flight clock transition and the views check, against 1,121 drivers without a load. Corrected at 93b2bfe, and the three steps pass at that commit on copies of the run's databases; a clean `make signoff` that exits 0 has not run since | "Spare cells and ECO 2", section Release 1.6 run |
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
 | flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
 | ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where release 1.5 changed 656 and 33; the stage routes the 400 tie nets and the repair rounds follow, but which clock nets the array moved has not been traced | "Spare cells and ECO 2", section Release 1.6 run |
