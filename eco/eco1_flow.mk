@@ -26,7 +26,7 @@ ECO1_ANCHORS = u_label_out.reject_event_reg u_label_out.lbl_data[3]_reg \
 # section Flight transition with ECO 1).
 ECO1_REPEATERS = eco1_rdata_q11_rep,eco1_rdata_q11_far,u_train_accum.bank[0].rdata_q[11],_71096_/A0,sg13g2_buf_2,740,240
 
-.PHONY: eco1 eco1-synth eco1-patch flight-eco1
+.PHONY: eco1 eco1-synth eco1-patch flight-eco1 eco1-clock-nets
 
 eco1: $(ECO1_OUT)/6_final.odb
 eco1-synth: $(ECO1_SYNTH)/1_synth.v
@@ -137,6 +137,14 @@ eco1-report: $(ECO1_OUT)/6_final.odb
 	@mkdir -p $(ECO1_LOGS)
 	$(call run,env BASE_DB=$(ECO1_BASE)/6_final.odb ECO_DB=$(ECO1_OUT)/6_final.odb $(OPENROAD) scripts/eco1_report.tcl,$(ECO1_LOGS)/eco1_report.log)
 	@grep -vE '^\[|^OpenROAD|^Features|^This|^license|^Components' $(ECO1_LOGS)/eco1_report.log
+
+# The clock nets with changed wires that eco1-report counts, one a line, with what the database shows of each
+# (scripts/eco1_clock_nets.tcl). A report, not in ECO1_CHECKS.
+eco1-clock-nets: $(ECO1_OUT)/6_final.odb
+	@mkdir -p $(ECO1_LOGS) $(ECO1_OUT)/reports
+	$(call run,env BASE_DB=$(ECO1_BASE)/6_final.odb ECO_DB=$(ECO1_OUT)/6_final.odb $(OPENROAD) scripts/eco1_clock_nets.tcl,$(ECO1_LOGS)/eco1_clock_nets.log)
+	@grep -vE '^\[|^OpenROAD|^Features|^This|^license|^Components' $(ECO1_LOGS)/eco1_clock_nets.log > $(ECO1_OUT)/reports/clock_nets.tsv
+	@tail -4 $(ECO1_OUT)/reports/clock_nets.tsv
 
 # The checks that read a SPEF leave out drivers without a load (the spares' open outputs) and allow 1% of the nets
 # unannotated besides. A slow SPEF without every 20th net must fail the ECO budget on the loaded drivers alone.
