@@ -499,6 +499,49 @@ ECO 2's path, from its patched sources to its final database, took
 10.1 min on the flight revision against the flight ECO's 28.6 min at 4
 threads.
 
+Clock nets that ECO 1 rewires
+-----------------------------
+
+With the array, ECO 1 changes the wires of 55 clock nets against release
+1.3's base, where ECO 1 without it changed 33. ``make eco1-clock-nets``
+(``scripts/eco1_clock_nets.tcl``) lists them with what the databases show
+of each, and ``runs/eco1_clock_nets.txt`` holds its listings on release
+1.6's run and on an ECO 1 database built before the array, whose
+``make eco1-report`` gives release 1.5's counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets with changed wires
+     - without the array
+     - with the array
+   * - pins changed: the four leaves of ECO 1's new clock buffers, and
+       the leaves that took ``reject_count[0]`` and ``reject_event``
+     - 6
+     - 6, the same nets
+   * - upper clock nets (rerouted on purpose by every round)
+     - 5
+     - 2
+   * - the start's pins, new wires
+     - 22
+     - 47
+   * - total
+     - 33
+     - 55
+
+29 nets are in both lists. Of the 26 that only the array's ECO 1
+changes, all keep the start's pins: 21 have a spare cell or a spare's
+tie cell within 10 um of one of their pins, 3 one within 16.7 to 22.6 um,
+and 2 one of ECO 1's own cells or diodes nearest. The 4 nets that only
+ECO 1 without the array changes are three upper clock nets and one net
+below the west-south clock tap. The array sits in free sites beside the leaves, and its
+400 tie nets are routed in the same stage, so the detailed router moves
+leaf wires round them. That cause is read from the nearness alone: the
+listing does not show which segments moved, and no run without the tie
+nets was made to separate them. The clock figures with the array are
+within the limits (insertion 2.319 ns, skew 0.382 ns at the slow corner,
+section Release 1.6 run).
+
 Run time
 --------
 

@@ -230,7 +230,7 @@ release 1.6's run and the repository since:
 | release 1.6's exit status | release 1.6's `make signoff` exited with status 2: three own-check steps (`eco1-checks`, `flight-eco1-checks`, `flight-eco2-checks`) failed on the SPEF tolerance of the ECO budget, the flight clock transition and the views check, against 1,121 drivers without a load. Corrected at 93b2bfe, and the three steps pass at that commit on copies of the run's databases; a clean `make signoff` that exits 0 has not run since | "Spare cells and ECO 2", section Release 1.6 run |
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
 | flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
-| ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where release 1.5 changed 656 and 33; the stage routes the 400 tie nets and the repair rounds follow, but which clock nets the array moved has not been traced | "Spare cells and ECO 2", section Release 1.6 run |
+| ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where ECO 1 without it changed 656 and 33. `make eco1-clock-nets` lists the 55: the same 6 nets whose pins changed, 2 upper clock nets, and 47 with the start's pins and new wires; of the 26 clock nets that only the array's ECO 1 changes, 21 have a spare or a spare's tie cell within 10 um of a pin. That the router moved them round the array is read from that nearness alone; which segments moved is not shown | "Spare cells and ECO 2", section Clock nets that ECO 1 rewires; `runs/eco1_clock_nets.txt` |
 | ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials or in release 1.6's run | "Spare cells and ECO 2", section Held wires |
 | ECO 2's patch check | `scripts/eco2_patch.py` checks its patch by simulation (12,288 vectors); sign-off `equiv` and `rtl` prove it | "Spare cells and ECO 2", section Patch at the roots |
 | spare report and array script | the array's script measures a unit from the median of all its cells, the spare report from the median of its registers (row control 3.6 against 5.0 um; both within 50 um) | floorplan reference, section Spare cells |
@@ -292,6 +292,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
 | `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the SPEF tolerance's failure on a SPEF without every 20th net (`eco1-spef-bad`), the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
+| `make eco1-clock-nets` | the clock nets whose wires ECO 1 changed against its start, one a line (`build/eco1/reports/clock_nets.tsv`): upper clock net, pins changed, or the start's pins with new wires, and the nearest cell that ECO 1 added; a report outside `make signoff`, failing only when an input is missing or no clock net changed |
 | `make eco1-src`, `make eco1-bench`, `make eco1-bench-bad`, `make eco1-model` | the patched RTL, bench and model under `build/eco1/src/`, the bench run `reject_count`, its two damaged copies, and the patched model's self-check |
 | `make eco2-checks`, `make flight-eco2-all-checks` | the own checks of both revisions with ECO 2: the stage report, the route-violation failure of the stage, the mask list by GDS XOR against the start (`eco2-masks`, with `eco2-masks-bad` on a GDS with one cell moved), the spare report with the spares used, the patch's failure on damaged inputs, floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `read_clear` and its damaged copies, and the flight checks and views |
 | `make spare-report`, `make spare-report-bad` | the spare report of ECO 1's revision (`flight-spare-report` for the flight): spares by kind and cluster, ties, open outputs, tie-net loads, the largest distance from a standard cell to a complete cluster, and two damaged databases that must fail |
