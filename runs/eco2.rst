@@ -354,7 +354,130 @@ Release 1.6 run
 ---------------
 
 One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean
-checkout of commit fb04cf6 into an empty build folder, started at the
+checkout of commit fbdc874 into an empty build folder, started at the
+beginning of a session. It exited 0 after 5 h 20 min. It built the base
+and every level from the sources, signed off all six levels, and ran every
+own check, each ``-bad`` run among them failing as required. The three
+steps that failed in the first run (section Release 1.6, first run) passed:
+``eco1-checks`` with the ECO budget, and ``flight-eco1-checks`` and
+``flight-eco2-checks`` with the flight clock transition and the views
+check; ``eco1-spef-bad`` failed as required on 2,571 drivers with a
+load.
+
+The run's final DEF and netlists of the six levels equal those of the
+first run at fb04cf6 byte for byte (``cmp``), and so do their GDS
+record by record, once the dates in the library and structure headers
+are left out; and ``--record`` wrote
+the same rows into ``runs/signoff.csv``, so the figures of the first
+run's tables stand for this run: the spare report, ECO 1's report, ECO
+2's change list, spares used and mask list, and the sign-off figures
+below. The picture of the array (``make spare-map`` on this run's ECO 1
+database) equals the first run's pixel for pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off with ``--record``
+     - setup, hold, power
+     - time (threads)
+   * - ECO 1 with the array
+     - SIGNOFF PASS, 30 checks
+     - +0.492 ns, +0.065 ns, 48.64 mW
+     - 54.6 min (5)
+   * - flight with ECO 1 and the array
+     - SIGNOFF PASS, 30 checks
+     - +0.399 ns, +0.045 ns, 48.65 mW
+     - 68.4 min (4)
+   * - ECO 2 on ECO 1's revision
+     - SIGNOFF PASS, 30 checks
+     - +0.492 ns, +0.065 ns, 48.64 mW
+     - 92.5 min (3)
+   * - ECO 2 on the flight with ECO 1
+     - SIGNOFF PASS, 30 checks
+     - +0.399 ns, +0.045 ns, 48.65 mW
+     - 92.9 min (3)
+   * - release 1.3's base, rebuilt as ECO 1's start
+     - SIGNOFF PASS, 29 checks, release 1.3's figures
+     - +0.484 ns, +0.061 ns, 48.37 mW
+     - 58.0 min (5)
+   * - release 1.3's flight revision
+     - SIGNOFF PASS, 30 checks, release 1.3's figures
+     - +0.400 ns, +0.041 ns, 48.38 mW
+     - 62.0 min (5)
+
+After each level's branch had ended, ``signoff run --release`` gave
+SIGNOFF PASS on each of the four levels, 31 checks each (38.4 and
+40.9 min at 4 threads for ECO 1 and its flight, 55.9 and 57.8 min at 3
+threads for the two ECO 2 levels), and after the run ``signoff lock`` gave LOCK PASS.
+
+``runs/release16_signoff.txt`` (written by ``scripts/release_excerpts.sh``) holds this run's excerpts: the sign-off
+logs' lines other than passes and notes, of the run and of the
+``--release`` runs, the lock, the spare reports, ECO 2's stage reports,
+spares used and mask lists, and the step times.
+
+Stage times in the run, wall clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - start
+     - time
+   * - base, synthesis to its final database
+     - 8
+     - 0
+     - 47.1 min
+   * - ECO 1, from the patched sources to its final database
+     - 6
+     - 47.1 min
+     - 35.5 min
+   * - ECO 2 on it
+     - 3
+     - 82.7 min
+     - 10.1 min
+   * - flight ECO on ECO 1's database
+     - 4
+     - 82.7 min
+     - 25.6 min
+   * - ECO 2 on the flight's database
+     - 3
+     - 108.2 min
+     - 9.0 min
+   * - sign-off of ECO 1, then its own checks
+     - 5
+     - 82.7 min
+     - 54.6 + 28.3 min
+   * - sign-off of the flight with ECO 1, then its own checks
+     - 4
+     - 108.2 min
+     - 68.4 + 14.8 min
+   * - sign-off of ECO 2, then its own checks
+     - 3
+     - 92.8 min
+     - 92.5 + 15.8 min
+   * - sign-off of the flight with ECO 2, then its own checks
+     - 3
+     - 117.2 min
+     - 92.9 + 18.5 min
+   * - release 1.3's sign-off, own checks, flight, its sign-off and views
+     - 5
+     - 165.5 min
+     - 58.0 min, then the checks, the flight (23.1 min) and its sign-off
+       (62.0 min)
+
+The serial chain was release 1.3's branch, which started when ECO 1's
+branch ended at 165.5 min. ECO 2's path, from its patched sources to its
+final database, took 10.1 min at 3 threads against ECO 1's 35.5 min at 6
+threads, and 9.0 min on the flight revision against the flight ECO's
+25.6 min at 4 threads.
+
+Release 1.6, first run
+----------------------
+
+The first ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` for release
+1.6 ran from a clean checkout of commit fb04cf6 (marked 29800be) into an empty build folder, started at the
 beginning of a session. It built the base and every level from the
 sources and signed off all six levels. The databases of ECO 1, of the
 flight ECO and of both ECO 2 levels gave the fourth trial's figures: the
@@ -434,7 +557,7 @@ ECO 2's flight stage ran again, because its stage reads
 was not redone, and the final DEF, netlist and GDS equal the run's byte for
 byte. The run itself stays as it ended, with status 2.
 
-``runs/release16_signoff.txt`` holds the sign-off logs' lines other than
+``runs/release16_first_run_signoff.txt`` (the same script) holds the first run's sign-off logs' lines other than
 passes and notes, of the run and of the ``--release`` runs, the lock, the
 spare reports, ECO 2's stage reports, spares used and mask lists, and the
 step times. ``runs/eco2_trial4_excerpts.txt`` holds the fourth trial's.
@@ -555,7 +678,9 @@ to about 44.4 + 37.8 + 28.9 + 9.4 min and the flight-with-ECO-2 sign-off
 at 3 threads (93.3 min in the trial), 3 h 34 min, and about 3 h 50 min with the own checks that follow. Release 1.3's sign-offs start when ECO 1's
 branch has ended, at about 44.4 + 37.8 + 57.6 min and ECO 1's own checks
 (17.6 min in release 1.5), and take about 133 min at 5 threads in release
-1.5's run, so the run ends at about 4 h 50 min. Release 1.6's run took
+1.5's run, so the run ends at about 4 h 50 min. Release 1.6's first run took
 5 h 17 min: ECO 1's own checks took 25.7 min and release 1.3's branch
 about 2 h 33 min beside the ``--release`` runs and the other branches
-(section Release 1.6 run).
+(section Release 1.6, first run). The release run took 5 h 20 min, with ECO
+1's own checks at 28.3 min and release 1.3's branch at about 2 h 35 min (section
+Release 1.6 run).

@@ -21,15 +21,12 @@ corner.
 
 ## Status
 
-**Release 1.6's run signed off ECO 1's revision with the spare-cell array
-and ECO 2 in metal only, on both revisions: SIGNOFF PASS on
-`gunnison_eco1`, `gunnison_flight_eco1`, `gunnison_eco2` and
-`gunnison_flight_eco2`, and `signoff run --release` SIGNOFF PASS on each (31 checks). The run exited with status 2, because three own
-checks of the levels with the array failed on their SPEF tolerance, which
-the spares' open outputs exceeded. The checks are corrected at 93b2bfe
-and pass on that run's databases (the three steps rerun at that commit on copies of the run's databases); a clean
-`make signoff` that exits 0 is still to be run. Releases 1.5 and 1.3 stay
-signed off.**
+**Release 1.6 signs off ECO 1's revision with the spare-cell array and ECO
+2 in metal only, on both revisions: one `make signoff` exited 0 with
+SIGNOFF PASS on `gunnison_eco1`, `gunnison_flight_eco1`, `gunnison_eco2`
+and `gunnison_flight_eco2`, every own check passing and every `-bad` run
+failing as required, and `signoff run --release` gave SIGNOFF PASS on
+each (31 checks). Releases 1.5 and 1.3 stay signed off.**
 
 - ECO 1 (release 1.5) adds the register `REJECT_COUNT` and sets the
   revision in `ID` to 2, as a script on release 1.3's routed databases
@@ -47,27 +44,24 @@ signed off.**
   a95f666, 17 steps, the ECO 2 bench, coverage and mutants among them.
 
 Release 1.6's figures come from one `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit fb04cf6 into an
+SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
 empty build folder, started at the beginning of a session (run record
-"Spare cells and ECO 2", section Release 1.6 run). It ran 5 h 17 min and exited with status 2 (make's code for a failed step). In
-that run:
+"Spare cells and ECO 2", section Release 1.6 run). It exited 0 after
+5 h 20 min. In that run:
 
 - `signoff run` gave SIGNOFF PASS on each of the four levels (30 checks
-  each), and `signoff run --release` SIGNOFF PASS on each (31 checks), each run after its level's branch had ended.
+  each), and `signoff run --release` SIGNOFF PASS on each (31 checks),
+  each run after its level's branch had ended.
 - Release 1.3's two levels, signed off again in the same run, gave
   SIGNOFF PASS (29 and 30 checks) with release 1.3's figures.
 - `signoff lock` gave LOCK PASS.
-- Every own check ran. Three steps failed: `eco1-eco-budget`,
-  `flight-clock-transition` with its `-bad` run (on both flight levels),
-  and the views check of `flight-eco1-views` and `flight-eco2-views`, each
-  on the 1% of unannotated drivers that a SPEF may leave, against 1,121
-  drivers without a load (the spares' open outputs among them). Every
-  other own check passed and every other `-bad` run failed as required.
-  At 93b2bfe those checks count only drivers with a load; rerun at that commit on copies of the run's databases,
-  `flight-eco1-all-checks` and `flight-eco2-all-checks` passed whole, and
-  `eco1-eco-budget` passed, with the new `eco1-spef-bad` failing as
-  required. The rerun of ECO 2's flight stage gave the same final DEF,
-  netlist and GDS, byte for byte, so the finish was not redone.
+- Every own check passed, and every `-bad` run failed as required.
+- The final DEF and netlists of all six levels equal those of the first
+  run for release 1.6, at fb04cf6, byte for byte, their GDS do apart from
+  the dates in the headers, and the sign-off record is the same. That first run (marked 29800be) exited with status
+  2: three own-check steps failed on the SPEF tolerance, which the
+  spares' open outputs exceeded, and 93b2bfe corrected them (run record,
+  section Release 1.6, first run).
 
 Release 1.5's levels, without the array, are built from a checkout of its
 commit (1224841), and release 1.3's from a checkout of 142cf8d. From
@@ -93,7 +87,7 @@ equal to release 1.3's run. In that run:
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
-| 1.6 | 29800be | `make signoff` at fb04cf6, exited with status 2: three own-check steps failed on the SPEF tolerance (corrected at 93b2bfe, and passing there on the run's databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
+| 1.6 | this commit | `make signoff` at fbdc874, exited 0 (a first run at fb04cf6, marked 29800be, exited with status 2 on three own-check steps, corrected at 93b2bfe; same databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.5 | 1224841 | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
@@ -146,7 +140,8 @@ and own checks of the same run.
 ![spare array of ECO 1's revision](runs/gunnison_eco1_spares.png)
 
 The picture is the array on ECO 1's final database in release 1.6's run
-(`make spare-map`): standard cells grey, SRAM macros blue, spare cells red
+(`make spare-map`; drawn in the first run and equal, pixel for pixel, to
+the same map of the release run): standard cells grey, SRAM macros blue, spare cells red
 (drawn 4 um larger), and, framed in orange, the channel in front of
 bank 0, which takes no spare.
 
@@ -178,8 +173,8 @@ ECO 2 against its start, on both revisions:
 | spare report (`make eco2-spare-report`) | every unused spare tied and open; with the two used spares gone, the register file's nearest complete cluster is 108.9 um away and the largest distance 216.4 um, noted | the same |
 | setup, hold (sign-off) | +0.492 ns, +0.065 ns, as its start | +0.399 ns, +0.045 ns, as its start |
 | compare points on random simulation (`rtl`) | 66 of 16,988, against 64 with ECO 1 | 66 of 16,988 |
-| run time, wall clock | 11.8 min at 3 threads from its patched sources to its final database, against ECO 1's 35.4 min at 6 threads | 10.1 min at 3 threads, against the flight ECO's 28.6 min at 4 threads |
-| sign-off time | 98.4 min at 3 threads | 97.7 min at 3 threads |
+| run time, wall clock | 10.1 min at 3 threads from its patched sources to its final database, against ECO 1's 35.5 min at 6 threads | 9.0 min at 3 threads, against the flight ECO's 25.6 min at 4 threads |
+| sign-off time | 92.5 min at 3 threads | 92.9 min at 3 threads |
 
 ## Targets
 
@@ -221,13 +216,11 @@ same run.
 
 ## Open
 
-Releases 1.3 and 1.5 have no open item in `signoff/pending`, which is
-empty, and release 1.6's four levels have none either. These remain, from
-release 1.6's run and the repository since:
+Releases 1.3, 1.5 and 1.6 have no open item in `signoff/pending`, which
+is empty. These remain, from release 1.6's run and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| release 1.6's exit status | release 1.6's `make signoff` exited with status 2: three own-check steps (`eco1-checks`, `flight-eco1-checks`, `flight-eco2-checks`) failed on the SPEF tolerance of the ECO budget, the flight clock transition and the views check, against 1,121 drivers without a load. Corrected at 93b2bfe, and the three steps pass at that commit on copies of the run's databases; a clean `make signoff` that exits 0 has not run since | "Spare cells and ECO 2", section Release 1.6 run |
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
 | flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
 | ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where ECO 1 without it changed 656 and 33. `make eco1-clock-nets` lists the 55: the same 6 nets whose pins changed, 2 upper clock nets, and 47 with the start's pins and new wires; of the 26 clock nets that only the array's ECO 1 changes, 21 have a spare or a spare's tie cell within 10 um of a pin. That the router moved them round the array is read from that nearness alone; which segments moved is not shown | "Spare cells and ECO 2", section Clock nets that ECO 1 rewires; `runs/eco1_clock_nets.txt` |
