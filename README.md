@@ -87,7 +87,7 @@ equal to release 1.3's run. In that run:
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
-| 1.6 | this commit | `make signoff` at fbdc874, exited 0 (a first run at fb04cf6, marked 29800be, exited with status 2 on three own-check steps, corrected at 93b2bfe; same databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
+| 1.6 | f88439a | `make signoff` at fbdc874, exited 0 (a first run at fb04cf6, marked 29800be, exited with status 2 on three own-check steps, corrected at 93b2bfe; same databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.5 | 1224841 | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.3 | 142cf8d | `make signoff` at a00c310 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
