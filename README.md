@@ -41,7 +41,8 @@ each (31 checks). Releases 1.5 and 1.3 stay signed off.**
   reconnections and two spare cells, and changes 7 masks, Metal1 to
   Metal4 and Via1 to Via3 (run record "Spare cells and ECO 2").
 - Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
-  a95f666, 17 steps, the ECO 2 bench, coverage and mutants among them.
+  fa96be5, 17 steps in 17.3 min, the ECO 2 bench, coverage and mutants
+  among them.
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
