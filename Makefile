@@ -10,6 +10,9 @@ OUT ?= build/gunnison
 THREADS ?= 8
 GLOBAL_ONLY ?= 0
 PYTHON ?= python3
+FUNC_SDC ?= constraints/gunnison_func.sdc
+CTS_IN ?= $(OUT)/4_place.odb
+GRT_IN ?= $(OUT)/5_cts.odb
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LOGS = $(OUT)/logs
@@ -54,8 +57,10 @@ finish: $(OUT)/6_final.odb
 # released RTL.
 ECO_FOLDERS = build/eco1 build/flight_eco1 build/eco2 build/flight_eco2
 FLIGHT_OUT ?= build/flight
-FLIGHT_SDC = constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
+FLIGHT_SDC ?= constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
 	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
+FLIGHT_FUNC_SDC ?= constraints/gunnison_flight_func.sdc
+FLIGHT_TCL ?= eco/flight.tcl
 ifneq ($(filter $(ECO_FOLDERS),$(OUT) $(FLIGHT_OUT)),)
 ifndef ECO_LEVEL
 $(error OUT=$(OUT) or FLIGHT_OUT=$(FLIGHT_OUT) is a level with an ECO, which only eco/eco1_flow.mk or eco/eco2_flow.mk builds: set ECO_LEVEL=1)
@@ -90,46 +95,46 @@ $(OUT)/3_pdn.odb: $(OUT)/3_pdn.stamp
 # placement
 $(OUT)/4_place.stamp: $(OUT)/3_pdn.odb FORCE
 	$(call stamp,$(OUT)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl \
-		constraints/gunnison_func.sdc,$(GLOBAL_ONLY))
+		$(FUNC_SDC),$(GLOBAL_ONLY))
 
 $(OUT)/4_place.odb: $(OUT)/4_place.stamp
-	$(call run,env IN=$(OUT)/3_pdn.odb OUT=$@ REPORTS=$(REPORTS) GLOBAL_ONLY=$(GLOBAL_ONLY) $(OPENROAD) flow/place.tcl,$(LOGS)/4_place.log)
+	$(call run,env IN=$(OUT)/3_pdn.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) GLOBAL_ONLY=$(GLOBAL_ONLY) $(OPENROAD) flow/place.tcl,$(LOGS)/4_place.log)
 
 # clock tree
-$(OUT)/5_cts.stamp: $(OUT)/4_place.odb FORCE
-	$(call stamp,$(OUT)/4_place.odb flow/kit.tcl flow/cts.tcl constraints/gunnison_func.sdc,)
+$(OUT)/5_cts.stamp: $(CTS_IN) FORCE
+	$(call stamp,$(CTS_IN) flow/kit.tcl flow/cts.tcl $(FUNC_SDC),)
 
 $(OUT)/5_cts.odb: $(OUT)/5_cts.stamp
-	$(call run,env IN=$(OUT)/4_place.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/cts.tcl,$(LOGS)/5_cts.log)
+	$(call run,env IN=$(CTS_IN) OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) flow/cts.tcl,$(LOGS)/5_cts.log)
 
 # global route, repair, antennas and fill
-$(OUT)/5_1_grt.stamp: $(OUT)/5_cts.odb FORCE
-	$(call stamp,$(OUT)/5_cts.odb flow/kit.tcl flow/global_route.tcl constraints/gunnison_func.sdc,)
+$(OUT)/5_1_grt.stamp: $(GRT_IN) FORCE
+	$(call stamp,$(GRT_IN) flow/kit.tcl flow/global_route.tcl $(FUNC_SDC),)
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.stamp
-	$(call run,env IN=$(OUT)/5_cts.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(LOGS)/5_1_grt.log)
+	$(call run,env IN=$(GRT_IN) OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(LOGS)/5_1_grt.log)
 
 # detailed route
 $(OUT)/5_route.stamp: $(OUT)/5_1_grt.odb FORCE
-	$(call stamp,$(OUT)/5_1_grt.odb flow/kit.tcl flow/route.tcl constraints/gunnison_func.sdc,)
+	$(call stamp,$(OUT)/5_1_grt.odb flow/kit.tcl flow/route.tcl $(FUNC_SDC),)
 
 $(OUT)/5_route.odb: $(OUT)/5_route.stamp
-	$(call run,env IN=$(OUT)/5_1_grt.odb OUT=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
+	$(call run,env IN=$(OUT)/5_1_grt.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) flow/route.tcl,$(LOGS)/5_route.log)
 
 # post-route repair, routed incrementally
 $(OUT)/5_2_eco.stamp: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl flow/eco.tcl constraints/gunnison_func.sdc,)
+	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl flow/eco.tcl $(FUNC_SDC),)
 
 $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp
-	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_2_eco.log)
+	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_2_eco.log)
 
 # A second round repairs what the first one's routing broke. On one trial the first round's routing left an
 # SRAM read-data net at 67 fF that had passed before it.
 $(OUT)/5_3_eco.stamp: $(OUT)/5_2_eco.odb FORCE
-	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl constraints/gunnison_func.sdc,)
+	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl $(FUNC_SDC),)
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.stamp
-	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_3_eco.log)
+	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_3_eco.log)
 
 # The router must read every stored wire of the ECO's input as drawn, and must not once extraction has reordered them.
 WIRE_DB ?= $(OUT)/5_route.odb
@@ -148,10 +153,10 @@ wire-walk-bad:
 
 # final database, GDS and hand-off views
 $(OUT)/6_final.stamp: $(OUT)/5_3_eco.odb FORCE
-	$(call stamp,$(OUT)/5_3_eco.odb flow/kit.tcl flow/finish.tcl constraints/gunnison_func.sdc,)
+	$(call stamp,$(OUT)/5_3_eco.odb flow/kit.tcl flow/finish.tcl $(FUNC_SDC),)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp
-	$(call run,env IN=$(OUT)/5_3_eco.odb OUT=$@ THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
+	$(call run,env IN=$(OUT)/5_3_eco.odb OUT=$@ SDC=$(FUNC_SDC) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl,$(LOGS)/6_finish.log)
 
 include eco/flight.mk
 endif
@@ -161,6 +166,8 @@ include eco/eco2.mk
 include eco/spares.mk
 include eco/eco2_patch.mk
 include eco/eco2_flow.mk
+include grade/fast.mk
+include flow/released.mk
 
 # Runs the clock report on database $(1) with settings $(2), into log $(3).
 define clock_report
