@@ -10,6 +10,7 @@ OUT ?= build/gunnison
 THREADS ?= 8
 GLOBAL_ONLY ?= 0
 PYTHON ?= python3
+SYNTH_TCL ?= flow/synth.tcl
 FUNC_SDC ?= constraints/gunnison_func.sdc
 CTS_IN ?= $(OUT)/4_place.odb
 GRT_IN ?= $(OUT)/5_cts.odb
@@ -70,11 +71,11 @@ endif
 ifndef ECO_LEVEL
 # synthesis
 $(OUT)/1_synth.stamp: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(NUM_CLASSES) $(STDCELL_SLOW_LIB) $(SRAM_DIR) \
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_TCL),$(NUM_CLASSES) $(STDCELL_SLOW_LIB) $(SRAM_DIR) \
 		$(DONT_USE_CELLS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF) $(ABC_CLOCK_PS) $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.stamp
-	$(call run,env OUT_DIR=$(OUT) yosys -c flow/synth.tcl,$(LOGS)/1_synth.log)
+	$(call run,env OUT_DIR=$(OUT) yosys -c $(SYNTH_TCL),$(LOGS)/1_synth.log)
 	@cat $(REPORTS)/synth_units.txt
 
 # floorplan, with the flops swapped for their scan twins before the grid exists

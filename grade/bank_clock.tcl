@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 set sdc [optional_env SDC constraints/gunnison_fast_func.sdc]
 set reports [require_env REPORTS]
 file mkdir $reports
-set lead_target [optional_env BANK_CLOCK_LEAD 0.05]
+set lead_target [dict create slow [optional_env BANK_CLOCK_LEAD 0.05] fast [optional_env BANK_CLOCK_LEAD_FAST 0.02]]
 set lead_limit [optional_env BANK_CLOCK_LEAD_MAX 0.30]
 set climb_limit [optional_env BANK_CLOCK_CLIMBS 4]
+set out [require_env OUT]
 
 read_db [require_env IN]
 read_corners
@@ -23,14 +24,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "spare cells held dont_touch again: $held"
-
-proc arrival {pin} {
-    set value [get_property [get_pins $pin] arrival_max_rise]
-    if {$value eq "" || $value < -1e20 || $value > 1e20} {
-        error "no clock arrives at $pin"
-    }
-    return $value
-}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -61,80 +54,100 @@ proc load_count {net} {
     return $count
 }
 
-# read-data registers of each bank
-set banks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set name [$inst getName]
-    set registers {}
-    foreach pin [get_pins -quiet $name/A_DOUT*] {
-        foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
-            if {[get_property $endpoint is_port]} {
-                continue
-            }
-            set owner [get_property $endpoint full_name]
-            set owner [string range $owner 0 [string last / $owner]-1]
-            foreach clock_pin [get_pins -quiet $owner/CLK] {
-                lappend registers [get_full_name $clock_pin]
+# Each corner's leads come from the bank clock report in a session of its own, since two corners in one session
+# mix their clock arrivals: at the fast corner one bank read 0.127 ns late where the slow corner had it ahead.
+proc measure {round} {
+    global out sdc
+    set checkpoint [file rootname $out]_round$round.odb
+    write_db $checkpoint
+    set leads [dict create]
+    foreach corner {slow fast} {
+        catch {exec env CORNER=$corner DB=$checkpoint SDC=$sdc openroad -exit -no_init -threads [ord::thread_count] \
+            scripts/bank_clock_report.tcl 2>@1} report
+        set found 0
+        foreach line [split $report \n] {
+            if {[regexp {^  (\S+)\s+clock ([0-9.]+) .* lead ([-+][0-9.]+)$} $line -> bank clock lead]} {
+                dict set leads $bank $corner $lead
+                incr found
             }
         }
+        if {$found == 0} {
+            error "bank clock report at the $corner corner gave no bank:\n$report"
+        }
     }
-    set registers [lsort -unique $registers]
-    if {[llength $registers] == 0} {
-        error "no read-data register found for $name"
-    }
-    lappend banks $name $registers
+    file delete $checkpoint
+    return $leads
 }
 
-proc bank_lead {bank registers} {
-    set earliest [tcl::mathfunc::min {*}[lmap pin $registers {arrival $pin}]]
-    return [expr {$earliest - [arrival $bank/A_CLK]}]
+proc format_leads {bank leads} {
+    return [join [lmap corner {slow fast} {format "%s %+.3f" $corner [dict get $leads $bank $corner]}] ", "]
 }
 
-# The cell that clocks a bank takes its clock from one level further up the tree until the bank leads its
-# earliest read-data register by the target, as long as the net above has room within the fanout limit of 8. A
-# climb that would lead by more than the limit is undone, since it spends the skew that the tree has over every
-# sink.
+# The cell that clocks a bank takes its clock from one level further up the tree, a round at a time, until the
+# bank leads its earliest read-data register by the target at both corners, as long as the net above has room
+# within the fanout limit of 8. A climb that leads by more than the limit at the slow corner is undone, since it
+# spends the skew that the tree has over every sink.
+set bank_insts [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set bank_insts [string map {\\ {}} [$inst getName]] $inst
+    }
+}
 set climbs [dict create]
-foreach {bank registers} $banks {
-    dict set climbs $bank 0
-    while {[bank_lead $bank $registers] < $lead_target && [dict get $climbs $bank] < $climb_limit} {
-        set leaf [[[$block findInst $bank] findITerm A_CLK] getNet]
+set held {}
+set leads [measure 0]
+for {set round 1} {$round <= $climb_limit} {incr round} {
+    set moved {}
+    dict for {bank bank_leads} $leads {
+        if {$bank in $held} {
+            continue
+        }
+        if {[dict get $bank_leads slow] >= [dict get $lead_target slow] && \
+                [dict get $bank_leads fast] >= [dict get $lead_target fast]} {
+            continue
+        }
+        set leaf [[[dict get $bank_insts $bank] findITerm A_CLK] getNet]
         set input [clock_input [[net_driver $leaf] getInst]]
         set below [$input getNet]
         set upper_driver [net_driver $below]
         if {$upper_driver eq "" || [clock_input [$upper_driver getInst]] eq ""} {
             puts "$bank: at the top of its tree"
-            break
+            lappend held $bank
+            continue
         }
         set upper [[clock_input [$upper_driver getInst]] getNet]
         if {[load_count $upper] >= 8} {
             puts "$bank: [$upper getName] has 8 loads"
-            break
+            lappend held $bank
+            continue
         }
         $input disconnect
         $input connect $upper
-        estimate_parasitics -placement
-        if {[bank_lead $bank $registers] > $lead_limit} {
-            puts [format "%s: a climb to %s leads by %.3f ns, undone" $bank [$upper getName] [bank_lead $bank $registers]]
+        lappend moved $bank [list $input $below $upper]
+    }
+    if {[llength $moved] == 0} {
+        break
+    }
+    set leads [measure $round]
+    foreach {bank move} $moved {
+        lassign $move input below upper
+        if {[dict get $leads $bank slow] > $lead_limit} {
+            puts "$bank: a climb to [$upper getName] leads by [format_leads $bank $leads], undone"
             $input disconnect
             $input connect $below
-            estimate_parasitics -placement
-            break
+            lappend held $bank
+        } else {
+            dict incr climbs $bank
+            puts "$bank: round $round, clock from [$upper getName], [format_leads $bank $leads]"
         }
-        dict incr climbs $bank
     }
 }
+set leads [measure final]
 
-# every bank once all have climbed
 set lines {}
-foreach {bank registers} $banks {
-    set arrivals [lmap pin $registers {arrival $pin}]
-    lappend lines [format "%s clock %.3f read_data %.3f to %.3f lead %.3f climbs %d" [string map {\\ {}} $bank] \
-        [arrival $bank/A_CLK] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        [bank_lead $bank $registers] [dict get $climbs $bank]]
+dict for {bank bank_leads} $leads {
+    lappend lines [format "%s lead %s climbs %d" $bank [format_leads $bank $leads] \
+        [expr {[dict exists $climbs $bank] ? [dict get $climbs $bank] : 0}]]
 }
 
 set channel [open $reports/5_0_bank_clock.txt w]
@@ -142,4 +155,4 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
-write_db [require_env OUT]
+write_db $out

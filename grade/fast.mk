@@ -19,9 +19,12 @@ BANK_CLOCK_CLIMBS = 4
 BANK_CLOCK_SETTINGS = BANK_CLOCK_LEAD=$(BANK_CLOCK_LEAD) BANK_CLOCK_CLIMBS=$(BANK_CLOCK_CLIMBS)
 BANK_CLOCK_VALUES = $(BANK_CLOCK_LEAD) $(BANK_CLOCK_CLIMBS)
 
+# setup margin of the repair on the placement, in ns
+PLACE_SETUP_MARGIN = 0.1
+
 FAST_MAKE = $(MAKE) --no-print-directory OUT=$(FAST_OUT) FLIGHT_OUT=$(FAST_FLIGHT_OUT) DESIGN_JSON=$(FAST_JSON) \
-	FUNC_SDC=$(FAST_FUNC_SDC) SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
-	CTS_IN=$(FAST_OUT)/4_1_spares.odb GRT_IN=$(FAST_OUT)/5_0_clock.odb \
+	SYNTH_TCL=grade/synth.tcl FUNC_SDC=$(FAST_FUNC_SDC) SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
+	CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_clock.odb \
 	FLIGHT_TCL=grade/flight_fast.tcl FLIGHT_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC) \
 	FLIGHT_SDC='$(FAST_FLIGHT_FUNC_SDC) $(FAST_FLIGHT_SHIFT_SDC) $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)'
 
@@ -57,7 +60,7 @@ fast-synth: $(FAST_SRC)/done
 	@$(FAST_MAKE) $(FAST_OUT)/1_synth.v
 
 fast-place: $(FAST_SRC)/done
-	@$(FAST_MAKE) $(FAST_OUT)/4_1_spares.odb
+	@$(FAST_MAKE) $(FAST_OUT)/4_2_spares.odb
 
 fast-cts: $(FAST_SRC)/done
 	@$(FAST_MAKE) $(FAST_OUT)/5_0_clock.odb
@@ -72,12 +75,20 @@ flight-fast: $(FAST_SRC)/done
 	@$(FAST_MAKE) $(FAST_FLIGHT_OUT)/6_final.odb
 
 ifndef ECO_LEVEL
-# spare array on the stitched placement, ahead of the tree
-$(OUT)/4_1_spares.stamp: $(OUT)/4_place.odb FORCE
-	$(call stamp,$(OUT)/4_place.odb flow/kit.tcl grade/spares.tcl eco/spares.tcl,$(SPARE_VALUES))
+# setup repair on the placement, against the bank clocks' planned lead
+$(OUT)/4_1_repair.stamp: $(OUT)/4_place.odb FORCE
+	$(call stamp,$(OUT)/4_place.odb flow/kit.tcl grade/place_repair.tcl $(FUNC_SDC),$(BANK_CLOCK_LEAD) $(PLACE_SETUP_MARGIN))
 
-$(OUT)/4_1_spares.odb: $(OUT)/4_1_spares.stamp
-	$(call run,env IN=$(OUT)/4_place.odb OUT=$@ REPORTS=$(REPORTS) $(SPARE_SETTINGS) $(OPENROAD) grade/spares.tcl,$(LOGS)/4_1_spares.log)
+$(OUT)/4_1_repair.odb: $(OUT)/4_1_repair.stamp
+	$(call run,env IN=$(OUT)/4_place.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) BANK_CLOCK_LEAD=$(BANK_CLOCK_LEAD) \
+		PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN) $(OPENROAD) grade/place_repair.tcl,$(LOGS)/4_1_repair.log)
+
+# spare array on the stitched and repaired placement, ahead of the tree
+$(OUT)/4_2_spares.stamp: $(OUT)/4_1_repair.odb FORCE
+	$(call stamp,$(OUT)/4_1_repair.odb flow/kit.tcl grade/spares.tcl eco/spares.tcl,$(SPARE_VALUES))
+
+$(OUT)/4_2_spares.odb: $(OUT)/4_2_spares.stamp
+	$(call run,env IN=$(OUT)/4_1_repair.odb OUT=$@ REPORTS=$(REPORTS) $(SPARE_SETTINGS) $(OPENROAD) grade/spares.tcl,$(LOGS)/4_2_spares.log)
 
 # bank clocks ahead of their read-data registers, and the spare flip-flops held again
 $(OUT)/5_0_clock.stamp: $(OUT)/5_cts.odb FORCE
@@ -87,3 +98,58 @@ $(OUT)/5_0_clock.odb: $(OUT)/5_0_clock.stamp
 	$(call run,env IN=$(OUT)/5_cts.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(BANK_CLOCK_SETTINGS) \
 		$(OPENROAD) grade/bank_clock.tcl,$(LOGS)/5_0_clock.log)
 endif
+
+# trial reports on the placed grade: the worst path of each unit and bank at the slow corner with the bank
+# clocks' planned lead, the congestion map of a trial global route, and the placed picture
+FAST_PLACED = $(FAST_OUT)/4_2_spares.odb
+FAST_REPORTS = $(FAST_OUT)/reports
+FAST_LOGS = $(FAST_OUT)/logs
+FAST_PATHS = env DB=$(FAST_PLACED) SDC=$(FAST_FUNC_SDC) BANK_LEAD=$(BANK_CLOCK_LEAD) $(OPENROAD) scripts/unit_paths.tcl
+
+.PHONY: fast-paths fast-paths-bad fast-congestion fast-map
+
+fast-paths: $(FAST_PLACED)
+	$(call run,env REPORT=$(FAST_REPORTS)/unit_paths_placed.rpt $(FAST_PATHS),$(FAST_LOGS)/unit_paths_placed.log)
+	@grep -E '^(slow|unit|bank|PASS|FAIL)' $(FAST_LOGS)/unit_paths_placed.log | tee $(FAST_REPORTS)/unit_paths_placed.txt
+
+# a limit above every path's slack must fail
+fast-paths-bad: $(FAST_PLACED)
+	@if env REPORT=$(FAST_REPORTS)/unit_paths_bad.rpt SLACK_LIMIT=50 $(FAST_PATHS) > $(FAST_LOGS)/unit_paths_bad.log 2>&1; then \
+		echo "unit_paths passed with a slack limit of 50 ns"; exit 1; fi
+	@grep -E '^FAIL paths: [0-9]+ units or banks below 50' $(FAST_LOGS)/unit_paths_bad.log || \
+		{ tail -n 20 $(FAST_LOGS)/unit_paths_bad.log; echo "unit_paths failed, but not on the limit"; exit 1; }
+
+fast-congestion: $(FAST_PLACED)
+	$(call run,env DB=$(FAST_PLACED) OUT=$(FAST_REPORTS)/congestion_placed.tsv $(OPENROAD) scripts/congestion_map.tcl,$(FAST_LOGS)/congestion_placed.log)
+	@grep -E '^gcells|GRT-0096|overflow' $(FAST_LOGS)/congestion_placed.log | tail -n 12
+	$(PYTHON_EXE) scripts/spare_map.py $(FAST_REPORTS)/congestion_placed.tsv --congestion --out $(FAST_REPORTS)/congestion_placed.png
+
+fast-map: $(FAST_PLACED)
+	$(call run,env DB=$(FAST_PLACED) OUT=$(FAST_REPORTS)/placed_map.tsv $(OPENROAD) scripts/spare_map.tcl,$(FAST_LOGS)/placed_map.log)
+	$(PYTHON_EXE) scripts/spare_map.py $(FAST_REPORTS)/placed_map.tsv --relief '$(SPARE_RELIEF)' --out $(FAST_REPORTS)/placed_map.png
+
+# bank clocks against their read-data registers, at every corner: on the final database with its extracted
+# parasitics, or on another database with placement estimates (BANK_CLOCK_DB=build/fast/5_0_clock.odb
+# BANK_CLOCK_SPEF=)
+BANK_CLOCK_DB ?= $(FAST_OUT)/6_final.odb
+BANK_CLOCK_SPEF ?= SPEF_SLOW=$(FAST_OUT)/6_final_slow.spef SPEF_TYP=$(FAST_OUT)/6_final.spef SPEF_FAST=$(FAST_OUT)/6_final_fast.spef
+BANK_CLOCK_BAD = $(FAST_OUT)/damaged/late_bank.odb
+BANK_CLOCK_BAD_BANK = u_train_accum.bank\[3\].u_sram.u_macro
+
+.PHONY: fast-bank-clock fast-bank-clock-bad
+
+fast-bank-clock: $(BANK_CLOCK_DB)
+	$(call run,env DB=$(BANK_CLOCK_DB) $(BANK_CLOCK_SPEF) SDC=$(FAST_FUNC_SDC) THREADS=$(THREADS) $(OPENROAD) scripts/bank_clock_report.tcl,$(FAST_LOGS)/bank_clock.log)
+	@grep -E '^(PASS|FAIL)|^  |corner' $(FAST_LOGS)/bank_clock.log
+
+# bank 3's clock behind three more buffers must fail on that bank alone, at every corner
+fast-bank-clock-bad: $(BANK_CLOCK_DB)
+	@mkdir -p $(dir $(BANK_CLOCK_BAD))
+	$(call run,env IN=$(BANK_CLOCK_DB) OUT=$(BANK_CLOCK_BAD) BANK='$(BANK_CLOCK_BAD_BANK)' $(OPENROAD) scripts/late_bank.tcl,$(BANK_CLOCK_BAD).log)
+	@if env DB=$(BANK_CLOCK_BAD) $(BANK_CLOCK_SPEF) SDC=$(FAST_FUNC_SDC) THREADS=$(THREADS) $(OPENROAD) scripts/bank_clock_report.tcl \
+		> $(BANK_CLOCK_BAD).report.log 2>&1; then echo "bank_clock_report passed $(BANK_CLOCK_BAD)"; exit 1; fi
+	@grep -E '^FAIL' $(BANK_CLOCK_BAD).report.log
+	@test "$$(grep -Ec '^FAIL (slow|typ|fast) bank clock after its read-data registers: u_train_accum.bank\[3\].u_sram.u_macro$$' $(BANK_CLOCK_BAD).report.log)" = \
+		"$$(grep -Ec '^FAIL (slow|typ|fast) ' $(BANK_CLOCK_BAD).report.log)" && \
+		test "$$(grep -Ec '^FAIL (slow|typ|fast) ' $(BANK_CLOCK_BAD).report.log)" -ge 2 || \
+		{ echo "bank_clock_report failed, but not on bank 3 alone at every corner"; exit 1; }

@@ -71,6 +71,11 @@ def outputs():
             (r"^# Faster speed grade: ", "# Flight revision: 0.06 ns of hold uncertainty on every clock and 1.0 ns of transition.\n"
              "# Faster speed grade: ")]),
         "grade/gunnison_fast.json": design_json(),
+        "grade/synth.tcl": from_file("flow/synth.tcl", [
+            (r"^synth -top \$top -run :fine$",
+             "# Multipliers are mapped as radix-4 Booth arrays, which halves the partial products of the lanes'\n"
+             "# 16 x 13 multiply.\n"
+             "synth -top $top -run :fine -booth")]),
     }
 
 

@@ -3,8 +3,10 @@
 
 Standard cells are light grey, SRAM macros blue, every spare cell red (drawn 4 um larger on each side, so that a
 cluster shows at the die's scale), and each box that takes no spare (SPARE_RELIEF, floorplan reference, section
-Spare cells) an orange frame. Fails when the listing is missing, holds a line that it cannot read, or has no die,
-macro or spare cell. Needs the klayout module ($PYTHON_EXE)."""
+Spare cells) an orange frame. With --congestion the listing is that of scripts/congestion_map.tcl, and each GCell
+row is drawn yellow at 80 to 90% of its capacity, orange to 100% and red over it. Fails when the listing is
+missing, holds a line that it cannot read, or has no die, macro or spare cell (no GCell row with --congestion).
+Needs the klayout module ($PYTHON_EXE)."""
 import argparse
 import sys
 
@@ -18,6 +20,9 @@ LAYERS = [  # kind, layer, fill, frame, dither (0 solid, 1 hollow)
     ("relief", 3, 0xff9900, 0xff9900, 1),
     ("spare", 4, 0xd41c1c, 0x8a0000, 0),
     ("die", 5, 0x000000, 0x000000, 1),
+    ("load80", 6, 0xf2d94e, 0xf2d94e, 0),
+    ("load90", 7, 0xf28c28, 0xf28c28, 0),
+    ("load100", 8, 0xd41c1c, 0xd41c1c, 0),
 ]
 
 
@@ -30,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("listing", help="listing of scripts/spare_map.tcl")
     parser.add_argument("--relief", default="", help="boxes that take no spare, x0 y0 x1 y1 in um, four numbers each")
+    parser.add_argument("--congestion", action="store_true", help="a listing of scripts/congestion_map.tcl")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
@@ -38,7 +44,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("spare_map")
     index = {kind: layout.layer(number, 0) for kind, number, *_ in LAYERS}
-    counts = {"die": 0, "macro": 0, "spare": 0, "cell": 0}
+    counts = {"die": 0, "macro": 0, "spare": 0, "cell": 0, "load": 0}
     die = None
     try:
         lines = open(args.listing).read().splitlines()
@@ -59,12 +65,20 @@ def main():
                 if kind == "spare":
                     box = box.enlarged(GROW, GROW)
                 top.shapes(index[kind]).insert(box)
+            elif kind == "load" and len(fields) == 6:
+                load = float(fields[1])
+                x0, y0, x1, y1 = map(float, fields[2:])
+                band = "load100" if load > 1.0 else "load90" if load >= 0.9 else "load80"
+                top.shapes(index[band]).insert(kdb.DBox(x0, y0, x1, y1))
             else:
                 raise ValueError
         except ValueError:
             fail(f"{args.listing} line {number} unread: {line[:80]}")
         counts[kind] += 1
-    if die is None or counts["macro"] == 0 or counts["spare"] == 0:
+    if args.congestion:
+        if die is None or counts["macro"] == 0 or counts["load"] == 0:
+            fail(f"{args.listing} has {counts['die']} die, {counts['macro']} macros and {counts['load']} GCell rows")
+    elif die is None or counts["macro"] == 0 or counts["spare"] == 0:
         fail(f"{args.listing} has {counts['die']} die, {counts['macro']} macros and {counts['spare']} spare cells")
     relief = args.relief.split()
     if len(relief) % 4:
@@ -91,7 +105,7 @@ def main():
     view.zoom_box(die.enlarged(10, 10))
     height = round(args.width * (die.height() + 20) / (die.width() + 20))
     view.save_image(args.out, args.width, height)
-    print(f"spare map: {counts['spare']} spare cells, {counts['macro']} macros, {counts['cell']} other cells, "
+    print(f"spare map: {counts['spare']} spare cells, {counts['load']} GCells, {counts['macro']} macros, {counts['cell']} other cells, "
           f"{len(relief) // 4} relief boxes into {args.out} ({args.width} x {height} pixels)")
 
 
