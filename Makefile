@@ -251,16 +251,18 @@ define check_damaged
 	@grep -Eq '^FAIL pins: pix_valid ' $(2).check.log || { echo "check_floorplan failed, but not on pix_valid"; exit 1; }
 endef
 
+FLOORPLAN_DB ?= $(OUT)/4_place.odb
+
 check-floorplan:
 	@mkdir -p $(LOGS)
-	$(call run,env DB=$(OUT)/4_place.odb $(CHECK_FLOORPLAN),$(LOGS)/check_floorplan.log)
+	$(call run,env DB=$(FLOORPLAN_DB) $(CHECK_FLOORPLAN),$(LOGS)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL|note)' $(LOGS)/check_floorplan.log
 
 # A second copy with one link of chain 3 tied back to its own flop must fail on the chains alone.
 check-floorplan-bad:
-	$(call check_damaged,$(OUT)/4_place.odb,$(OUT)/damaged/4_place.odb,)
+	$(call check_damaged,$(FLOORPLAN_DB),$(OUT)/damaged/4_place.odb,)
 	@mkdir -p $(OUT)/damaged-chain
-	$(call run,env IN=$(OUT)/4_place.odb OUT=$(OUT)/damaged-chain/4_place.odb $(OPENROAD) scripts/break_chain.tcl,$(OUT)/damaged-chain/break.log)
+	$(call run,env IN=$(FLOORPLAN_DB) OUT=$(OUT)/damaged-chain/4_place.odb $(OPENROAD) scripts/break_chain.tcl,$(OUT)/damaged-chain/break.log)
 	@if env DB=$(OUT)/damaged-chain/4_place.odb $(CHECK_FLOORPLAN) > $(OUT)/damaged-chain/check.log 2>&1; then \
 		echo "check_floorplan passed $(OUT)/damaged-chain/4_place.odb, whose chain 3 is broken"; exit 1; fi
 	@grep -E '^FAIL' $(OUT)/damaged-chain/check.log

@@ -709,3 +709,81 @@ one pin from within 5 um, legalizes and reports.
        before the test controls are freed
    * - ``3_place.png``
      - picture of the placed block
+
+Speed grade
+-----------
+
+The speed grade (specification, section Speed grade) keeps the outline, the
+macro places, the channels, the keep-outs, the pins and the grid of
+release 1.6. It is built by the released stage scripts with its own
+constraints (``constraints/gunnison_fast_*.sdc``), and by four stages of
+its own, each restarted only when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - output
+     - what it does
+   * - repair on the placement
+     - ``4_1_repair.odb``
+     - ``grade/place_repair.tcl``: electrical repair and a setup repair
+       that resizes and swaps pins but adds no buffer, against ideal clocks
+       with every bank clock the planned 0.05 ns ahead
+   * - spare array
+     - ``4_2_spares.odb``
+     - ``grade/spares.tcl``: the array of section Spare cells on the
+       stitched and repaired placement, with release 1.6's settings
+   * - bank clocks
+     - ``5_0_clock.odb``
+     - ``grade/bank_clock.tcl``: each bank's clock ahead of its read-data
+       registers, and the spare flip-flops held again
+   * - repair after the tree
+     - ``5_0_repair.odb``
+     - ``grade/tree_repair.tcl``: rows of rebuffer cells out, then setup
+       repair without buffering and hold repair
+
+The array goes in after the chains are stitched, so the stitcher never
+meets a spare, and before the tree. Its cells are placed ``FIRM``, so no
+later legalization moves them. The spare flip-flops are left without
+``dont_touch`` while the tree is built, because the tree builder stops on a
+``dont_touch`` register (ODB-0370), and the bank clock stage sets it again.
+The channel in front of bank 0 keeps release 1.6's relief, since the
+grade's floorplan does not shorten bank 0's read-data nets.
+
+The tree stage's own setup repair adds buffers, and on the grade it strings
+single-fanout rebuffer cells in rows of up to 40 on the multiplier and
+factor-engine paths, each of which adds about 0.12 ns. The stage after the
+bank clocks takes out every row of three or more and repairs setup by
+sizing alone.
+
+Bank clocks
+~~~~~~~~~~~
+
+An SRAM's clock to read data is 6.3 to 6.5 ns at the slow corner before
+derate, 6.79 ns for a training bank with the 5% late derate. With 0.30 ns
+of setup at the scan flop and 0.26 ns of uncertainty, a read-data register
+beside its bank keeps about 0.15 ns at 7.50 ns with ideal clocks, 0.28 ns
+for a factor bank. The tree can add to that or take it away, and nothing
+else can. A bank clocked 0.2 ns after its registers fails, well within the
+tree's skew limit of 0.6 ns, as the released tree clocks the factor banks
+0.02 to 0.10 ns after their read-data registers at the slow corner, and
+one training bank 0.13 ns after them at the fast corner.
+
+Each bank's clock must therefore arrive no later than the earliest of its
+read-data registers at every corner. The plan gives every bank a lead of
+at least 0.05 ns at the slow corner and 0.02 ns at the fast corner, and at
+most 0.30 ns at the slow corner, which keeps the bank inside the spread of
+the tree's register arrivals. The bank clock stage reaches it after the
+tree is built. The cell that drives a bank's clock pin takes its clock from
+one level further up the tree, a round at a time, until both leads are met,
+and only while the net above has fewer than 8 loads. Each corner's leads
+come from the bank clock report in a session of its own, since two corners
+in one session mix their arrivals. A climb past 0.30 ns is undone. The
+placement's repair works against the plan's least lead, and the trial's
+placed timing is judged with it (``make fast-paths``).
+
+``make fast-bank-clock`` reports every bank against its read-data registers
+at each corner and fails on a bank clocked after them, from the first tree
+on (``BANK_CLOCK_DB``). ``make fast-bank-clock-bad`` puts three buffers
+ahead of bank 3's clock pin and must fail on that bank alone.

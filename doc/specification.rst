@@ -393,6 +393,68 @@ flops replace the flops one for one. Buffering in placement, the clock
 tree and timing repair bring the routed base to 48,284 placed standard
 cells, fill, tap and antenna cells aside (``make eco-budget``).
 
+Speed grade
+-----------
+
+The speed grade ``gunnison_fast`` runs ``clk`` at 133.3 MHz (7.50 ns). It
+has the function of ECO 2's revision (``ID`` revision 3, ``REJECT_COUNT``,
+counts cleared by a read), the released outline and the released pin
+positions, so that it takes the same slot on the chip. Frames keep their 525
+cycles, so the grade scores 253,968 pixels a second, enough for lines of
+1,000 pixels at 250 lines a second. It is delivered, as the block is, in a
+base and a flight revision (``gunnison_flight_fast``), the flight made from
+the grade's routed base by the flight ECO.
+
+.. list-table:: targets of the speed grade
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - flight revision
+   * - core clock, slow corner, 5% OCV
+     - 7.50 ns, 0.26 ns setup uncertainty
+     - 7.50 ns, 0.26 ns setup uncertainty
+   * - hold uncertainty, every corner
+     - 40 ps
+     - 60 ps
+   * - maximum transition, core nets
+     - 1.5 ns
+     - 1.0 ns
+   * - port budgets
+     - pixel input 3.5 ns, label output 4.35 ns, register port 18 ns, scan
+       ports a quarter of the period in ``func`` (1.875 ns)
+     - the same
+   * - scan shift, register-port clock
+     - 25 MHz
+     - 25 MHz
+   * - clock insertion, skew
+     - at most 3.0 ns, skew at most 0.6 ns at every corner
+     - the same
+   * - SRAM clock pins
+     - each macro's ``A_CLK`` arrives no later than its read-data registers,
+       at every corner
+     - the same
+   * - static IR drop
+     - at most 3% a rail at the grade's workload power
+     - the same
+   * - outline and pins
+     - die 1978.83 x 1319.22 um and pin positions of release 1.6
+     - the same
+   * - throughput, latency
+     - 525 cycles a pixel, label within 538 cycles, at least 250,000 pixels
+       a second
+     - the same
+   * - flight ECO budgets
+     -
+     - at most 3% of placed cells moved, hold-buffer area at most 10%,
+       largest move 100 um
+
+The grade's sign-off limits are the locked ``gunnison_fast.limits.toml``,
+and those of its flight are written from them with the flight's hold
+uncertainty and transition limit. The grade is built from ECO 2's RTL with
+the changes that Design freeze lists for it, and carries the spare array of
+release 1.6 from its placement on (:doc:`floorplan`, section Speed grade).
+
 Design freeze
 -------------
 
@@ -448,3 +510,32 @@ and ECO 1's patches alone still build ECO 1. The sign-off configuration
 that it belongs to, in the register table and the table of requests that
 meet.
 
+
+The speed grade changes the RTL in three places, as a patch applied after
+ECO 2's (``grade/fast_rtl.patch``), so release 1.6's levels build as
+before. None changes a cycle. The row schedule keeps one
+multiply-accumulate a cycle with the 40-bit sum fed back in the same cycle,
+and the locked bench passes all 12 runs with 525 cycles a pixel and a label
+latency of 531 cycles. Each path was the worst of its unit after placement,
+sizing and repair had done what they could (run record *Speed grade at
+7.50 ns*).
+
+- The factor engine forms the difference of a logarithm step,
+  ``log_fraction - log_entry``, in the state ``LOG_SHIFT``, which always
+  comes just before ``LOG_STEP``, into the new register ``log_stepped``.
+  ``LOG_STEP`` then only selects it by the sign of the candidate. Before,
+  the state decode chose between the two subtractions that share one
+  subtractor, ahead of its carry chain, and the path from ``state`` to
+  ``log_fraction`` read -0.204 ns at global route on the grade's first
+  routed base. The change adds 40 flops.
+- In ``LOG_END`` the factor engine subtracted (2\ :sup:`31` - *x*) / 2,
+  rounded down, from ``log_fraction``, a subtraction behind a subtraction.
+  It now adds 2\ :sup:`40` - 2\ :sup:`30` + *x* / 2 with the low bit of *x*
+  as carry in, which is the same value modulo 2\ :sup:`40` for every *x* of
+  31 bits. Once the first change had separated it, this path from
+  ``log_x`` read -0.530 ns after the repair on the placement.
+- A lane's squarer takes a negative residual *r* as (~\ *r*)² + 2 ~\ *r* + 1,
+  so the negation becomes one more row of the sum instead of a 16-bit carry
+  chain ahead of it. The path from ``residual`` to ``square`` read
+  -0.146 ns at global route on the first routed base. The two forms were
+  evaluated for all 65,536 residuals and agree with *r*\ ².

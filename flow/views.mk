@@ -60,7 +60,7 @@ flight-clock-transition-bad: $(FLIGHT_DB)
 
 # insertion and skew of the frozen tree at three corners, with the flight's parasitics and constraints
 FLIGHT_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_OUT)/6_final_slow.spef SPEF_TYP=$(FLIGHT_OUT)/6_final.spef \
-	SPEF_FAST=$(FLIGHT_OUT)/6_final_fast.spef SDC=constraints/gunnison_flight_func.sdc
+	SPEF_FAST=$(FLIGHT_OUT)/6_final_fast.spef SDC=$(FLIGHT_FUNC_SDC)
 
 flight-clock-report: $(FLIGHT_DB)
 	$(call clock_report,$(FLIGHT_DB),$(FLIGHT_CLOCK_SPEF),$(FLIGHT_LOGS)/clock_report.log)
@@ -71,7 +71,7 @@ flight-clock-report-bad: $(FLIGHT_DB)
 # upper clock levels on their planned layers after the flight's rounds, as clock-layers judges the base
 flight-clock-layers: $(FLIGHT_DB)
 	@mkdir -p $(FLIGHT_LOGS)
-	$(call run,env DB=$(FLIGHT_DB) SDC=constraints/gunnison_flight_func.sdc TABLE=$(FLIGHT_LOGS)/clock_wires.txt \
+	$(call run,env DB=$(FLIGHT_DB) SDC=$(FLIGHT_FUNC_SDC) TABLE=$(FLIGHT_LOGS)/clock_wires.txt \
 		$(CLOCK_LAYER_LIMIT) $(OPENROAD) scripts/clock_wires.tcl,$(FLIGHT_LOGS)/clock_layers.log)
 	@grep -E '^(PASS|FAIL)|clock nets' $(FLIGHT_LOGS)/clock_layers.log
 
@@ -119,7 +119,7 @@ views: $(OUT)/6_final.odb $(FLIGHT_OUT)/6_final.odb
 # Runs check $(2) on the views of both revisions into logs/$(1).log of each, with the revision's own
 # functional SDC as REFERENCE_SDC.
 define both_views
-	@status=0; for pair in $(OUT):constraints/gunnison_func.sdc $(FLIGHT_OUT):constraints/gunnison_flight_func.sdc; do \
+	@status=0; for pair in $(OUT):$(FUNC_SDC) $(FLIGHT_OUT):$(FLIGHT_FUNC_SDC); do \
 		folder=$${pair%%:*}; mkdir -p $$folder/logs; log=$$folder/logs/$(1).log; \
 		env VIEWS=$$folder/views REFERENCE_SDC=$${pair#*:} $(2) > $$log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
@@ -156,7 +156,7 @@ compare-sdc-bad:
 	@awk '/^set_input_delay .* -max .*get_ports \{pix_/ { $$2 = sprintf("%.4f", $$2 + 0.1) } { print }' \
 		$(OUT)/views/gunnison_slow.sdc > $(OUT)/views-late/gunnison_slow.sdc
 	@! cmp -s $(OUT)/views/gunnison_slow.sdc $(OUT)/views-late/gunnison_slow.sdc || { echo "no pixel input delay to change"; exit 1; }
-	@if env VIEWS=$(OUT)/views-late REFERENCE_SDC=constraints/gunnison_func.sdc $(COMPARE_SDC) > $(LOGS)/compare_sdc_bad.log 2>&1; then \
+	@if env VIEWS=$(OUT)/views-late REFERENCE_SDC=$(FUNC_SDC) $(COMPARE_SDC) > $(LOGS)/compare_sdc_bad.log 2>&1; then \
 		echo "compare_sdc passed $(OUT)/views-late, whose slow SDC delays the pixel inputs by 0.1 ns more"; exit 1; fi
 	@grep -E '^FAIL' $(LOGS)/compare_sdc_bad.log
 	@test "$$(grep -Ec '^FAIL' $(LOGS)/compare_sdc_bad.log)" = "$$(grep -Ec '^FAIL standalone sdc: slow pix_in max ' $(LOGS)/compare_sdc_bad.log)" && \

@@ -9,7 +9,7 @@ FAST_FUNC_SDC = constraints/gunnison_fast_func.sdc
 FAST_SHIFT_SDC = constraints/gunnison_fast_shift.sdc
 FAST_FLIGHT_FUNC_SDC = constraints/gunnison_flight_fast_func.sdc
 FAST_FLIGHT_SHIFT_SDC = constraints/gunnison_flight_fast_shift.sdc
-FAST_PATCHES = $(ECO2_PATCHES)
+FAST_PATCHES = $(ECO2_PATCHES) grade/fast_rtl.patch
 FAST_ABC_CLOCK_PS = 7500
 
 # bank clock stage: the least lead of each bank's clock over its read-data registers at the slow corner, in ns, and
@@ -24,7 +24,7 @@ PLACE_SETUP_MARGIN = 0.1
 
 FAST_MAKE = $(MAKE) --no-print-directory OUT=$(FAST_OUT) FLIGHT_OUT=$(FAST_FLIGHT_OUT) DESIGN_JSON=$(FAST_JSON) \
 	SYNTH_TCL=grade/synth.tcl FUNC_SDC=$(FAST_FUNC_SDC) SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
-	CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_clock.odb \
+	CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_repair.odb \
 	FLIGHT_TCL=grade/flight_fast.tcl FLIGHT_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC) \
 	FLIGHT_SDC='$(FAST_FLIGHT_FUNC_SDC) $(FAST_FLIGHT_SHIFT_SDC) $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)'
 
@@ -63,7 +63,7 @@ fast-place: $(FAST_SRC)/done
 	@$(FAST_MAKE) $(FAST_OUT)/4_2_spares.odb
 
 fast-cts: $(FAST_SRC)/done
-	@$(FAST_MAKE) $(FAST_OUT)/5_0_clock.odb
+	@$(FAST_MAKE) $(FAST_OUT)/5_0_repair.odb
 
 fast-global-route: $(FAST_SRC)/done
 	@$(FAST_MAKE) $(FAST_OUT)/5_1_grt.odb
@@ -97,6 +97,13 @@ $(OUT)/5_0_clock.stamp: $(OUT)/5_cts.odb FORCE
 $(OUT)/5_0_clock.odb: $(OUT)/5_0_clock.stamp
 	$(call run,env IN=$(OUT)/5_cts.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(BANK_CLOCK_SETTINGS) \
 		$(OPENROAD) grade/bank_clock.tcl,$(LOGS)/5_0_clock.log)
+
+# rebuffer rows out, and setup and hold repaired against the tree
+$(OUT)/5_0_repair.stamp: $(OUT)/5_0_clock.odb FORCE
+	$(call stamp,$(OUT)/5_0_clock.odb flow/kit.tcl grade/tree_repair.tcl $(FUNC_SDC),)
+
+$(OUT)/5_0_repair.odb: $(OUT)/5_0_repair.stamp
+	$(call run,env IN=$(OUT)/5_0_clock.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) grade/tree_repair.tcl,$(LOGS)/5_0_repair.log)
 endif
 
 # trial reports on the placed grade: the worst path of each unit and bank at the slow corner with the bank
@@ -153,3 +160,70 @@ fast-bank-clock-bad: $(BANK_CLOCK_DB)
 		"$$(grep -Ec '^FAIL (slow|typ|fast) ' $(BANK_CLOCK_BAD).report.log)" && \
 		test "$$(grep -Ec '^FAIL (slow|typ|fast) ' $(BANK_CLOCK_BAD).report.log)" -ge 2 || \
 		{ echo "bank_clock_report failed, but not on bank 3 alone at every corner"; exit 1; }
+
+# own checks of both revisions of the grade, each run whatever an earlier one gave
+FAST_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state-routed four-state-routed-bad \
+	clock-report clock-report-bad clock-layers clock-layers-bad read-data read-data-bad eco-budget eco-budget-bad \
+	fast-bank-clock fast-bank-clock-bad fast-spare-report
+FLIGHT_FAST_CHECKS = flight-checks four-state-flight four-state-flight-bad flight-fast-bank-clock flight-fast-spare-report views
+FAST_FLIGHT_SPEF = SPEF_SLOW=$(FAST_FLIGHT_OUT)/6_final_slow.spef SPEF_TYP=$(FAST_FLIGHT_OUT)/6_final.spef \
+	SPEF_FAST=$(FAST_FLIGHT_OUT)/6_final_fast.spef
+
+.PHONY: fast-checks flight-fast-checks fast-spare-report flight-fast-spare-report flight-fast-bank-clock
+
+fast-checks: $(FAST_SRC)/done
+	@status=0; for check in $(FAST_CHECKS); do \
+		echo "=== $$check"; $(FAST_MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
+
+flight-fast-checks: $(FAST_SRC)/done
+	@status=0; for check in $(FLIGHT_FAST_CHECKS); do \
+		echo "=== $$check"; $(FAST_MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; exit $$status
+
+fast-spare-report:
+	@$(MAKE) --no-print-directory spare-report SPARE_DB=$(FAST_OUT)/6_final.odb SPARE_LOGS=$(FAST_LOGS)
+
+flight-fast-spare-report:
+	@$(MAKE) --no-print-directory spare-report SPARE_DB=$(FAST_FLIGHT_OUT)/6_final.odb SPARE_LOGS=$(FAST_FLIGHT_OUT)/logs
+
+flight-fast-bank-clock:
+	@$(MAKE) --no-print-directory fast-bank-clock BANK_CLOCK_DB=$(FAST_FLIGHT_OUT)/6_final.odb BANK_CLOCK_SPEF='$(FAST_FLIGHT_SPEF)' \
+		FAST_LOGS=$(FAST_FLIGHT_OUT)/logs FAST_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC)
+
+# Both levels of the grade from one make, once its base is finished: the flight ECO and the base's sign-off and
+# checks side by side, then the flight's sign-off and checks. The counts never add up to more than 15 cores:
+#   fast                 synthesis to the grade's final database (8, alone)
+#   flight-fast-db       the flight ECO on it (6)
+#   branch-fast          sign-off and own checks of gunnison_fast (5)
+#   branch-flight-fast   sign-off and own checks of gunnison_flight_fast (6, once the flight ECO has ended)
+# Every step runs, whatever another gave, and records its name, start, end and status in
+# build/signoff_fast_times.txt, and the target fails if any step failed. SIGNOFF_ARGS can add --record or --release.
+FAST_TIMES = build/signoff_fast_times.txt
+
+.PHONY: signoff-fast flight-fast-db branch-fast branch-flight-fast
+
+signoff-fast:
+	@mkdir -p build && : > $(FAST_TIMES)
+	@$(call fast_timed,fast,$(MAKE) --no-print-directory THREADS=8 fast-finish) || { cat $(FAST_TIMES); exit 1; }
+	@$(MAKE) --no-print-directory -k -j 4 branch-fast branch-flight-fast || true
+	@for log in $(FAST_LOGS)/signoff.log $(FAST_FLIGHT_OUT)/logs/signoff.log; do echo "=== $$log"; tail -n 30 $$log; done
+	@cat $(FAST_TIMES)
+	@awk '$$4 != 0 { print "FAIL step " $$1; failed = 1 } END { exit failed }' $(FAST_TIMES)
+
+define fast_timed
+	start=$$(date +%s); $(2) && code=0 || code=$$?; echo "$(1) $$start $$(date +%s) $$code" >> $(FAST_TIMES); test $$code = 0
+endef
+
+flight-fast-db:
+	@$(call fast_timed,flight-fast,$(MAKE) --no-print-directory THREADS=6 flight-fast)
+
+branch-fast:
+	@mkdir -p $(FAST_LOGS); echo "=== signoff gunnison_fast, into $(FAST_LOGS)/signoff.log"; \
+	$(call fast_timed,signoff-fast,signoff run signoff/gunnison_fast.toml -j 5 $(SIGNOFF_ARGS) > $(FAST_LOGS)/signoff.log 2>&1) || true; \
+	$(call fast_timed,fast-checks,$(MAKE) --no-print-directory THREADS=5 fast-checks) || true
+
+branch-flight-fast: flight-fast-db
+	@mkdir -p $(FAST_FLIGHT_OUT)/logs; echo "=== signoff gunnison_flight_fast, into $(FAST_FLIGHT_OUT)/logs/signoff.log"; \
+	$(call fast_timed,signoff-flight-fast,signoff run signoff/gunnison_flight_fast.toml -j 6 $(SIGNOFF_ARGS) > $(FAST_FLIGHT_OUT)/logs/signoff.log 2>&1) || true; \
+	$(call fast_timed,flight-fast-checks,$(MAKE) --no-print-directory THREADS=6 flight-fast-checks) || true

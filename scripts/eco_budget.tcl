@@ -28,7 +28,7 @@ set tree_built [setting CLOCK_TREE_BUILT 1]
 read_db $db
 read_corners
 set ::clock_tree_built [expr {$tree_built != 0}]
-read_sdc constraints/gunnison_func.sdc
+read_sdc [optional_env SDC constraints/gunnison_func.sdc]
 
 set figures {}
 proc figure {name value} {

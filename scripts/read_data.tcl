@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 
 read_db [require_env DB]
 read_corners
-read_sdc constraints/gunnison_func.sdc
+read_sdc [optional_env SDC constraints/gunnison_func.sdc]
 if {[info exists ::env(SPEF_SLOW)]} {
     read_spef -corner slow $::env(SPEF_SLOW)
 } else {

@@ -8,6 +8,9 @@ set report [require_env REPORT]
 read_db [require_env DB]
 read_corner_views slow
 source $kit_platform/setRC.tcl
+if {[[ord::get_db_block] findInst clk_root] ne "NULL"} {
+    set ::clock_tree_built 1
+}
 read_sdc [optional_env SDC constraints/gunnison_fast_func.sdc]
 set parasitics "placement estimate"
 if {[info exists ::env(SPEF_SLOW)]} {
