@@ -14,6 +14,8 @@ SYNTH_TCL ?= flow/synth.tcl
 FUNC_SDC ?= constraints/gunnison_func.sdc
 CTS_IN ?= $(OUT)/4_place.odb
 GRT_IN ?= $(OUT)/5_cts.odb
+ECO_TCL ?= flow/eco.tcl
+ECO_INPUTS ?= flow/eco.tcl
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LOGS = $(OUT)/logs
@@ -124,18 +126,18 @@ $(OUT)/5_route.odb: $(OUT)/5_route.stamp
 
 # post-route repair, routed incrementally
 $(OUT)/5_2_eco.stamp: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl flow/eco.tcl $(FUNC_SDC),)
+	$(call stamp,$(OUT)/5_route.odb flow/kit.tcl $(ECO_INPUTS) $(FUNC_SDC),)
 
 $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco.stamp
-	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_2_eco.log)
+	$(call run,env IN=$(OUT)/5_route.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) $(ECO_TCL),$(LOGS)/5_2_eco.log)
 
 # A second round repairs what the first one's routing broke. On one trial the first round's routing left an
 # SRAM read-data net at 67 fF that had passed before it.
 $(OUT)/5_3_eco.stamp: $(OUT)/5_2_eco.odb FORCE
-	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl $(FUNC_SDC),)
+	$(call stamp,$(OUT)/5_2_eco.odb flow/kit.tcl $(ECO_INPUTS) $(FUNC_SDC),)
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.stamp
-	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl,$(LOGS)/5_3_eco.log)
+	$(call run,env IN=$(OUT)/5_2_eco.odb OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) THREADS=$(THREADS) $(OPENROAD) $(ECO_TCL),$(LOGS)/5_3_eco.log)
 
 # The router must read every stored wire of the ECO's input as drawn, and must not once extraction has reordered them.
 WIRE_DB ?= $(OUT)/5_route.odb

@@ -5,7 +5,7 @@ flight: $(FLIGHT_OUT)/6_final.odb
 
 $(FLIGHT_OUT)/5_2_eco.stamp: $(OUT)/6_final.odb FORCE
 	@mkdir -p $(FLIGHT_OUT)/logs $(FLIGHT_OUT)/reports
-	$(call stamp,$(OUT)/6_final.odb flow/kit.tcl flow/eco.tcl $(FLIGHT_TCL) $(FLIGHT_SDC),)
+	$(call stamp,$(OUT)/6_final.odb flow/kit.tcl flow/eco.tcl $(FLIGHT_TCL) $(FLIGHT_INPUTS) $(FLIGHT_SDC),)
 
 $(FLIGHT_OUT)/5_2_eco.odb: $(FLIGHT_OUT)/5_2_eco.stamp
 	cp $(OUT)/6_final.odb $(FLIGHT_OUT)/base.odb
@@ -14,7 +14,7 @@ $(FLIGHT_OUT)/5_2_eco.odb: $(FLIGHT_OUT)/5_2_eco.stamp
 
 # second round, as in the base
 $(FLIGHT_OUT)/5_3_eco.stamp: $(FLIGHT_OUT)/5_2_eco.odb FORCE
-	$(call stamp,$(FLIGHT_OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl $(FLIGHT_TCL) $(FLIGHT_SDC),)
+	$(call stamp,$(FLIGHT_OUT)/5_2_eco.odb flow/kit.tcl flow/eco.tcl $(FLIGHT_TCL) $(FLIGHT_INPUTS) $(FLIGHT_SDC),)
 
 $(FLIGHT_OUT)/5_3_eco.odb: $(FLIGHT_OUT)/5_3_eco.stamp
 	$(call run,env IN=$(FLIGHT_OUT)/5_2_eco.odb OUT=$@ REPORTS=$(FLIGHT_OUT)/reports THREADS=$(THREADS) \

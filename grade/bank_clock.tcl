@@ -83,27 +83,60 @@ proc format_leads {bank leads} {
     return [join [lmap corner {slow fast} {format "%s %+.3f" $corner [dict get $leads $bank $corner]}] ", "]
 }
 
+# Puts a buffer of the trim size between net upper and the clock input of the cell that clocks a bank.
+set trims 0
+proc add_trim {input upper} {
+    global block trims
+    set cell [$input getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bank_trim_$trims]
+    lassign [$cell getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block bank_trim_${trims}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    incr trims
+    return $buffer
+}
+
+proc remove_trims {input upper buffers} {
+    $input disconnect
+    $input connect $upper
+    foreach buffer $buffers {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 # The cell that clocks a bank takes its clock from one level further up the tree, a round at a time, until the
 # bank leads its earliest read-data register by the target at both corners, as long as the net above has room
-# within the fanout limit of 8. A climb that leads by more than the limit at the slow corner is undone, since it
-# spends the skew that the tree has over every sink.
+# within the fanout limit of 8. A climb that leads by more than the limit at the slow corner spends the skew
+# that the tree has over every sink, so buffers of sg13g2_buf_4 then trim it back, one at a time, and the climb
+# is undone if the trimmed lead falls short at either corner.
 set bank_insts [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         dict set bank_insts [string map {\\ {}} [$inst getName]] $inst
     }
 }
+set trim_limit [optional_env BANK_CLOCK_TRIMS 3]
 set climbs [dict create]
+set trimmed [dict create]
 set held {}
 set leads [measure 0]
+proc short {bank_leads} {
+    global lead_target
+    return [expr {[dict get $bank_leads slow] < [dict get $lead_target slow] || \
+        [dict get $bank_leads fast] < [dict get $lead_target fast]}]
+}
 for {set round 1} {$round <= $climb_limit} {incr round} {
     set moved {}
     dict for {bank bank_leads} $leads {
-        if {$bank in $held} {
-            continue
-        }
-        if {[dict get $bank_leads slow] >= [dict get $lead_target slow] && \
-                [dict get $bank_leads fast] >= [dict get $lead_target fast]} {
+        if {$bank in $held || ![short $bank_leads]} {
             continue
         }
         set leaf [[[dict get $bank_insts $bank] findITerm A_CLK] getNet]
@@ -129,25 +162,57 @@ for {set round 1} {$round <= $climb_limit} {incr round} {
         break
     }
     set leads [measure $round]
+    set trimming [dict create]
     foreach {bank move} $moved {
         lassign $move input below upper
         if {[dict get $leads $bank slow] > $lead_limit} {
-            puts "$bank: a climb to [$upper getName] leads by [format_leads $bank $leads], undone"
-            $input disconnect
-            $input connect $below
-            lappend held $bank
+            dict set trimming $bank [list $input $below $upper {}]
         } else {
             dict incr climbs $bank
             puts "$bank: round $round, clock from [$upper getName], [format_leads $bank $leads]"
         }
+    }
+    for {set trim 1} {$trim <= $trim_limit && [dict size $trimming]} {incr trim} {
+        dict for {bank entry} $trimming {
+            lassign $entry input below upper buffers
+            set feed [expr {[llength $buffers] ? [[[lindex $buffers end] findITerm X] getNet] : $upper}]
+            lappend buffers [add_trim $input $feed]
+            dict set trimming $bank [list $input $below $upper $buffers]
+        }
+        set leads [measure $round.$trim]
+        dict for {bank entry} $trimming {
+            lassign $entry input below upper buffers
+            if {[dict get $leads $bank slow] <= $lead_limit} {
+                if {[short [dict get $leads $bank]]} {
+                    puts "$bank: a climb to [$upper getName] trimmed by [llength $buffers] leads by [format_leads $bank $leads], undone"
+                    remove_trims $input $below $buffers
+                    lappend held $bank
+                } else {
+                    dict incr climbs $bank
+                    dict set trimmed $bank [llength $buffers]
+                    puts "$bank: round $round, clock from [$upper getName] through [llength $buffers] trim buffers, [format_leads $bank $leads]"
+                }
+                dict unset trimming $bank
+            }
+        }
+    }
+    dict for {bank entry} $trimming {
+        lassign $entry input below upper buffers
+        puts "$bank: a climb to [$upper getName] still leads by [format_leads $bank $leads] after [llength $buffers] trims, undone"
+        remove_trims $input $below $buffers
+        lappend held $bank
+    }
+    if {[dict size $trimming]} {
+        set leads [measure $round.undone]
     }
 }
 set leads [measure final]
 
 set lines {}
 dict for {bank bank_leads} $leads {
-    lappend lines [format "%s lead %s climbs %d" $bank [format_leads $bank $leads] \
-        [expr {[dict exists $climbs $bank] ? [dict get $climbs $bank] : 0}]]
+    lappend lines [format "%s lead %s climbs %d trims %d" $bank [format_leads $bank $leads] \
+        [expr {[dict exists $climbs $bank] ? [dict get $climbs $bank] : 0}] \
+        [expr {[dict exists $trimmed $bank] ? [dict get $trimmed $bank] : 0}]]
 }
 
 set channel [open $reports/5_0_bank_clock.txt w]

@@ -2,9 +2,9 @@
 set ::env(SDC) constraints/gunnison_flight_fast_func.sdc
 set ::env(JUDGE_SDC) "constraints/gunnison_flight_fast_func.sdc constraints/gunnison_flight_fast_shift.sdc"
 
-# budgets and reach of the released flight ECO (eco/flight.tcl)
+# budgets and reach of the released flight ECO (eco/flight.tcl), and setup repaired by sizing alone
 set ::env(MOVE_LIMIT) 0.03
 set ::env(SLEW_MARGIN) 10
 set ::env(MAX_DISPLACEMENT) 100
 
-source [file join [file dirname [info script]] .. flow eco.tcl]
+source [file join [file dirname [info script]] eco_fast.tcl]

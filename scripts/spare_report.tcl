@@ -464,26 +464,26 @@ if {[dict size $complete] == 0} {
         reach_verdict [expr {$distance <= $limit}] $message
     }
 
-    # Each unit's median register is taken coordinate by coordinate over the unit's flip-flops and latches.
+    # Each unit's median cell is taken coordinate by coordinate over every cell named for the unit, as the array
+    # script places the unit's own cluster.
     foreach unit $units {
         set xs {}
         set ys {}
         foreach inst $standard_cells {
-            if {[string first $unit. [plain [$inst getName]]] == 0 &&
-                    [regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} {
+            if {[string first $unit. [plain [$inst getName]]] == 0} {
                 lassign [center $inst] x y
                 lappend xs $x
                 lappend ys $y
             }
         }
         if {[llength $xs] == 0} {
-            fail "unit $unit has no register"
+            fail "unit $unit has no cell"
             continue
         }
         set middle [expr {[llength $xs] / 2}]
         set point [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
         lassign [nearest $point] cluster distance
-        set message [format "unit %s: median of %d registers at %s, %.1f um from cluster %s (limit %.1f um)" \
+        set message [format "unit %s: median of %d cells at %s, %.1f um from cluster %s (limit %.1f um)" \
             $unit [llength $xs] [place $point] [microns $distance] $cluster [microns $unit_reach]]
         reach_verdict [expr {$distance <= $unit_reach}] $message
     }
