@@ -15,6 +15,7 @@ FUNC_SDC ?= constraints/gunnison_func.sdc
 CTS_IN ?= $(OUT)/4_place.odb
 GRT_IN ?= $(OUT)/5_cts.odb
 ECO_TCL ?= flow/eco.tcl
+GRT_TCL ?= flow/global_route.tcl
 ECO_INPUTS ?= flow/eco.tcl
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -112,10 +113,10 @@ $(OUT)/5_cts.odb: $(OUT)/5_cts.stamp
 
 # global route, repair, antennas and fill
 $(OUT)/5_1_grt.stamp: $(GRT_IN) FORCE
-	$(call stamp,$(GRT_IN) flow/kit.tcl flow/global_route.tcl $(FUNC_SDC),)
+	$(call stamp,$(GRT_IN) flow/kit.tcl flow/global_route.tcl $(GRT_INPUTS) $(FUNC_SDC),)
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.stamp
-	$(call run,env IN=$(GRT_IN) OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) flow/global_route.tcl,$(LOGS)/5_1_grt.log)
+	$(call run,env IN=$(GRT_IN) OUT=$@ SDC=$(FUNC_SDC) REPORTS=$(REPORTS) $(OPENROAD) $(GRT_TCL),$(LOGS)/5_1_grt.log)
 
 # detailed route
 $(OUT)/5_route.stamp: $(OUT)/5_1_grt.odb FORCE

@@ -23,9 +23,10 @@ BANK_CLOCK_VALUES = $(BANK_CLOCK_LEAD) $(BANK_CLOCK_CLIMBS)
 PLACE_SETUP_MARGIN = 0.1
 
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_MAKE_FLAGS) OUT=$(FAST_OUT) FLIGHT_OUT=$(FAST_FLIGHT_OUT) DESIGN_JSON=$(FAST_JSON) \
-	SYNTH_TCL=grade/synth.tcl FUNC_SDC=$(FAST_FUNC_SDC) SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
-	ECO_TCL=grade/eco_fast.tcl ECO_INPUTS='flow/eco.tcl grade/eco_fast.tcl' CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_repair.odb \
-	FLIGHT_TCL=grade/flight_fast.tcl FLIGHT_INPUTS=grade/eco_fast.tcl FLIGHT_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC) \
+	SYNTH_TCL=grade/synth.tcl FUNC_SDC=$(FAST_FUNC_SDC) SDC=$(FAST_FUNC_SDC) FLOORPLAN_DB=$(FAST_OUT)/4_2_spares.odb SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
+	ECO_TCL=grade/eco_fast.tcl ECO_INPUTS='flow/eco.tcl grade/eco_fast.tcl grade/sizing.tcl' \
+	GRT_TCL=grade/global_route_fast.tcl GRT_INPUTS='grade/global_route_fast.tcl grade/sizing.tcl' CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_repair.odb \
+	FLIGHT_TCL=grade/flight_fast.tcl FLIGHT_INPUTS='grade/eco_fast.tcl grade/sizing.tcl' FLIGHT_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC) \
 	FLIGHT_SDC='$(FAST_FLIGHT_FUNC_SDC) $(FAST_FLIGHT_SHIFT_SDC) $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)'
 
 # The grade's folders are built with the grade's settings alone.

@@ -1,0 +1,190 @@
+Speed grade at 7.50 ns
+======================
+
+The speed grade ``gunnison_fast`` is ECO 2's function at 7.50 ns on release
+1.6's outline (specification, section Speed grade). It is built from RTL by
+the released stage scripts with the grade's constraints and four stages of
+its own (floorplan reference, section Speed grade), into ``build/fast``.
+The runs below were made at pinned thread counts on this machine. Setup is
+at the slow corner and hold at the fast corner. Flow figures come from the
+flow's own timer, which reads setup about 0.22 ns more pessimistically than
+sign-off (record "Timer correlation"). Unit figures come from
+``scripts/unit_paths.tcl`` on the kit's Liberty, one corner a session.
+
+Synthesis
+---------
+
+The grade's synthesis maps against 7.50 ns (``ABC_CLOCK_PS`` = 7500).
+Cells are logic cells without buffers and ties, as
+``reports/synth_units.txt`` counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - logic cells
+     - registers
+     - cell area (um2)
+   * - ECO 2's RTL, released synthesis script
+     - 40,320
+     - 5,137
+     - 611,063
+   * - ECO 2's RTL, multipliers as Booth arrays (``grade/synth.tcl``)
+     - 38,694
+     - 5,137
+     - 595,969
+   * - the grade's RTL (``grade/fast_rtl.patch``), Booth arrays
+     - 40,284
+     - 5,183
+     - 611,162
+
+Every netlist is within the limit of 62,000 synthesized cells. By unit, the
+grade's netlist has 3,404 to 3,457 cells in each lane (322 registers), 12,897
+in the factor engine (1,215 registers), 3,174 in the training accumulator,
+1,517 in the pixel input, 1,127 in the register file, 462 in the label
+output, 391 in the row control, 153 in the register port and 16 at the top.
+
+Trial at placement
+------------------
+
+The trial placed each netlist on the released outline with scan flops,
+clock gates, 5% OCV and the 0.26 ns setup uncertainty, and the spare array
+placed with the design. The judge is placed timing at the slow corner
+within 5% of the period, -0.375 ns, with every bank clock the plan's least
+lead of 0.05 ns ahead of its read-data registers (floorplan reference,
+section Bank clocks).
+
+.. list-table:: setup at the slow corner, flow figures (ns)
+   :header-rows: 1
+
+   * - netlist
+     - placed WNS, TNS
+     - after the repair on the placement
+   * - released synthesis
+     - -1.232, -70.8
+     - -0.886, -4.97 with buffering; -0.372, -4.69 by sizing alone
+   * - Booth arrays
+     - -0.734, -10.6
+     - -0.104, -0.50 by sizing alone
+   * - the grade's RTL, Booth arrays
+     - -0.472, -19.3
+     - -0.107, -0.14 by sizing alone
+
+The released synthesis maps a lane's 16 x 13 multiply as an array of 13
+partial products, and its path from ``read_data`` to ``product`` had 28
+stages and -1.227 ns. Booth arrays halve the partial products and took the
+worst path to -0.734 ns before any repair. The repair with buffering
+strung 34 single-fanout rebuffer cells in a row on lane 5's multiplier path,
+each about 0.12 ns, and ended worse than sizing alone, so the grade's repair
+on the placement resizes and swaps pins but adds no buffer.
+
+With the grade's RTL, ``make fast-paths`` gave every unit and bank within
+the limit, worst -0.101 ns (``PASS paths``):
+
+.. list-table:: worst path by unit, placed grade (``build/trial-rtl``)
+   :header-rows: 1
+
+   * - unit
+     - slack (ns)
+     - stages
+     - cause
+   * - lane 5 (lanes 0 to 4: +0.032 to +0.099)
+     - -0.101
+     - 26
+     - the Booth multiply from ``word_out_data`` to ``product``, sized
+   * - factor engine
+     - -0.024
+     - 23
+     - the divider's step from ``dividend`` to ``result``
+   * - training accumulator
+     - +0.215
+     - 0
+     - bank 0's clock to read data into ``rdata_q``, the SRAM's own delay
+   * - label output
+     - +0.479
+     - 6
+     - ``lbl_ready`` at its 4.35 ns budget into the skid buffer
+   * - row control
+     - +1.086
+     - 14
+     - ``band_word`` into ``word_data``
+   * - pixel input
+     - +1.526
+     - 12
+     - ``band_word`` into ``train_band``
+   * - register file
+     - +2.485
+     - 12
+     - window read data into ``rdata_core``
+
+The factor banks' read data kept +0.357 to +0.364 ns and the training banks'
++0.215 to +0.227 ns with the plan's lead.
+
+.. image:: gunnison_fast_placed.png
+
+The picture is the placed grade of the first trial (Booth arrays, released
+RTL) after the spare array, drawn by ``make fast-map``: standard cells grey,
+macros blue, spares red and the channel in front of bank 0, which takes no
+spare, framed in orange. The array has 77 clusters of 20 cells, 1,540 cells
+and 17,603 um2 (2.38% of the cell area), the largest distance from a
+standard cell to a complete cluster 137.2 um (limit 150 um), 287.2 um in the
+channel (held to 300 um), and the register file, the label output and the
+row control 6.9, 0.7 and 2.4 um from a cluster.
+
+.. image:: gunnison_fast_congestion.png
+
+The congestion map is a trial global route of the same placement with the
+flow's layers and adjustments (``make fast-congestion``): every GCell
+outside the macros at 80 to 90% of its capacity yellow, to 100% orange and
+over it red. No GCell is over capacity, and 1,012 of 35,627 are at 80% or
+more. They gather at the north-west corner of the upper training row and
+in the training channel, where the training banks' pins, the read-data
+registers and the trunk meet.
+
+First tree and route
+--------------------
+
+The first trial went on through the tree and routing (``build/fast``,
+8 threads). The tree stage's own setup repair adds buffers, and it strung
+262 rebuffer cells in 12 rows, the longest 40, on the multiplier and
+factor-engine paths, so setup read -1.125 ns after the stage against
+-0.104 ns before it. The stage after the bank clocks took the rows out and
+repaired by sizing: -0.156 ns, hold +0.051 ns. Global routing had no
+overflow, and its repair left -0.510 ns on the flow's timer, -0.204 ns on
+the kit's Liberty with the routes' parasitics. Detailed routing ended with
+0 violations and -0.107 ns on the extraction.
+
+.. list-table:: worst paths at global route, first trial (kit Liberty, ns)
+   :header-rows: 1
+
+   * - unit
+     - slack
+     - path
+   * - factor engine
+     - -0.204
+     - ``state`` through the shared subtractor to ``log_fraction``
+   * - lane 4 (lanes 1 to 3: -0.113 to -0.035)
+     - -0.146
+     - ``residual`` through the negation and the squarer to ``square``
+   * - lane 5, lane 0
+     - +0.031, +0.127
+     -
+   * - training accumulator
+     - +0.091
+     - bank 1's read data
+
+The two paths led to the grade's first two RTL changes (specification,
+section Design freeze). With them the factor engine's ``LOG_END`` path from
+``log_x`` read -0.530 ns after the repair on the placement, because it had
+shared the subtractor too, and led to the third.
+
+The released global-route stage and post-route rounds repair setup with
+buffering too. On the first trial the global-route stage added 519
+rebuffer cells, and on its routed base the rounds took setup from
+-0.087 ns to -0.608 ns in the first round and to -2.093 ns in the second,
+with a row of rebuffer cells 50 stages deep on a factor-engine path. The
+grade therefore runs these released scripts through wrappers
+(``grade/global_route_fast.tcl``, ``grade/eco_fast.tcl``, and
+``grade/flight_fast.tcl`` for the flight) that source ``grade/sizing.tcl``,
+so every setup repair after the tree resizes and swaps pins but adds no
+buffer. Hold and electrical repair still buffer.
