@@ -188,3 +188,49 @@ grade therefore runs these released scripts through wrappers
 ``grade/flight_fast.tcl`` for the flight) that source ``grade/sizing.tcl``,
 so every setup repair after the tree resizes and swaps pins but adds no
 buffer. Hold and electrical repair still buffer.
+
+Flight trial on the first routed base
+-------------------------------------
+
+The flight ECO can change neither the tree nor the logic, and in releases
+1.1, 1.2 and 1.6 it cost the base 0.09 to 0.24 ns of setup. Its trial ran
+the grade's flight (``make flight-fast``, 6 threads) on the first trial's
+final database after its rounds by sizing alone (``build/fast``, released
+RTL with Booth arrays), which is the grade's first routed base.
+
+.. list-table:: first routed base and its flight
+   :header-rows: 1
+
+   * - figure
+     - base
+     - flight
+   * - setup, flow's judge on the extraction
+     - -0.093 ns, 6 endpoints
+     - -0.093 ns, 6 endpoints
+   * - setup, kit Liberty (``scripts/unit_paths.tcl``)
+     - -0.314 ns (``log_x`` to ``log_fraction``), lanes from -0.009 ns
+     - the same paths, the same figures
+   * - hold at the fast corner with 60 ps of uncertainty
+     - +0.047 ns
+     - +0.060 ns
+   * - pins over 1.0 ns and over 0.9 ns (``scripts/slew_pins.tcl``)
+     - 2 and 10; the worst 1.017 ns at ``_68092_/A3`` and 1.014 ns at
+       ``u_train_accum.bank[3].rdata_q[17]_reg/SCD``
+     - 0 and 0
+   * - flight changes
+     -
+     - 24 cells added and 8 resized in two rounds, 6 of 52,530 placed cells
+       moved (budget 1,576), 26 added cells of 410.1 um2 (0.05% of the cell
+       area), largest move 91.0 um
+
+The flight cost no setup on this base, and its hold and transition repair
+touched no path within 0.1 ns of the worst. The base's setup margin is
+therefore set at +0.05 ns at sign-off, which covers run-to-run differences
+of the flight's placement, rather than the 0.09 to 0.24 ns of the released
+flights, whose hold buffers landed on near-critical paths at 8.70 ns.
+
+The pins over 1.0 ns on the base are scan-in pins of bank 3's and bank 0's
+read-data registers and a gate beside them, not bank 0's read-data nets,
+and none is left after the flight's first round. The grade's floorplan does
+not shorten bank 0's read-data nets, so the channel in front of bank 0
+keeps release 1.6's relief (floorplan reference, section Speed grade).
