@@ -511,7 +511,7 @@ that it belongs to, in the register table and the table of requests that
 meet.
 
 
-The speed grade changes the RTL in three places, as a patch applied after
+The speed grade changes the RTL in four places, as a patch applied after
 ECO 2's (``grade/fast_rtl.patch``), so release 1.6's levels build as
 before. None changes a cycle. The row schedule keeps one
 multiply-accumulate a cycle with the 40-bit sum fed back in the same cycle,
@@ -534,6 +534,13 @@ sizing and repair had done what they could (run record *Speed grade at
   as carry in, which is the same value modulo 2\ :sup:`40` for every *x* of
   31 bits. Once the first change had separated it, this path from
   ``log_x`` read -0.530 ns after the repair on the placement.
+- Each 18-bit segment of the factor engine's accumulator was formed as a
+  sum of three operands, the segment's save and carry vectors and a one-bit
+  carry in, which the synthesis maps as a ripple adder. It is now one
+  addition of two operands with the carry in set in a new low bit of both,
+  which maps to a parallel-prefix adder and gives the same sum. The path
+  from ``m2_negate`` to ``acc`` read -0.111 ns after routing the grade with
+  the other changes, and the post-route rounds left it at -0.080 ns.
 - A lane's squarer takes a negative residual *r* as (~\ *r*)² + 2 ~\ *r* + 1,
   so the negation becomes one more row of the sum instead of a 16-bit carry
   chain ahead of it. The path from ``residual`` to ``square`` read
