@@ -772,16 +772,26 @@ one training bank 0.13 ns after them at the fast corner.
 
 Each bank's clock must therefore arrive no later than the earliest of its
 read-data registers at every corner. The plan gives every bank a lead of
-at least 0.05 ns at the slow corner and 0.02 ns at the fast corner, and at
-most 0.30 ns at the slow corner, which keeps the bank inside the spread of
-the tree's register arrivals. The bank clock stage reaches it after the
-tree is built. The cell that drives a bank's clock pin takes its clock from
-one level further up the tree, a round at a time, until both leads are met,
-and only while the net above has fewer than 8 loads. Each corner's leads
-come from the bank clock report in a session of its own, since two corners
-in one session mix their arrivals. A climb past 0.30 ns is undone. The
-placement's repair works against the plan's least lead, and the trial's
-placed timing is judged with it (``make fast-paths``).
+at least 0.05 ns at the slow corner and 0.02 ns at the fast corner. A lead
+also spends the tree's skew, which ``make clock-report`` holds to 0.6 ns
+over every sink, banks included, so a bank may lead by at most 0.30 ns and
+come at most 0.40 ns ahead of the tree's latest sink on the placement
+estimates. The routed tree of the first closing trial put a bank 0.16 ns
+further ahead of the latest sink than its estimates had (0.672 against
+0.515 ns), which sets that 0.40 ns.
+
+The bank clock stage reaches the plan after the tree is built. The cell
+that drives a bank's clock pin takes its clock from one level further up
+the tree, a round at a time, until both leads are met, and only while the
+net above has fewer than 8 loads. A climb never passes a clock gate, since
+the bank would then be clocked ungated. Where a gate copy clocks the bank
+alone, the copy climbs instead. A climb that makes the bank too early is
+trimmed back by ``sg13g2_buf_4`` buffers ahead of the climbing cell, one at
+a time, and undone if the trimmed lead falls short. Each corner's leads come
+from the bank clock report in a session of its own, since two corners in one
+session mix their arrivals. The placement's repair works against the plan's
+least lead, and the trial's placed timing is judged with it
+(``make fast-paths``).
 
 ``make fast-bank-clock`` reports every bank against its read-data registers
 at each corner and fails on a bank clocked after them, from the first tree

@@ -5,6 +5,7 @@ set reports [require_env REPORTS]
 file mkdir $reports
 set lead_target [dict create slow [optional_env BANK_CLOCK_LEAD 0.05] fast [optional_env BANK_CLOCK_LEAD_FAST 0.02]]
 set lead_limit [optional_env BANK_CLOCK_LEAD_MAX 0.30]
+set skew_budget [optional_env BANK_CLOCK_SKEW 0.55]
 set climb_limit [optional_env BANK_CLOCK_CLIMBS 4]
 set out [require_env OUT]
 
@@ -65,11 +66,20 @@ proc measure {round} {
         catch {exec env CORNER=$corner DB=$checkpoint SDC=$sdc openroad -exit -no_init -threads [ord::thread_count] \
             scripts/bank_clock_report.tcl 2>@1} report
         set found 0
+        set latest ""
         foreach line [split $report \n] {
+            regexp {^  latest clock sink ([0-9.]+) } $line -> latest
             if {[regexp {^  (\S+)\s+clock ([0-9.]+) .* lead ([-+][0-9.]+)$} $line -> bank clock lead]} {
                 dict set leads $bank $corner $lead
+                dict set leads $bank ${corner}_clock $clock
                 incr found
             }
+        }
+        if {$latest eq ""} {
+            error "bank clock report at the $corner corner gave no latest sink:\n$report"
+        }
+        dict for {bank values} $leads {
+            dict set leads $bank ${corner}_spread [expr {$latest - [dict get $values ${corner}_clock]}]
         }
         if {$found == 0} {
             error "bank clock report at the $corner corner gave no bank:\n$report"
@@ -80,7 +90,8 @@ proc measure {round} {
 }
 
 proc format_leads {bank leads} {
-    return [join [lmap corner {slow fast} {format "%s %+.3f" $corner [dict get $leads $bank $corner]}] ", "]
+    return [join [lmap corner {slow fast} {format "%s %+.3f (%.3f before the latest sink)" $corner \
+        [dict get $leads $bank $corner] [dict get $leads $bank ${corner}_spread]}] ", "]
 }
 
 # Puts a buffer of the trim size between net upper and the clock input of the cell that clocks a bank.
@@ -114,9 +125,9 @@ proc remove_trims {input upper buffers} {
 
 # The cell that clocks a bank takes its clock from one level further up the tree, a round at a time, until the
 # bank leads its earliest read-data register by the target at both corners, as long as the net above has room
-# within the fanout limit of 8. A climb that leads by more than the limit at the slow corner spends the skew
-# that the tree has over every sink, so buffers of sg13g2_buf_4 then trim it back, one at a time, and the climb
-# is undone if the trimmed lead falls short at either corner.
+# within the fanout limit of 8. A climb that makes the bank too early spends the skew that the tree has over
+# every sink, so buffers of sg13g2_buf_4 then trim it back, one at a time, and the climb is undone if the trimmed
+# lead falls short at either corner.
 set bank_insts [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -128,6 +139,13 @@ set climbs [dict create]
 set trimmed [dict create]
 set held {}
 set leads [measure 0]
+# A bank clock is too early when it leads by more than the limit at the slow corner, or comes more than the skew
+# budget ahead of the tree's latest sink at either corner.
+proc too_early {bank_leads} {
+    global lead_limit skew_budget
+    return [expr {[dict get $bank_leads slow] > $lead_limit || [dict get $bank_leads slow_spread] > $skew_budget || \
+        [dict get $bank_leads fast_spread] > $skew_budget}]
+}
 proc short {bank_leads} {
     global lead_target
     return [expr {[dict get $bank_leads slow] < [dict get $lead_target slow] || \
@@ -143,8 +161,20 @@ for {set round 1} {$round <= $climb_limit} {incr round} {
         set input [clock_input [[net_driver $leaf] getInst]]
         set below [$input getNet]
         set upper_driver [net_driver $below]
-        if {$upper_driver eq "" || [clock_input [$upper_driver getInst]] eq ""} {
-            puts "$bank: at the top of its tree"
+
+        # A climb never passes a clock gate, which would clock the bank ungated. The gate copy of a bank behind
+        # one moves up the tree instead, as long as it clocks that bank alone.
+        while {$upper_driver ne "" && [string match *gcp* [[[$upper_driver getInst] getMaster] getName]]} {
+            if {[load_count $below] != 1} {
+                break
+            }
+            set input [clock_input [$upper_driver getInst]]
+            set below [$input getNet]
+            set upper_driver [net_driver $below]
+        }
+        if {$upper_driver eq "" || [clock_input [$upper_driver getInst]] eq "" || \
+                [string match *gcp* [[[$upper_driver getInst] getMaster] getName]]} {
+            puts "$bank: at the top of its tree or behind a shared clock gate"
             lappend held $bank
             continue
         }
@@ -165,7 +195,7 @@ for {set round 1} {$round <= $climb_limit} {incr round} {
     set trimming [dict create]
     foreach {bank move} $moved {
         lassign $move input below upper
-        if {[dict get $leads $bank slow] > $lead_limit} {
+        if {[too_early [dict get $leads $bank]]} {
             dict set trimming $bank [list $input $below $upper {}]
         } else {
             dict incr climbs $bank
@@ -182,7 +212,7 @@ for {set round 1} {$round <= $climb_limit} {incr round} {
         set leads [measure $round.$trim]
         dict for {bank entry} $trimming {
             lassign $entry input below upper buffers
-            if {[dict get $leads $bank slow] <= $lead_limit} {
+            if {![too_early [dict get $leads $bank]]} {
                 if {[short [dict get $leads $bank]]} {
                     puts "$bank: a climb to [$upper getName] trimmed by [llength $buffers] leads by [format_leads $bank $leads], undone"
                     remove_trims $input $below $buffers

@@ -12,12 +12,17 @@ FAST_FLIGHT_SHIFT_SDC = constraints/gunnison_flight_fast_shift.sdc
 FAST_PATCHES = $(ECO2_PATCHES) grade/fast_rtl.patch
 FAST_ABC_CLOCK_PS = 7500
 
-# bank clock stage: the least lead of each bank's clock over its read-data registers at the slow corner, in ns, and
-# the most tree levels that it climbs for it
+# bank clock stage: the least lead of each bank's clock over its read-data registers at the slow corner, in ns, the
+# most tree levels that it climbs for it, and how far ahead of the tree's latest sink it may come
 BANK_CLOCK_LEAD = 0.05
 BANK_CLOCK_CLIMBS = 4
-BANK_CLOCK_SETTINGS = BANK_CLOCK_LEAD=$(BANK_CLOCK_LEAD) BANK_CLOCK_CLIMBS=$(BANK_CLOCK_CLIMBS)
-BANK_CLOCK_VALUES = $(BANK_CLOCK_LEAD) $(BANK_CLOCK_CLIMBS)
+
+# The bank clock stage works on placement estimates, and on the first closing trial the routed tree put a bank
+# 0.16 ns further ahead of the latest sink than the estimates had it (0.515 against 0.672 ns, skew limit 0.6 ns).
+# A bank may therefore come at most 0.40 ns ahead of the latest sink there.
+BANK_CLOCK_SKEW = 0.40
+BANK_CLOCK_SETTINGS = BANK_CLOCK_LEAD=$(BANK_CLOCK_LEAD) BANK_CLOCK_CLIMBS=$(BANK_CLOCK_CLIMBS) BANK_CLOCK_SKEW=$(BANK_CLOCK_SKEW)
+BANK_CLOCK_VALUES = $(BANK_CLOCK_LEAD) $(BANK_CLOCK_CLIMBS) $(BANK_CLOCK_SKEW)
 
 # setup margin of the repair on the placement, in ns
 PLACE_SETUP_MARGIN = 0.1

@@ -33,8 +33,25 @@ proc arrival {pin} {
     return $value
 }
 
-# Every bank clock must arrive no later than the earliest of its read-data registers.
+# The latest sink bounds how early a bank clock may come within the tree's skew limit.
 set block [ord::get_db_block]
+foreach list {registers gated_registers gates sram_pins network_pins} {
+    set $list {}
+}
+walk [[$block findBTerm clk] getNet]
+set latest ""
+foreach pin [concat $registers $gated_registers $sram_pins] {
+    set value [arrival $pin]
+    if {$latest eq "" || $value > [lindex $latest 0]} {
+        set latest [list $value $pin]
+    }
+}
+if {$latest eq ""} {
+    give_up "clk reaches no register"
+}
+puts [format "  latest clock sink %.3f (%s)" {*}$latest]
+
+# Every bank clock must arrive no later than the earliest of its read-data registers.
 set banks 0
 set late {}
 puts "$corner corner, $parasitics"

@@ -294,6 +294,12 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco2-src`, `make eco2-bench`, `make eco2-bench-bad`, `make eco2-model` | the RTL, bench and model with ECO 1's and ECO 2's patches under `build/eco2/src/`, the bench run `read_clear`, its three damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
+| `make signoff-fast` | both levels of the speed grade from scratch: the grade's flow to its final database at 8 threads, then the flight ECO at 6 threads beside the grade's sign-off and own checks at 5, then the flight's sign-off and own checks at 6 (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_fast_times.txt` |
+| `make fast-place`, `make fast-cts`, `make fast-global-route`, `make fast-finish`, `make flight-fast` | the speed grade's stages into `build/fast/` (patched sources, the grade's synthesis, the released floorplan and placement, the repair on the placement, the spare array, the tree, the bank clock stage, the repair after the tree, routing and the rounds, finish) and its flight into `build/flight_fast/` |
+| `make fast-paths`, `make fast-congestion`, `make fast-map` | the grade's trial reports on its placement: the worst path of each unit and bank at the slow corner with the bank clocks' planned lead (with `fast-paths-bad`), the congestion map of a trial global route, and the placed picture |
+| `make fast-checks`, `make flight-fast-checks` | the own checks of both revisions of the grade, as for release 1.6's levels: floorplan and chains, scan shift, four-state on the routed netlist, clock report, clock layers, read data, ECO budget, bank clocks against their read-data registers (`fast-bank-clock`), spare report, the flight checks and the views, each with its `-bad` run |
+| `make released-inputs`, `make released-inputs-bad` | the inputs of every stamped stage of release 1.6's six levels against `tests/cases/released_inputs.txt`, and a damaged copy and a changed setting that must fail |
+| `make grade-files`, `make grade-files-check` | the grade's constraints, sign-off settings, synthesis script and design description written by `scripts/make_grade.py` from the released ones, and the check that the committed copies equal its output |
 | `make accuracy`, `make flag-change` | the bench runs `accuracy` and `flag_change` outside the sign-off, each with a `-bad` run that must fail |
 | `bash .ci/run` | continuous integration |
 
@@ -310,6 +316,7 @@ Each stage is redone only when the content of its inputs changes. Set
 | `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and a hand-written change list of ECO 2 |
 | `constraints/` | SDC by mode, for the base and the flight revision |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
+| `grade/` | the speed grade's make rules, stage scripts and wrappers, its RTL patch, and the design description and synthesis script that `scripts/make_grade.py` writes |
 | `eco/` | the flight revision's ECO settings, ECO 1's and ECO 2's patches, stage scripts and design descriptions, the spare-cell array, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
 | `signoff/` | sign-off configurations of both revisions and of both with ECO 1 and with ECO 2, locked limits, the flight's limits and the pending list |
