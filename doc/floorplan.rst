@@ -243,7 +243,7 @@ target stands every 250 um along a row, and every second row is offset by
 target. Targets on a bank or without room move out in steps of 20 um. Late
 changes are likeliest in the register file at the south-west corner, the
 label output at the east edge and the row control (``score_seq``), so each
-of these units gets a cluster of its own at its median register, and a
+of these units gets a cluster of its own at the median of its cells, and a
 grid target within 62.5 um of such a cluster is left out. A cell
 that is still more than 140 um from a cluster gets one of its own. The
 margin of 10 um under the reach of 150 um is left for the cells that ECO 1's
@@ -297,8 +297,10 @@ against 150 um elsewhere, and is held to 300 um instead.
 
 The figures are those of ``make spare-report`` on ECO 1's final database in
 release 1.6's run (record "Spare cells and ECO 2", section Release 1.6
-run), which measures a unit from the median of its registers. The fourth
-trial gave the same array.
+run), which then measured a unit from the median of its registers. The
+report now measures it from the median of all the unit's cells, as the
+array script places the unit's cluster. The fourth trial gave the same
+array.
 
 Pins
 ----

@@ -27,12 +27,16 @@ BANK_CLOCK_VALUES = $(BANK_CLOCK_LEAD) $(BANK_CLOCK_CLIMBS) $(BANK_CLOCK_SKEW)
 # setup margin of the repair on the placement, in ns
 PLACE_SETUP_MARGIN = 0.1
 
+# The grade keeps release 1.6's die, which CELL_AREA fixed at RTL freeze, so its floorplan check judges the outline
+# against that cell area (53% at the start). The grade's own netlist starts at 54.1% on it.
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_MAKE_FLAGS) OUT=$(FAST_OUT) FLIGHT_OUT=$(FAST_FLIGHT_OUT) DESIGN_JSON=$(FAST_JSON) \
 	SYNTH_TCL=grade/synth.tcl FUNC_SDC=$(FAST_FUNC_SDC) SDC=$(FAST_FUNC_SDC) FLOORPLAN_DB=$(FAST_OUT)/4_2_spares.odb SDC_FILES='$(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' ABC_CLOCK_PS=$(FAST_ABC_CLOCK_PS) \
 	ECO_TCL=grade/eco_fast.tcl ECO_INPUTS='flow/eco.tcl grade/eco_fast.tcl grade/sizing.tcl' \
 	GRT_TCL=grade/global_route_fast.tcl GRT_INPUTS='grade/global_route_fast.tcl grade/sizing.tcl' CTS_IN=$(FAST_OUT)/4_2_spares.odb GRT_IN=$(FAST_OUT)/5_0_repair.odb \
 	FLIGHT_TCL=grade/flight_fast.tcl FLIGHT_INPUTS='grade/eco_fast.tcl grade/sizing.tcl' FLIGHT_FUNC_SDC=$(FAST_FLIGHT_FUNC_SDC) \
-	FLIGHT_SDC='$(FAST_FLIGHT_FUNC_SDC) $(FAST_FLIGHT_SHIFT_SDC) $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)'
+	FLIGHT_SDC='$(FAST_FLIGHT_FUNC_SDC) $(FAST_FLIGHT_SHIFT_SDC) $(FAST_FUNC_SDC) $(FAST_SHIFT_SDC)' \
+	CELL_AREA=$(CELL_AREA)
+
 
 # The grade's folders are built with the grade's settings alone.
 ifneq ($(filter $(FAST_OUT) $(FAST_FLIGHT_OUT),$(OUT) $(FLIGHT_OUT)),)
@@ -151,12 +155,12 @@ BANK_CLOCK_BAD_BANK = u_train_accum.bank\[3\].u_sram.u_macro
 
 .PHONY: fast-bank-clock fast-bank-clock-bad
 
-fast-bank-clock: $(BANK_CLOCK_DB)
+fast-bank-clock:
 	$(call run,env DB=$(BANK_CLOCK_DB) $(BANK_CLOCK_SPEF) SDC=$(FAST_FUNC_SDC) THREADS=$(THREADS) $(OPENROAD) scripts/bank_clock_report.tcl,$(FAST_LOGS)/bank_clock.log)
 	@grep -E '^(PASS|FAIL)|^  |corner' $(FAST_LOGS)/bank_clock.log
 
 # bank 3's clock behind three more buffers must fail on that bank alone, at every corner
-fast-bank-clock-bad: $(BANK_CLOCK_DB)
+fast-bank-clock-bad:
 	@mkdir -p $(dir $(BANK_CLOCK_BAD))
 	$(call run,env IN=$(BANK_CLOCK_DB) OUT=$(BANK_CLOCK_BAD) BANK='$(BANK_CLOCK_BAD_BANK)' $(OPENROAD) scripts/late_bank.tcl,$(BANK_CLOCK_BAD).log)
 	@if env DB=$(BANK_CLOCK_BAD) $(BANK_CLOCK_SPEF) SDC=$(FAST_FUNC_SDC) THREADS=$(THREADS) $(OPENROAD) scripts/bank_clock_report.tcl \
@@ -187,11 +191,13 @@ flight-fast-checks: $(FAST_SRC)/done
 		echo "=== $$check"; $(FAST_MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; exit $$status
 
+# The own checks name no database as a prerequisite, so that a check never rebuilds a level, and a missing
+# database fails the check.
 fast-spare-report:
-	@$(MAKE) --no-print-directory spare-report SPARE_DB=$(FAST_OUT)/6_final.odb SPARE_LOGS=$(FAST_LOGS)
+	$(call spare_report,$(FAST_OUT)/6_final.odb,$(FAST_LOGS),)
 
 flight-fast-spare-report:
-	@$(MAKE) --no-print-directory spare-report SPARE_DB=$(FAST_FLIGHT_OUT)/6_final.odb SPARE_LOGS=$(FAST_FLIGHT_OUT)/logs
+	$(call spare_report,$(FAST_FLIGHT_OUT)/6_final.odb,$(FAST_FLIGHT_OUT)/logs,)
 
 flight-fast-bank-clock:
 	@$(MAKE) --no-print-directory fast-bank-clock BANK_CLOCK_DB=$(FAST_FLIGHT_OUT)/6_final.odb BANK_CLOCK_SPEF='$(FAST_FLIGHT_SPEF)' \

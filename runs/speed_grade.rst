@@ -234,3 +234,66 @@ read-data registers and a gate beside them, not bank 0's read-data nets,
 and none is left after the flight's first round. The grade's floorplan does
 not shorten bank 0's read-data nets, so the channel in front of bank 0
 keeps release 1.6's relief (floorplan reference, section Speed grade).
+
+First closing trial
+-------------------
+
+The first closing trial (``build/trial-rtl2``, 8 threads) built the grade
+with all four RTL changes from synthesis to its final database in 68 min.
+
+.. list-table:: first closing trial, flow figures (ns)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS
+     - hold WNS
+   * - placement, before and after its repair
+     - -0.961, -44.2; -0.078, -0.19
+     -
+   * - tree stage, then the repair after the tree (95 rebuffer cells in 4
+       rows out, the longest 38)
+     - -0.643, -1.49; +0.033, 0
+     - +0.044
+   * - global route, after its repair
+     - -0.373, -16.0
+     - +0.052
+   * - detailed route (0 violations, 0 antenna violations)
+     - +0.015, 0
+     - +0.032
+   * - first and second post-route round, judged on the extraction
+     - +0.059, 0; +0.059, 0
+     - +0.054; +0.061
+
+Sign-off of its final database (``signoff run signoff/gunnison_fast.toml
+-D build=trial-rtl2``, 7 threads) passed ``slack`` (39 items), ``clocks``,
+``electrical``, ``sdc``, ``exceptions``, ``constrained``, ``lvs``,
+``routing``, ``antenna``, ``bench``, ``coverage`` and the rest that it had
+reached, and failed ``equiv`` and ``rtl`` on the clock pins of training
+banks 0, 3, 4 and 5:
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 748 s
+           fail macros: 4 of 1488 macro inputs differ from the synthesised netlist:
+           u_train_accum.bank[5].u_sram.u_macro/A_CLK, u_train_accum.bank[4].u_sram.u_macro/A_CLK,
+           u_train_accum.bank[3].u_sram.u_macro/A_CLK, u_train_accum.bank[0].u_sram.u_macro/A_CLK
+
+The bank clock stage had moved the buffer that clocks each of these banks
+from the output of the bank's clock gate to the gate's input, so the banks
+were clocked ungated. The stage now never climbs past a clock gate. Where a
+gate copy clocks its bank alone, the copy climbs instead. The ``rtl``
+check also left 379 registers undecided, the Booth multipliers' products
+among them. It rests such points on random runs, and it reported them as
+errors here because of the difference at the bank clocks.
+
+``make clock-report`` on the same database failed the skew limit at the
+slow corner, 0.672 ns against 0.6 ns, from lane 3's bank clock at 1.741 ns
+to a factor-engine register behind a clock gate at 2.413 ns. The registers
+alone spread over 0.431 ns. On the placement estimates after the tree,
+that bank had been 0.515 ns ahead of the latest sink. The stage now keeps
+every bank within 0.40 ns of the latest sink on the estimates
+(``BANK_CLOCK_SKEW``).
+
+The flight of this base (``build/trial-rtl2-flight``) again cost no setup:
++0.059 ns before and after its two rounds, hold +0.041 ns before and
++0.064 ns after them with 60 ps of uncertainty, and no pin over 1.0 ns.

@@ -10,7 +10,9 @@ class's statistics into new factors on chip. It is one flat block,
 so 12 SRAM macros, and a register port on its own 25 MHz clock. It is
 delivered in two revisions: the base, and the flight revision, which an ECO
 script makes from the routed base with 60 ps of hold uncertainty and a
-1.0 ns transition limit.
+1.0 ns transition limit. A faster speed grade, `gunnison_fast`, runs the
+same function at 133.3 MHz (7.50 ns) on the same outline and pins, in both
+revisions.
 
 ![routed base](runs/gunnison_routed.png)
 
@@ -20,6 +22,16 @@ in the south-east, and the clock, register and scan ports in the south-west
 corner.
 
 ## Status
+
+**The speed grade at 7.50 ns is not signed off yet, and release 1.7 is not
+made.** Its first closing trial met setup and hold at sign-off on the base
+(`slack` PASS) and failed `equiv` and `rtl` on four bank clocks that the
+bank clock stage had moved past their clock gates, and the own clock report
+failed its skew limit at the slow corner (0.672 ns against 0.6 ns). Both
+causes are fixed in the stage, and a second closing trial with the fixes
+was run (section Speed grade at 7.50 ns). Release 1.7 is one run of
+`make signoff-fast SIGNOFF_ARGS=--record` from a clean checkout at the
+beginning of a session.
 
 **Release 1.6 signs off ECO 1's revision with the spare-cell array and ECO
 2 in metal only, on both revisions: one `make signoff` exited 0 with
@@ -88,6 +100,7 @@ equal to release 1.3's run. In that run:
 
 | release | commit | run | base | flight revision |
 | --- | --- | --- | --- | --- |
+| 1.7 | not made | `make signoff-fast SIGNOFF_ARGS=--record` from a clean checkout at the beginning of a session | speed grade `gunnison_fast` | speed grade `gunnison_flight_fast` |
 | 1.6 | f88439a | `make signoff` at fbdc874, exited 0 (a first run at fb04cf6, marked 29800be, exited with status 2 on three own-check steps, corrected at 93b2bfe; same databases) | base with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1 and the array: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks). With ECO 2: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.5 | 1224841 | `make signoff` at 1bf2380 | base with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.4 | 32d841d | `make signoff` at 2d686c2 | base with ECO 1 (no repeater): SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) | flight with ECO 1: SIGNOFF OPEN (3 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
@@ -95,6 +108,59 @@ equal to release 1.3's run. In that run:
 | 1.2 | e5770a5 | `make signoff` at dca0cde | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (31 checks) |
 | 1.1 | 6883f0d | `make signoff` at aed1de2 | SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (30 checks) | SIGNOFF OPEN (113 pins over 1.0 ns); `signoff run --release` SIGNOFF FAIL, 30 checks pass and `electrical` fails |
 | 1.0 | 14feb3a | `make signoff` at d7335cb | SIGNOFF OPEN (one SRAM read-data pin at 67.06 fF) | SIGNOFF FAIL (9 pins over 1.0 ns, two SRAM read-data pins) |
+
+## Speed grade at 7.50 ns
+
+The speed grade is ECO 2's function (`ID` revision 3, `REJECT_COUNT`,
+counts cleared by a read) at 133.3 MHz on release 1.6's die and pins,
+built from RTL (specification, section Speed grade). `make signoff-fast`
+builds its base into `build/fast` and its flight into `build/flight_fast`
+from a clean checkout, signs both off and runs their own checks. Its
+sources are ECO 2's patched copies with the grade's own patch
+(`grade/fast_rtl.patch`), synthesised with Booth multipliers against
+7.50 ns. The released stage scripts run with the grade's constraints, and
+four stages of its own place the spare array after stitching, repair the
+placement by sizing, lead each bank's clock ahead of its read-data
+registers and take out the rebuffer rows that the tree stage strings
+(floorplan reference, section Speed grade). Every setup repair after the
+tree resizes and swaps pins but adds no buffer (`grade/sizing.tcl`).
+
+Release 1.6's six levels are still built by `make signoff`, and
+`make released-inputs` (in CI) shows that every stamped stage of them reads
+the same files and settings as at release 1.6 (30 stages, 317 inputs),
+with a damaged copy that must fail.
+
+The RTL changes of the grade, each for a path that placement, sizing and
+repair could not close (specification, section Design freeze):
+
+| unit | change | path before |
+| --- | --- | --- |
+| factor engine | a logarithm step's difference formed a cycle ahead, in `LOG_SHIFT` | `state` to `log_fraction`, -0.204 ns at global route |
+| factor engine | `LOG_END`'s two subtractions as one addition with a carry in | `log_x` to `log_fraction`, -0.530 ns after the repair on the placement |
+| factor engine | each accumulator segment as a two-operand addition with its carry folded into a low bit | `m2_negate` to `acc[71]`, -0.080 ns after the post-route rounds |
+| score lane | the squarer's negation as one more row of the sum | `residual` to `square`, -0.146 ns at global route |
+
+The figures below come from the first closing trial, made from the
+scripts of commit 204c0ec (`build/trial-rtl2`, 8 threads; run record
+"Speed grade at 7.50 ns"), against release 1.6's levels with ECO 2.
+
+| figure | release 1.6, base with ECO 2 | release 1.6, flight with ECO 2 | grade, base (first closing trial) |
+| --- | --- | --- | --- |
+| clock period | 8.70 ns | 8.70 ns | 7.50 ns |
+| setup slack, slow corner (sign-off) | +0.492 ns | +0.399 ns | +0.059 ns; flow judge +0.059 ns after the rounds |
+| hold slack, fast corner (sign-off) | +0.065 ns | +0.045 ns (60 ps) | +0.061 ns; the flight trial of this base +0.064 ns with 60 ps |
+| worst path by unit (sign-off, slow corner) | | | factor engine +0.059 ns (divider, `dividend` to `result`), lane 2 +0.114 ns and lane 1 +0.146 ns (Booth multiply to `product`), training accumulator +0.297 ns (reset recovery) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `equiv` and `rtl` fail on four bank clocks (cause fixed since) |
+| synthesized cells (sign-off count), logic cells, registers | 42,095, 40,391, 5,121 | the same | 42,073, 40,209, 5,167 |
+| placed cells | 52,349 | 52,375 | 54,189 |
+| cell area, utilization | 827,303 um2, 62.1% | 827,700 um2, 62.1% | 850,469 um2, 63.0% |
+| wire length | 2,686,168 um | 2,687,394 um | 2,736,049 um |
+| power at the workload | 48.64 mW | 48.65 mW | 58.23 mW |
+| static IR drop, worst rail (sign-off) | 0.282% | 0.282% | 0.116% |
+| clock insertion, skew (sign-off, registers) | 1.970 ns, 0.358 ns | the same | 2.001 ns, 0.405 ns |
+| clock skew over every sink, slow corner (`make clock-report`) | 0.382 ns | 0.382 ns | 0.672 ns, over the 0.6 ns limit (cause fixed since) |
+| spare array | 80 clusters, 1,600 cells, largest distance 138.9 um (275.7 um in front of bank 0) | the same cells | 79 clusters, 1,580 cells, 18,061 um2 (2.38%), largest distance 138.9 um (279.7 um in front of bank 0, held to 300 um) |
+| run time, synthesis to final database | base 47.1 min at 8 threads, ECO 1 35.5 min at 6, ECO 2 10.1 min at 3 | flight ECO 25.6 min at 4 | 68 min at 8 threads |
 
 ## ECO 1 against release 1.3
 
@@ -217,17 +283,21 @@ same run.
 
 ## Open
 
-Releases 1.3, 1.5 and 1.6 have no open item in `signoff/pending`, which
-is empty. These remain, from release 1.6's run and the repository since:
+Releases 1.3, 1.5 and 1.6 have no open item in the pending list
+(`tb/pending`, which is empty and the project's one list). These remain,
+from release 1.6's run, the speed grade's trials and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
+| speed grade signed off | not yet: the first closing trial failed sign-off `equiv` and `rtl` on four bank clocks and the own clock report's skew; the second closing trial, with both causes fixed, was not signed off in full; release 1.7 is not made | "Speed grade at 7.50 ns" |
+| grade's setup margin | +0.059 ns at sign-off on the first closing trial against the +0.05 ns set from the flight trial; the factor engine's divider and the lanes' Booth multiply are the closest paths | "Speed grade at 7.50 ns", sections Flight trial and First closing trial |
+| bank clocks against the skew limit | the bank clock stage works on placement estimates, so the margin it keeps to the 0.6 ns skew limit (0.40 ns to the latest sink) comes from one trial's shift between estimates and extraction; on the second closing trial one factor bank (lane 5) was left 0.017 ns after its read-data registers at the fast corner on the estimates, because a further climb came too early at the slow corner | floorplan reference, section Bank clocks; "Speed grade at 7.50 ns" |
+| grade's CI time | the grade's bench, coverage and mutants add about 5 min to CI at 8 threads, over its 20-minute aim | `.ci/run` |
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
 | flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
 | ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where ECO 1 without it changed 656 and 33. `make eco1-clock-nets` lists the 55: the same 6 nets whose pins changed, 2 upper clock nets, and 47 with the start's pins and new wires; of the 26 clock nets that only the array's ECO 1 changes, 21 have a spare or a spare's tie cell within 10 um of a pin. That the router moved them round the array is read from that nearness alone; which segments moved is not shown | "Spare cells and ECO 2", section Clock nets that ECO 1 rewires; `runs/eco1_clock_nets.txt` |
 | ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials or in release 1.6's run | "Spare cells and ECO 2", section Held wires |
 | ECO 2's patch check | `scripts/eco2_patch.py` checks its patch by simulation (12,288 vectors); sign-off `equiv` and `rtl` prove it | "Spare cells and ECO 2", section Patch at the roots |
-| spare report and array script | the array's script measures a unit from the median of all its cells, the spare report from the median of its registers (row control 3.6 against 5.0 um; both within 50 um) | floorplan reference, section Spare cells |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
 | clock wires redrawn | ten upper clock nets are rerouted on purpose by every round of ECO 1 and of the flight ECO | "ECO legalization", section Clock wires |
 | repeater | ECO 1's one repeater is a cell that the change does not need; it serves the flight's transition limit on a net whose route ECO 1's repair rounds changed | "ECO 1", section Repeater in the ECO stage |
