@@ -428,3 +428,48 @@ Skew is 0.399, 0.244 and 0.160 ns at the slow, typical and fast corners
 2.334 ns against release 1.3's 2.335 ns (``make eco1-clock-report``). The
 flight revision with ECO 1 gives the same figures within 1 ps, and skew
 0.400 ns at the slow corner (``make flight-eco1-clock-report``).
+
+Speed grade
+-----------
+
+The speed grade ``gunnison_fast`` and its flight ``gunnison_flight_fast``
+drop into the same slot as the block. The die (1978.83 x 1319.22 um), the
+pins and their order, the supply straps and the abstract are those of
+release 1.6, and ``ID`` reads revision 3 as with ECO 2. ``make signoff-fast``
+writes their views into ``build/fast/views`` and
+``build/flight_fast/views`` under the same names as the block's. What
+changes for the chip is below, from the grade's first closing trial
+(run record *Speed grade at 7.50 ns*), whose sign-off is not complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - block, release 1.6 with ECO 2
+     - speed grade
+   * - ``clk``
+     - 115 MHz (8.70 ns)
+     - 133.3 MHz (7.50 ns)
+   * - port budgets
+     - pixel input 3.5 ns, label output 4.35 ns, register port 18 ns,
+       scan ports 2.175 ns in ``func``
+     - the same, with the scan ports at a quarter of 7.50 ns (1.875 ns)
+   * - ``clk`` insertion at the slow corner (sign-off, registers)
+     - 1.970 ns
+     - 2.001 ns
+   * - SRAM clock pins
+     - clocked with the registers
+     - each bank's ``A_CLK`` ahead of its read-data registers at every
+       corner, up to about 0.3 ns ahead of the other registers (floorplan
+       reference, section Bank clocks)
+   * - power at the workload
+     - 48.64 mW
+     - 58.23 mW
+   * - static IR drop, worst rail, at the workload
+     - 0.282%
+     - 0.116%
+
+The chip balances ``clk`` to the grade as to the block, with the insertion
+above. Because the banks' clock pins lead the registers, a chip that times
+the grade flat must read the grade's own SPEF and netlist, as it does the
+block's.

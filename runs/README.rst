@@ -726,3 +726,39 @@ the record "Channel blockage trial".
      -
      - 0 (sign-off decks)
      -
+   * - :doc:`speed_grade`, trial at placement, released synthesis at 7.50 ns
+     - 40,320 cells
+     - placement and its repair
+     - -0.372
+     - -4.69
+     -
+     -
+     - not run
+     -
+   * - :doc:`speed_grade`, first trial, Booth multipliers
+     - 38,694 cells
+     - GDS after two rounds by sizing
+     - -0.093
+     - -0.326
+     - +0.067
+     - 0
+     - 0 (router)
+     -
+   * - :doc:`speed_grade`, flight trial on the first trial's base
+     - the base's netlist and 26 added
+     - GDS after two rounds
+     - -0.093
+     - -0.326
+     - +0.060 (60 ps uncertainty)
+     -
+     - 0 (router)
+     -
+   * - :doc:`speed_grade`, first closing trial, the grade's RTL
+     - 40,225 cells
+     - GDS; sign-off 27 checks pass, ``equiv`` and ``rtl`` fail
+     - +0.059
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off decks)
+     - 63.0%

@@ -297,3 +297,63 @@ every bank within 0.40 ns of the latest sink on the estimates
 The flight of this base (``build/trial-rtl2-flight``) again cost no setup:
 +0.059 ns before and after its two rounds, hold +0.041 ns before and
 +0.064 ns after them with 60 ps of uncertainty, and no pin over 1.0 ns.
+
+Second closing trial
+--------------------
+
+The second closing trial (``build/trial-rtl3``, 8 threads) started from the
+first one's tree and ran the bank clock stage with both fixes, then the
+rest of the flow. No bank climbed past a gate, and the stage kept every
+bank within 0.40 ns of the latest sink on the estimates. It left lane 5's
+bank 0.017 ns after its read-data registers at the fast corner on the
+estimates, since the one further climb came too early at the slow corner,
+and it undid bank 0's second climb for the same reason.
+
+.. list-table:: second closing trial, flow figures (ns)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+   * - repair after the tree
+     - +0.033
+     - +0.034
+   * - global route, after its repair
+     - -0.377
+     -
+   * - detailed route (0 violations)
+     - -0.008
+     - +0.031
+   * - first and second post-route round, judged on the extraction
+     - +0.007; +0.008
+     - +0.061; +0.061
+
+On its final database with the extracted parasitics, ``make
+clock-report``'s figures were:
+
+::
+
+   insertion_ns 1.887 to 2.496 (g_lane\[3\].u_lane.u_bank.u_macro/A_CLK to u_factor_engine.acc\[13\]_reg/CLK)
+     registers        1.993 to 2.140
+     gated registers  2.021 to 2.496
+     SRAM clock pins  1.887 to 2.143
+   FAIL slow skew 0.609 ns, limit 0.60
+   PASS typ skew 0.374 ns, limit 0.60
+   PASS fast skew 0.236 ns, limit 0.60
+
+and the bank clock report (``scripts/bank_clock_report.tcl``) failed one
+bank at the slow and the typical corner:
+
+::
+
+   u_train_accum.bank[0].u_sram.u_macro     clock 2.143  read data 2.115 to 2.422 (32 registers)  lead -0.029
+   FAIL slow bank clock after its read-data registers: u_train_accum.bank[0].u_sram.u_macro
+
+Lane 5's bank led by +0.051 ns at the fast corner on the extraction. The
+skew over every sink fell from 0.672 to 0.609 ns, and the registers behind
+clock gates alone now spread from 2.021 to 2.496 ns. Both misses are within
+0.03 ns, and both come from judging the banks on placement estimates, which
+moved a bank by up to 0.16 ns against the extraction. The next step is to
+adjust the bank clocks once more on the routed database with its extracted
+parasitics, as a scripted stage after the rounds, where the figures are
+those that sign-off reads.
