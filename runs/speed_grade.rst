@@ -328,7 +328,13 @@ and it undid bank 0's second climb for the same reason.
      - +0.007; +0.008
      - +0.061; +0.061
 
-On its final database with the extracted parasitics, ``make
+A partial sign-off of its final database (``signoff run
+signoff/gunnison_fast.toml -D build=trial-rtl3 --only
+equiv,rtl,slack,electrical``, 8 threads) passed ``equiv`` (6 of 6 items),
+``slack`` (39 of 39, setup +0.008 ns, hold +0.061 ns) and ``electrical``
+(19 of 19). The setup margin is below the +0.05 ns set from the flight
+trial, and its worst path is bank 0's read data into ``rdata_q[31]``, whose
+bank clock came late (below), then lane 2's multiply at +0.113 ns. On the same database with the extracted parasitics, ``make
 clock-report``'s figures were:
 
 ::
