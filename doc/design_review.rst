@@ -351,3 +351,77 @@ release 1.5.
        no spare (floorplan reference, section Spare cells).
      - ECO 1 and flight move reports and the flight's transition in the
        trials and in release 1.6's run (record *Spare cells and ECO 2*)
+
+Speed grade work order
+----------------------
+
+The work order for the speed grade at 7.50 ns was reviewed once before work
+began, with the requirements, the plan, the order, the grade's locked
+limits and release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - A read-data register beside its bank keeps about 0.15 ns at 7.50 ns
+       with ideal clocks, and the released tree clocks the banks up to
+       0.2 ns after other registers.
+     - serious
+     - Each bank's clock is led ahead of its read-data registers by the
+       bank clock stage after the tree, the budget is derived in the
+       floorplan reference (section Bank clocks), and the trial's placed
+       timing is judged with the plan's 0.05 ns lead.
+     - ``make fast-paths`` on the trial's placement, and
+       ``make fast-bank-clock`` and sign-off ``slack`` on both closing
+       trials (record *Speed grade at 7.50 ns*); on the second, bank 0
+       still came 0.029 ns late at the slow corner
+   * - DR-29
+     - Spares in the channel in front of bank 0 cost the flight its 1.0 ns
+       limit on bank 0's read data.
+     - serious
+     - The channel keeps release 1.6's relief, since the grade's floorplan
+       does not shorten bank 0's read-data nets.
+     - the flight trial's pins over 1.0 and 0.9 ns on the first routed
+       base, and the spare report of the closing trial
+   * - DR-30
+     - Spares before stitching stop the stitcher, and ``dont_touch`` spare
+       flip-flops stop the tree builder.
+     - serious
+     - The array goes in after stitching and before the tree, placed
+       ``FIRM``, with the spare flip-flops free of ``dont_touch`` until the
+       bank clock stage.
+     - placement and tree logs of every trial, ``make check-floorplan``
+       with the spare flops left out
+   * - DR-31
+     - The flight ECO cost released bases 0.09 to 0.24 ns of setup.
+     - serious
+     - A flight trial on the first routed base gave its cost, and the
+       base's margin was set from it at +0.05 ns.
+     - the flight trial and the flight of the first closing trial, both
+       without setup cost
+   * - DR-32
+     - The flight script and shared files are fixed to 8.70 ns, and editing
+       them reruns released stages.
+     - serious
+     - The grade has its own constraints, settings and wrappers, written
+       where they follow a released file by ``scripts/make_grade.py``, and
+       released stages read unchanged inputs.
+     - ``make released-inputs`` and its ``-bad`` run in CI, and the
+       flight's judge files at 7.50 ns
+   * - DR-33
+     - The scan ports' quarter period of 8.70 ns fails sign-off ``sdc`` at
+       7.50 ns.
+     - minor
+     - The grade's shared settings bind them at 1.875 ns.
+     - sign-off ``sdc`` of the first closing trial (23 of 23)
+   * - DR-34
+     - The locked pending row ``*`` admits rows for release 1.6's levels.
+     - minor
+     - The project's pending list is empty.
+     - ``tb/pending`` at this landing
