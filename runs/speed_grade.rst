@@ -331,8 +331,9 @@ and it undid bank 0's second climb for the same reason.
 A partial sign-off of its final database (``signoff run
 signoff/gunnison_fast.toml -D build=trial-rtl3 --only
 equiv,rtl,slack,electrical``, 8 threads) passed ``equiv`` (6 of 6 items),
-``slack`` (39 of 39, setup +0.008 ns, hold +0.061 ns) and ``electrical``
-(19 of 19). The setup margin is below the +0.05 ns set from the flight
+``slack`` (39 of 39, setup +0.008 ns, hold +0.061 ns), ``electrical``
+(19 of 19) and ``rtl`` (7 of 7, with the points that it could not prove,
+the Booth multipliers' products among them, resting on its random runs). The setup margin is below the +0.05 ns set from the flight
 trial, and its worst path is bank 0's read data into ``rdata_q[31]``, whose
 bank clock came late (below), then lane 2's multiply at +0.113 ns. On the same database with the extracted parasitics, ``make
 clock-report``'s figures were:
@@ -363,3 +364,24 @@ moved a bank by up to 0.16 ns against the extraction. The next step is to
 adjust the bank clocks once more on the routed database with its extracted
 parasitics, as a scripted stage after the rounds, where the figures are
 those that sign-off reads.
+
+Run time
+--------
+
+The trials measured the stages of ``make signoff-fast`` on this machine.
+The first closing trial took 68 min at 8 threads from synthesis to its
+final database: synthesis 0.7 min, floorplan and grid 0.1 min, placement
+5.5 min, the repair on the placement 1.1 min, the spare array 1.1 min, the
+tree 1.8 min, the bank clocks 1.6 min, the repair after the tree 1.2 min,
+global routing 7.0 min, detailed routing 17.1 min, the two rounds 11.6 and
+12.1 min, and the finish with its views about 7 min. Its flight ECO took
+25 min at 7 threads, beside its sign-off at 7 threads, which took 59 min,
+most of it in ``drc`` (3,530 s). The own checks of the base ran in about
+20 min at 5 threads.
+
+The serial chain of ``make signoff-fast`` is therefore the base (about
+70 min at 8 threads), the flight ECO (about 25 min at 6), the flight's
+sign-off (about 60 min at 6) and the flight's checks and views (about
+25 min), about 3 h, with the base's sign-off and checks (about 85 min at 5)
+beside the flight. That is within the six hours that the release run may
+take, at thread counts that add up to at most 11.

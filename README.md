@@ -29,7 +29,7 @@ made.** Its first closing trial met setup and hold at sign-off on the base
 `equiv` and `rtl` on four bank clocks that the bank clock stage had moved
 past their clock gates, and the own clock report failed its skew limit at
 the slow corner (0.672 ns against 0.6 ns). Both causes are fixed in the
-stage. The second closing trial passed sign-off `equiv`, `slack` (setup
+stage. The second closing trial passed sign-off `equiv`, `rtl`, `slack` (setup
 +0.008 ns, hold +0.061 ns) and `electrical` in a partial run, and missed
 the own checks by less than 0.03 ns: skew 0.609 ns at the slow
 corner, and bank 0's clock 0.029 ns after its read-data registers there
@@ -164,7 +164,12 @@ scripts of commit 204c0ec (`build/trial-rtl2`, 8 threads; run record
 | clock insertion, skew (sign-off, registers) | 1.970 ns, 0.358 ns | the same | 2.001 ns, 0.405 ns |
 | clock skew over every sink, slow corner (`make clock-report`) | 0.382 ns | 0.382 ns | 0.672 ns, over the 0.6 ns limit (cause fixed since) |
 | spare array | 80 clusters, 1,600 cells, largest distance 138.9 um (275.7 um in front of bank 0) | the same cells | 79 clusters, 1,580 cells, 18,061 um2 (2.38%), largest distance 138.9 um (279.7 um in front of bank 0, held to 300 um) |
-| run time, synthesis to final database | base 47.1 min at 8 threads, ECO 1 35.5 min at 6, ECO 2 10.1 min at 3 | flight ECO 25.6 min at 4 | 68 min at 8 threads |
+| run time, synthesis to final database | base 47.1 min at 8 threads, ECO 1 35.5 min at 6, ECO 2 10.1 min at 3 | flight ECO 25.6 min at 4 | 68 min at 8 threads; its flight ECO 25 min and its sign-off 59 min, each at 7 threads |
+
+The serial chain of `make signoff-fast`, measured by these trials, is about
+3 h: the base, the flight ECO, the flight's sign-off and its checks, with
+the base's sign-off and checks beside the flight (run record "Speed grade
+at 7.50 ns", section Run time).
 
 ## ECO 1 against release 1.3
 
@@ -385,14 +390,14 @@ Each stage is redone only when the content of its inputs changes. Set
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and its pending list |
+| `tb/` | the top-level testbench (locked) and the pending list |
 | `model/` | the reference model and the vector generators |
 | `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and a hand-written change list of ECO 2 |
-| `constraints/` | SDC by mode, for the base and the flight revision |
+| `constraints/` | SDC by mode, for the base and the flight revision, and for both revisions of the speed grade (written by `scripts/make_grade.py`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `grade/` | the speed grade's make rules, stage scripts and wrappers, its RTL patch, and the design description and synthesis script that `scripts/make_grade.py` writes |
 | `eco/` | the flight revision's ECO settings, ECO 1's and ECO 2's patches, stage scripts and design descriptions, the spare-cell array, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
-| `signoff/` | sign-off configurations of both revisions and of both with ECO 1 and with ECO 2, locked limits, the flight's limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, of both with ECO 1 and with ECO 2, and of both revisions of the speed grade, the locked limits and the flights' limits |
 | `doc/` | specification, interface, row, factoring, floorplan, integration, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
