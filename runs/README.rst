@@ -16,7 +16,13 @@ the same pictures of both revisions with ECO 1, from release 1.5's run
 (record "ECO 1"). ``gunnison_eco1_spares.png`` is the spare array on
 ECO 1's final database in release 1.6's run, drawn by ``make spare-map``
 (``scripts/spare_map.py``) and reduced in the same way (record "Spare
-cells and ECO 2"). ``gunnison_placed.png`` is the
+cells and ECO 2"). ``gunnison_fast_placed.png`` and
+``gunnison_fast_congestion.png`` are the speed grade's placed picture and
+congestion map of its trial at placement, drawn by ``make fast-map`` and
+``make fast-congestion``, and ``gunnison_fast_routed.png`` is the picture
+that ``flow/finish.tcl`` writes of the grade's second closing trial, all
+reduced in the same way (record "Speed grade at 7.50 ns").
+``gunnison_placed.png`` is the
 placement picture of the six-class placement at a density of 0.65, from
 an early run of the flow, and ``channel_blockage_placed.png`` belongs to
 the record "Channel blockage trial".

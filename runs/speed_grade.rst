@@ -376,8 +376,16 @@ tree 1.8 min, the bank clocks 1.6 min, the repair after the tree 1.2 min,
 global routing 7.0 min, detailed routing 17.1 min, the two rounds 11.6 and
 12.1 min, and the finish with its views about 7 min. Its flight ECO took
 25 min at 7 threads, beside its sign-off at 7 threads, which took 59 min,
-most of it in ``drc`` (3,530 s). The own checks of the base ran in about
-20 min at 5 threads.
+most of it in ``drc`` (3,530 s). Its own checks (``make fast-checks``, 5
+threads) ran from the floorplan check to the bank clock report's ``-bad``
+run in about 16 min. Each passed, and each ``-bad`` run failed as
+required, except ``clock-report``, which failed on the skew above. The
+spare report that follows was stopped, because its make target named the
+final database as a prerequisite and began to rebuild the trial's stages
+after the bank clock fixes; the grade's own checks now name no database as
+a prerequisite. The spare report, run alone on the same database, passed
+(79 clusters, 1,580 cells, largest distance 138.9 um, 280.2 um in front of
+bank 0, units 12.5, 0.7 and 0.7 um from a cluster).
 
 The serial chain of ``make signoff-fast`` is therefore the base (about
 70 min at 8 threads), the flight ECO (about 25 min at 6), the flight's

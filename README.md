@@ -144,6 +144,11 @@ repair could not close (specification, section Design freeze):
 | factor engine | each accumulator segment as a two-operand addition with its carry folded into a low bit | `m2_negate` to `acc[71]`, -0.080 ns after the post-route rounds |
 | score lane | the squarer's negation as one more row of the sum | `residual` to `square`, -0.146 ns at global route |
 
+![routed speed grade](runs/gunnison_fast_routed.png)
+
+The picture is the routed base of the second closing trial, drawn by the
+finishing stage and reduced as the other pictures are.
+
 The figures below come from the first closing trial, made from the
 scripts of commit 204c0ec (`build/trial-rtl2`, 8 threads; run record
 "Speed grade at 7.50 ns"), against release 1.6's levels with ECO 2.
