@@ -301,9 +301,9 @@ The flight of this base (``build/trial-rtl2-flight``) again cost no setup:
 Second closing trial
 --------------------
 
-The second closing trial (``build/trial-rtl3``, 8 threads) started from the
-first one's tree and ran the bank clock stage with both fixes, then the
-rest of the flow. No bank climbed past a gate, and the stage kept every
+The second closing trial (``build/trial-rtl3``, 8 threads, stage scripts of
+commit a3fe221) started from the first one's tree and ran the bank clock
+stage with both fixes, then the rest of the flow. No bank climbed past a gate, and the stage kept every
 bank within 0.40 ns of the latest sink on the estimates. It left lane 5's
 bank 0.017 ns after its read-data registers at the fast corner on the
 estimates, since the one further climb came too early at the slow corner,

@@ -29,7 +29,8 @@ made.** Its first closing trial met setup and hold at sign-off on the base
 `equiv` and `rtl` on four bank clocks that the bank clock stage had moved
 past their clock gates, and the own clock report failed its skew limit at
 the slow corner (0.672 ns against 0.6 ns). Both causes are fixed in the
-stage. The second closing trial passed sign-off `equiv`, `rtl`, `slack` (setup
+stage. The second closing trial, made from the stage scripts of commit
+a3fe221, passed sign-off `equiv`, `rtl`, `slack` (setup
 +0.008 ns, hold +0.061 ns) and `electrical` in a partial run, and missed
 the own checks by less than 0.03 ns: skew 0.609 ns at the slow
 corner, and bank 0's clock 0.029 ns after its read-data registers there
