@@ -438,8 +438,10 @@ pins and their order, the supply straps and the abstract are those of
 release 1.6, and ``ID`` reads revision 3 as with ECO 2. ``make signoff-fast``
 writes their views into ``build/fast/views`` and
 ``build/flight_fast/views`` under the same names as the block's. What
-changes for the chip is below, from the grade's first closing trial
-(run record *Speed grade at 7.50 ns*), whose sign-off is not complete.
+changes for the chip is below, from the sign-off of the grade's first
+closing trial (run record *Speed grade at 7.50 ns*). That sign-off failed
+on the bank clocks, whose fix has not yet been signed off in full, so the
+figures are preliminary.
 
 .. list-table::
    :header-rows: 1
