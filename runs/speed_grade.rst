@@ -393,3 +393,11 @@ sign-off (about 60 min at 6) and the flight's checks and views (about
 25 min), about 3 h, with the base's sign-off and checks (about 85 min at 5)
 beside the flight. That is within the six hours that the release run may
 take, at thread counts that add up to at most 11.
+
+The flight of the second closing trial (``build/trial-rtl3-flight``, 12
+threads) added 31 cells and resized 5 in its first round and changed
+nothing in its second, with the largest move 73.9 um. On the flight's
+judge, setup went from +0.008 to +0.004 ns, a cost of 0.004 ns, and hold
+with 60 ps of uncertainty from +0.041 to +0.063 ns, with no pin over
+1.0 ns before or after. The flight's final database and its checks were not
+reached before this record was written.

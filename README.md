@@ -305,7 +305,7 @@ from release 1.6's run, the speed grade's trials and the repository since:
 | item | figure | record |
 | --- | --- | --- |
 | speed grade signed off | not yet: the first closing trial failed sign-off `equiv` and `rtl` on four bank clocks and the own clock report's skew; the second closing trial, with both causes fixed, was not signed off in full; release 1.7 is not made | "Speed grade at 7.50 ns" |
-| grade's setup margin | +0.059 ns at sign-off on the first closing trial and +0.008 ns on the second, against the +0.05 ns set from the flight trial. On the first the factor engine's divider was the closest path, on the second bank 0's read data into `rdata_q[31]` (+0.008 ns, with the bank's clock 0.029 ns late), then lane 2's Booth multiply (+0.113 ns) | "Speed grade at 7.50 ns", sections Flight trial, First and Second closing trial |
+| grade's setup margin | +0.059 ns at sign-off on the first closing trial and +0.008 ns on the second, against the +0.05 ns set from the flight trial; the flights of the two closing trials cost 0.000 and 0.004 ns of setup on the flow's judge. On the first the factor engine's divider was the closest path, on the second bank 0's read data into `rdata_q[31]` (+0.008 ns, with the bank's clock 0.029 ns late), then lane 2's Booth multiply (+0.113 ns) | "Speed grade at 7.50 ns", sections Flight trial, First and Second closing trial |
 | bank clocks and skew on the routed grade | the bank clock stage works on placement estimates, which moved a bank by up to 0.16 ns against the extraction. On the second closing trial `make clock-report` read 0.609 ns of skew at the slow corner (limit 0.6 ns), from lane 3's bank at 1.887 ns to a factor-engine register behind a gate at 2.496 ns, and the bank clock report read bank 0's clock 0.029 ns after its earliest read-data register at the slow corner and 0.006 ns at the typical one. The next step is a bank clock adjustment on the routed database with its extraction, after the rounds | floorplan reference, section Bank clocks; "Speed grade at 7.50 ns", section Second closing trial |
 | grade's CI time | the grade's bench, coverage and mutants add about 5 min to CI at 8 threads, over its 20-minute aim | `.ci/run` |
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
