@@ -108,9 +108,12 @@ First review
      - Scan capture cycles can write random words into the SRAMs, and scan
        leaves the class enables at random.
      - minor
-     - ``A_MEN`` is held low while ``test_mode`` is high. Leaving test mode
-       requires a core reset.
-     - ``review`` (``test_mode`` holds every SRAM); scan shift simulation not yet written
+     - ``A_MEN`` is held low while ``test_mode`` is high. Test mode is left
+       with ``rst_n`` and ``rrst_n`` asserted before ``test_mode`` falls
+       (specification, section Test).
+     - none for the exit, since no run loads scan state and then leaves
+       test mode. ``review`` holds ``test_mode`` high without scan state
+       and checks that no bank is written meanwhile.
    * - DR-12
      - With six classes, a label of 6 or 7 indexes a bank that does not
        exist.

@@ -129,8 +129,10 @@ proceeds as follows:
    releases the pixel.
 
 A pixel occupies the accumulator for 1,006 cycles, from the cycle that
-accepts it to the release, when no window access intervenes. With pixels
-offered back to back a new pixel is accepted every 1,007 cycles. ``train_busy`` is high from step 1 to the release.
+accepts it to the release, both included, when no window access intervenes.
+With pixels offered back to back the next one is accepted in the cycle after
+the release, every 1,006 cycles. ``train_busy`` is high from step 1 to the
+release.
 
 Clear command
 -------------
@@ -281,11 +283,13 @@ every (j, k), k ≤ j:
 .. math::
 
    M = (N 2^e) S_{jk} - (2^h s_j)(2^h s_k), \qquad
-   \sigma_{jk} = \pm \mathrm{round}\big(|M|\, 2^{9} / N^2\big)
+   \sigma_{jk} = \pm \mathrm{round}\big(\hat{M}\, 2^{9} / N^2\big), \qquad
+   \hat{M} = \begin{cases} M & M \ge 0 \\ -M - 1 & M < 0 \end{cases}
 
-The product is exact in the accumulator. The magnitude is divided by
-N\ :sup:`2` with one extra quotient bit (32 quotient bits in all), the result
-is rounded with that bit, and the sign of M is applied. This is the
+The product is exact in the accumulator. :math:`\hat{M}` is the magnitude
+that the divider takes (Arithmetic units). It is divided by N\ :sup:`2` with
+one extra quotient bit (32 quotient bits in all), the result is rounded with
+that bit, and the sign of M is applied. This is the
 maximum-likelihood covariance (divided by N), scaled by 2\ :sup:`e`.
 
 Cholesky factor
@@ -468,9 +472,11 @@ no later row needs:
 
 .. math::
 
-   o_j = \pm \mathrm{round}\Big(\big|\textstyle\sum_{k \le j} W_{jk}\, 2^h s_k\big| / (N\, 2^{27})\Big)
+   P = \sum_{k \le j} W_{jk}\, 2^h s_k, \qquad
+   o_j = \pm \mathrm{round}\big(\hat{P} / (N\, 2^{27})\big)
 
-The magnitude is shifted right by 26, divided by N with 16 quotient bits and
+where :math:`\hat{P}` is formed from P as :math:`\hat{M}` from M (Covariance).
+It is shifted right by 26, divided by N with 16 quotient bits and
 rounded with the last one. A quotient that overflows or an offset magnitude
 above 32767 is a range error.
 
@@ -484,11 +490,11 @@ the log-determinant g is written as g[31:16] and g[15:0].
 Run length
 ~~~~~~~~~~
 
-The figures are from the bench run ``train`` (seed 4), with a 40-pixel class,
-a row that accepts a write in two cycles of three and no other traffic. The
-split into steps was measured with L\ :sub:`jk` formed from W\ :sub:`kk` in
-Q0.31. Forming it in Q0.40 added 2,097 cycles, all in the Cholesky step (the
-run took 69,236 cycles before and 71,333 after).
+The figures are the cycles in which ``ENGINE_BUSY`` is high in the first
+factor run of the bench run ``train`` (seed 4), a 40-pixel class with an idle
+row and no other traffic, split by the engine's state. The bench's own note
+for that run reads 71,333 cycles, because it counts from its ``COMMAND``
+write to the ``STATUS`` poll that finds the engine idle.
 
 .. list-table::
    :header-rows: 1
@@ -496,27 +502,35 @@ run took 69,236 cycles before and 71,333 after).
    * - step
      - cycles
    * - count word, mark, N\ :sup:`2`
-     - 10
+     - 14
    * - diagonal and class exponent
-     - 1,445
+     - 1,441
    * - covariance
-     - 22,786
+     - 22,749
    * - Cholesky factor, square roots, logarithms
-     - 21,917
+     - 22,084
    * - inverse factor
-     - 17,691
+     - 17,681
    * - offsets
-     - 1,794
+     - 1,792
    * - log-determinant and factor-bank rewrite
-     - 5,740
+     - 5,463
    * - run
-     - 71,383
+     - 71,224
+
+Under scoring traffic the rewrite is paced by the row's write slots. The
+engine reads its next word after each write is taken, so it offers a write
+every 11 cycles, and with pixels offered back to back it takes about 3 writes
+a frame (slots 499, 510 and 521). The 499 writes then take about 166 frames,
+and the class stays disabled for about 87,000 cycles (86,970 in the bench run
+``rewrite``, seed 5), against 5,463 cycles for the whole last step with an
+idle row.
 
 Training of another class and window reads during the run delay it, because
 they come first on the bank port. With 40 pixels of another class and 300
 window reads the same run took 105,922 cycles, measured before the change
 to L\ :sub:`jk`. A run with a constant band in the bench run ``train``
-stops at its pivot after 31,498 cycles.
+stops at its pivot after 31,284 cycles.
 
 Error against double precision
 ------------------------------

@@ -266,14 +266,26 @@ The design has full scan in eight chains between ``scan_in[i]`` and
 chains shift, which also holds every SRAM's ``A_MEN`` low. In
 ``test_mode`` the reset synchronisers are bypassed and ``rst_n`` and
 ``rrst_n`` drive the register clears directly, so the tester holds them
-high while the chains shift. Leaving test mode needs a core reset on
-``rst_n``, because scan leaves the class enables at random. In functional
-operation the chip holds ``test_mode`` and ``scan_en`` low at all times,
-through every reset, and ignores ``scan_out`` (specification, Test). In the
-final run chain 7 ends on a register without a reset, so ``scan_out[7]``
-stays unknown after reset in simulation (``make four-state-routed``), and
-chains 0 to 6 end on registers with one. The chain ends follow placement
-and can change with every run.
+high while the chains shift.
+
+Scan leaves every flop at random, the SRAM pin flops and the register
+port's access state included. The chip leaves test mode in this order
+(specification, Test):
+
+#. Lower ``scan_en``.
+#. Assert ``rst_n`` and ``rrst_n`` while ``test_mode`` is still high, for at
+   least three edges of each clock.
+#. Lower ``test_mode``.
+#. Release both resets once their minimum lengths (Resets) have passed.
+
+Lowering ``test_mode`` before the resets can let the first ``clk`` edge
+write a bank, and a core reset alone leaves a scan-loaded register access to
+be performed. Outside that sequence, in functional operation the chip holds
+``test_mode`` and ``scan_en`` low at all times, through every reset, and
+ignores ``scan_out``. In the final run chain 7 ends on a register without a
+reset, so ``scan_out[7]`` stays unknown after reset in simulation
+(``make four-state-routed``), and chains 0 to 6 end on registers with one.
+The chain ends follow placement and can change with every run.
 
 .. list-table:: chains of the base, final run (5,088 scan flops)
    :header-rows: 1

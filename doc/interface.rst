@@ -260,7 +260,8 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - write
      -
      - [1:0] operation (1 factor, 2 clear training bank, 0 and 3
-       ignored), [6:4] class; reads 0
+       ignored, whatever the class, with no ``STATUS`` bit set), [6:4]
+       class; reads 0
    * - 0x06
      - ``DROP_COUNT``
      - read, write clears
@@ -301,7 +302,10 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - meaning
    * - [0]
      - ``ENGINE_BUSY``
-     - the factor engine is running
+     - the factor engine is running. Set by a factor command before its
+       ``COMMAND`` write is acknowledged, and high through the wait for a
+       training pixel of its class. A further factor command is refused
+       (result 6) while it is high
    * - [3:1]
      - ``ENGINE_RESULT``
      - result of the last factor command: 0 none, 1 done, 2 too few pixels,
@@ -321,8 +325,8 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - sticky: a window access was ended by a core reset and returned 0
    * - [10]
      - ``BAD_CLASS``
-     - sticky: a command or window access named a class of
-       ``NUM_CLASSES`` or more, and was ignored (a read returned 0)
+     - sticky: a factor or clear command or a window access named a class
+       of ``NUM_CLASSES`` or more, and was ignored (a read returned 0)
 
 A write of 1 clears a sticky bit, and a write of 0 leaves it.
 ``ENGINE_RESULT`` and ``ENGINE_CLASS`` are loaded when the engine reports

@@ -397,7 +397,7 @@ while the row is free to start at once, for ``NUM_CLASSES`` = 8.
    * - 512
      - ``lbl_valid`` high
 
-The latency is 515 cycles, or 509 + ``NUM_CLASSES`` in general. When the
+The latency is 515 cycles, or 507 + ``NUM_CLASSES`` in general. When the
 start has to wait for slot 524 of the previous frame, ``last_band_enable``
 limits the wait to 18 cycles, so the latency with ``lbl_ready`` high is at
 most 533 cycles for any offer pattern. Pixels offered back to back meet

@@ -251,7 +251,8 @@ synchronisers are bypassed and the pins drive the resets directly.
 
 The minimum lengths cover the three synchroniser stages and the deepest
 handshake that each reset must clear. Both clocks must run during a reset,
-and ``test_mode`` and ``scan_en`` must be low (Test).
+and ``test_mode`` and ``scan_en`` must be low, except ``test_mode`` while
+test mode is left (Test).
 
 The control outputs are ``pix_ready`` and ``lbl_valid`` on ``clk`` and
 ``reg_ack`` on ``rclk``. Each goes low at the third edge of its clock after
@@ -303,11 +304,28 @@ Test
 The design has full scan with integrated clock gating and eight chains.
 Chains 0 to 6 hold the ``clk`` domain, chain 7 the ``rclk`` domain. Every
 SRAM's ``A_MEN`` is held low while ``test_mode`` is high, and each SRAM has
-its BIST inputs tied inactive and ``A_DLY`` at 1. Scan loads the class
-enables with arbitrary values, so leaving test mode requires a core reset.
+its BIST inputs tied inactive and ``A_DLY`` at 1.
 
-In functional operation the chip must hold ``test_mode`` and ``scan_en`` low
-at all times, before, during and after every reset. ``scan_in`` carries
+Scan leaves every flop at an arbitrary value, so test mode is left in this
+order:
+
+#. ``scan_en`` is lowered.
+#. ``rst_n`` and ``rrst_n`` are asserted while ``test_mode`` is still high,
+   for at least three edges of each clock.
+#. ``test_mode`` is lowered.
+#. Both resets are released once their minimum lengths (Resets) have passed.
+
+While ``test_mode`` is high the pins drive the resets directly (Resets), so
+the SRAM enable flops are cleared before ``A_MEN`` can follow them, and the
+three edges leave the synchronisers asserted when ``test_mode`` falls.
+Lowered first, ``test_mode`` would let the next ``clk`` edge perform whatever
+SRAM access the last pattern left, a write included, and a reset on ``rst_n`` alone would leave
+the register port, which only ``rrst_n`` resets, to perform a scan-loaded
+register access after it.
+
+Outside that sequence, in functional operation the chip must hold
+``test_mode`` and ``scan_en`` low at all times, before, during and after every
+reset. ``scan_in`` carries
 nothing and can be at any value. Every flop is a scan flop whose select is
 ``scan_en``, the reset synchroniser stages included, so while ``scan_en`` is
 high or undriven in a reset the synchronisers do not take the reset pin and
@@ -464,8 +482,8 @@ The factor engine forms L\ :sub:`jk` from W\ :sub:`kk` in Q0.40 instead of
 Q0.31 (:doc:`factoring`), because with Q0.31 one class of the near-copy
 scene of the bench run ``accuracy`` had 20 coefficient words outside the
 bound of Factor accuracy, the largest 71 steps off. With Q0.40 every word is
-within it, the largest 4 steps off. A factoring run takes 71,333 cycles
-instead of 69,236, and the netlist grew from 38,816 to 40,218 logic cells
+within it, the largest 4 steps off. A factoring run takes 2,277 cycles more
+(:doc:`factoring`, Run length), and the netlist grew from 38,816 to 40,218 logic cells
 (the factor engine from 11,461 to 12,876, with 270 more flops). The outline
 stayed as frozen, and the planned size above is that of the netlist before
 the change.
