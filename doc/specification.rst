@@ -126,10 +126,10 @@ which for bands near 2000 is at most 0.05 (in units of one standard
 deviation of the class) at row 29. The offset adds at most 2\ :sup:`-5`
 and the rounding of *r*\ :sub:`i` at most 2\ :sup:`-9`. A residual error
 δ in *z*\ :sub:`i` changes the score by about 2 *z*\ :sub:`i` δ, so for a
-pixel of its own class (|z| near 1) the score error is about 0.1 a row and
+pixel of its own class (\|z\| near 1) the score error is about 0.1 a row and
 0.5 over 30 rows, against a typical score of 30 plus the log-determinant.
-The error grows with |z|, so it matters least for pixels far from a class.
-Coefficients are limited to |W| < 0.5, which requires every conditional
+The error grows with \|z\|, so it matters least for pixels far from a class.
+Coefficients are limited to \|W\| < 0.5, which requires every conditional
 standard deviation of the class to exceed about 2 digital numbers. The
 factor engine reports a range error for a class that breaks this limit
 (:doc:`factoring`). The reference model compares the bit-exact scores with
