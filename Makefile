@@ -170,6 +170,7 @@ include eco/eco2.mk
 include eco/spares.mk
 include eco/eco2_patch.mk
 include eco/eco2_flow.mk
+include eco/eco3.mk
 include grade/fast.mk
 include flow/released.mk
 

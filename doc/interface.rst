@@ -305,7 +305,10 @@ the table returns 0, and a write to it is ignored. Fields not listed read 0.
      - the factor engine is running. Set by a factor command before its
        ``COMMAND`` write is acknowledged, and high through the wait for a
        training pixel of its class. A further factor command is refused
-       (result 6) while it is high
+       (result 6) while it is high. From ECO 3 on it falls in the cycle in
+       which ``ENGINE_RESULT`` and ``ENGINE_CLASS`` take the outcome, so a
+       read that shows it low shows the outcome of the last command. With
+       ECO 2 and before it falls one cycle earlier
    * - [3:1]
      - ``ENGINE_RESULT``
      - result of the last factor command: 0 none, 1 done, 2 too few pixels,
@@ -332,8 +335,8 @@ A write of 1 clears a sticky bit, and a write of 0 leaves it.
 ``ENGINE_RESULT`` and ``ENGINE_CLASS`` are loaded when the engine reports
 the end of a command, a refusal included. A core reset clears
 ``ENGINE_RESULT``, ``ENGINE_CLASS``, ``CLEAR_REFUSED`` and ``BAD_CLASS``,
-and keeps ``ABORT``. ``ENGINE_BUSY`` and ``TRAIN_BUSY`` show the units'
-state as it is.
+and keeps ``ABORT``. ``TRAIN_BUSY`` shows the accumulator's state as it
+is.
 
 Counters
 ~~~~~~~~
@@ -402,6 +405,13 @@ Requests that meet
      - refused, ``STATUS.CLEAR_REFUSED`` set
    * - clear command during a training pixel of that class
      - performed after that pixel
+   * - core reset while a clear command waits for a training pixel, or
+       beginning in the cycle in which the clear is performed
+     - from ECO 3 on: the clear is kept and performed after the reset,
+       ahead of the next training pixel, so the bank's count word reads 0.
+       A register-port reset alone keeps it too, and only both resets
+       asserted at once cancel it. With ECO 2 and before the core reset
+       cancels the clear
    * - ``CLASS_EN`` write or factor-engine enable change in mid-pixel
      - takes effect at the next frame start
    * - software write of ``CLASS_EN`` in the cycle of an engine enable change

@@ -243,7 +243,9 @@ synchronisers are bypassed and the pins drive the resets directly.
      - 8 ``clk`` cycles
      - pixel buffers, row, lanes, label output, training accumulator,
        factor engine, ``CTRL``, ``THRESHOLD``, ``CLASS_EN``, counters
-     - factor and training bank contents, the register-port crossing
+     - factor and training bank contents, the register-port crossing, and
+       from ECO 3 on a clear command that waits (:doc:`interface`, Requests
+       that meet)
    * - ``rrst_n``
      - 4 ``rclk`` cycles and 8 ``clk`` cycles
      - the register port on both clocks, ``STATUS.ABORT``
@@ -528,6 +530,19 @@ and ECO 1's patches alone still build ECO 1. The sign-off configuration
 that it belongs to, in the register table and the table of requests that
 meet.
 
+ECO 3 keeps a clear command that waits for a training pixel through a reset
+of either side alone, and holds ``STATUS.ENGINE_BUSY`` until the outcome of
+a run is loaded. In ECO 2's revision a core reset cancels such a clear
+although its write was acknowledged, so the next pixels of the class are
+added to the old sums, and a ``STATUS`` read in the one cycle before the
+outcome is loaded shows the engine idle with the outcome of the command
+before. The command strobe is reset by the register port alone, so a clear
+performed in the cycle in which a core reset begins is kept too. The waiting
+clears are cancelled only when both resets are asserted at once, as at
+power-up. The revision in ``ID`` stays 3, and nothing else changes. The RTL
+change is a patch applied after ECO 2's (``eco/eco3_rtl.patch``), and the
+sign-off configuration ``signoff/gunnison_eco3.toml`` takes ECO 3 as a
+change in metal alone on ECO 2's final database.
 
 The speed grade changes the RTL in four places, as a patch applied after
 ECO 2's (``grade/fast_rtl.patch``), so release 1.6's levels build as

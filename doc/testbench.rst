@@ -89,6 +89,15 @@ Runs
      - ``LABEL_COUNT`` and ``REJECT_COUNT`` cleared by reads, against the
        patched model, with a read in the cycle of a label, a write after a
        read, both resets during a clearing read and revision 3 in ``ID``
+   * - ``clear_reset`` (seed 13, ECO 3 only)
+     - a clear command waiting behind a training pixel of another class,
+       met by ``rst_n`` at each cycle from 8 before its request is sampled
+       to past its handshake, by ``rrst_n`` alone and by both resets
+       together, and the next pixel of its class
+   * - ``engine_status`` (seed 14, ECO 3 only)
+     - ``STATUS`` polled back to back after 384 factor runs that end on a
+       range error, with the first poll swept over 64 cycles, so that a read
+       meets every cycle around the end of a run
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -180,6 +189,32 @@ during one read are not applied.
 first a read of ``LABEL_COUNT`` does not clear it, in the second a clear
 loses the label of its cycle, and in the third ``ID`` keeps revision 2. The
 run must fail on its cause alone in each.
+
+Bench with ECO 3
+~~~~~~~~~~~~~~~~
+
+ECO 3's bench patch (``eco/eco3_tb.patch``) follows ECO 2's and adds two
+runs. In ``clear_reset`` three pixels of class 1 are added, and each case
+starts a pixel of class 0, writes ``COMMAND`` to clear class 1 while that
+pixel is in progress, and applies a reset. After ``rst_n`` alone, falling
+at each cycle from 8 cycles before the request is sampled on ``clk`` to 6
+cycles past the end of its handshake, and after ``rrst_n`` alone, at 0 to 7 ``rclk`` edges past
+the acknowledge, class 1's count word must read 0, and one more pixel must
+restart its sums (count word 1, a cross product and a band sum against the
+model). After both resets together the count word must keep its count.
+
+In ``engine_status`` every variance and band sum of training banks 0 and 1
+is written 0, and each run sets one variance to 0xFFFFFFFF, writes count 31
+and starts a factor command, which ends with result 5. The first ``STATUS``
+read follows the command by 72 to 135 cycles, and further reads follow back
+to back, at most 51 cycles apart. The first read with ``ENGINE_BUSY`` 0 must
+show result 5 and the class of that run. Since one band's runs take the same
+time, the 64 first-read positions cover every cycle around the run's end.
+
+``make eco3-bench-bad`` builds three damaged copies of the ECO 3 RTL. In the
+first either reset cancels a waiting clear, in the second the command strobe
+is reset by the core reset, and in the third ``ENGINE_BUSY`` falls before
+the outcome is loaded. The run must fail on its cause alone in each.
 
 Four-state bench
 ----------------
