@@ -76,7 +76,7 @@ Runs
        addresses, classes beyond ``NUM_CLASSES``, dropped pixels, a full
        class, window reads in every write slot, labels held for several
        frames, and ``test_mode``
-   * - ``accuracy`` (seed 9)
+   * - ``accuracy`` (seed 9, every level but ECO 3)
      - factor accuracy on the near-copy scene (specification, Factor
        accuracy)
    * - ``flag_change`` (seed 10)
@@ -89,15 +89,12 @@ Runs
      - ``LABEL_COUNT`` and ``REJECT_COUNT`` cleared by reads, against the
        patched model, with a read in the cycle of a label, a write after a
        read, both resets during a clearing read and revision 3 in ``ID``
-   * - ``clear_reset`` (seed 13, ECO 3 only)
-     - a clear command waiting behind a training pixel of another class,
-       met by ``rst_n`` at each cycle from 8 before its request is sampled
-       to past its handshake, by ``rrst_n`` alone and by both resets
-       together, and the next pixel of its class
-   * - ``engine_status`` (seed 14, ECO 3 only)
-     - ``STATUS`` polled back to back after 384 factor runs that end on a
-       range error, with the first poll swept over 64 cycles, so that a read
-       meets every cycle around the end of a run
+   * - ``reset_status`` (seed 13, ECO 3 only)
+     - ``engine_status`` and then ``clear_reset`` in one run: ``STATUS``
+       polled back to back around the end of 384 factor runs, and a clear
+       command waiting behind a training pixel of another class, met by
+       ``rst_n`` at each cycle around its write, by ``rrst_n`` alone and by
+       both resets together
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -193,8 +190,12 @@ run must fail on its cause alone in each.
 Bench with ECO 3
 ~~~~~~~~~~~~~~~~
 
-ECO 3's bench patch (``eco/eco3_tb.patch``) follows ECO 2's and adds two
-runs. In ``clear_reset`` three pixels of class 1 are added, and each case
+ECO 3's bench patch (``eco/eco3_tb.patch``) follows ECO 2's and adds the
+tests ``clear_reset`` and ``engine_status``, which the run ``reset_status``
+plays one after the other. The sign-off takes at most 12 runs, so ECO 3's
+list holds ``reset_status`` in place of ``accuracy``, which checks the
+factor engine that no ECO changes and runs on the frozen RTL with
+``make accuracy``. In ``clear_reset`` three pixels of class 1 are added, and each case
 starts a pixel of class 0, writes ``COMMAND`` to clear class 1 while that
 pixel is in progress, and applies a reset. After ``rst_n`` alone, falling
 at each cycle from 8 cycles before the request is sampled on ``clk`` to 6
@@ -214,7 +215,8 @@ time, the 64 first-read positions cover every cycle around the run's end.
 ``make eco3-bench-bad`` builds three damaged copies of the ECO 3 RTL. In the
 first either reset cancels a waiting clear, in the second the command strobe
 is reset by the core reset, and in the third ``ENGINE_BUSY`` falls before
-the outcome is loaded. The run must fail on its cause alone in each.
+the outcome is loaded. ``reset_status`` must fail on its cause alone in
+each.
 
 Four-state bench
 ----------------

@@ -19,11 +19,11 @@ $(ECO3_SRC)/done: $(ECO3_OUT)/src.stamp
 	for patch in $(ECO3_PATCHES); do patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$patch; done
 	touch $@
 
-# The patched bench and its two runs. ECO 1's eco1_bench_build and eco1_bench_bad serve ECO 3 with ECO1_SRC and
-# ECO1_RUN set to ECO 3's on these targets alone.
+# The patched bench and its run reset_status, which plays engine_status and then clear_reset in one run, because
+# the sign-off takes at most 12 runs. ECO 1's eco1_bench_build serves ECO 3 with ECO1_SRC set to ECO 3's on these
+# targets alone.
 ECO3_BENCH = $(ECO3_OUT)/bench
-ECO3_CLEAR_RUN = +test=clear_reset +seed=13
-ECO3_STATUS_RUN = +test=engine_status +seed=14
+ECO3_RUN = +test=reset_status +seed=13
 
 $(ECO3_BENCH)/obj/bench eco3-bench-bad: ECO1_SRC = $(ECO3_SRC)
 
@@ -31,12 +31,9 @@ $(ECO3_BENCH)/obj/bench: $(ECO3_SRC)/done
 	$(call eco1_bench_build,$(ECO3_SRC)/rtl,$(ECO3_BENCH)/obj)
 
 eco3-bench: $(ECO3_BENCH)/obj/bench
-	$(ECO3_BENCH)/obj/bench $(ECO3_CLEAR_RUN) > $(ECO3_BENCH)/clear_reset.log 2>&1
-	@grep -E '^(note|BENCH)' $(ECO3_BENCH)/clear_reset.log
-	@tail -n 5 $(ECO3_BENCH)/clear_reset.log | grep -q '^BENCH PASS'
-	$(ECO3_BENCH)/obj/bench $(ECO3_STATUS_RUN) > $(ECO3_BENCH)/engine_status.log 2>&1
-	@grep -E '^(note|BENCH)' $(ECO3_BENCH)/engine_status.log
-	@tail -n 5 $(ECO3_BENCH)/engine_status.log | grep -q '^BENCH PASS'
+	$(ECO3_BENCH)/obj/bench $(ECO3_RUN) > $(ECO3_BENCH)/reset_status.log 2>&1
+	@grep -E '^(note|BENCH)' $(ECO3_BENCH)/reset_status.log
+	@tail -n 5 $(ECO3_BENCH)/reset_status.log | grep -q '^BENCH PASS'
 
 # Damaged copies of the ECO 3 RTL, each of which must fail its run on its cause alone: the waiting clears cleared
 # by either reset, the command strobe reset by the core reset again, which loses a clear performed in the cycle in
@@ -60,6 +57,6 @@ ECO3_STROBE_FAIL = ^BENCH FAIL class 1 count word reads [0-9a-f]{8} after a core
 ECO3_STATUS_FAIL = ^BENCH FAIL STATUS reads [0-9a-f]{8} \(result [0-7], class [0-7]\) with ENGINE_BUSY 0 after factor run
 
 eco3-bench-bad: $(ECO3_SRC)/done
-	$(call eco3_bench_bad,$(ECO3_BENCH)/pending-bad,train_accum.sv,$(ECO3_PENDING_SED),$(ECO3_CLEAR_RUN),$(ECO3_CLEAR_FAIL))
-	$(call eco3_bench_bad,$(ECO3_BENCH)/strobe-bad,reg_file.sv,$(ECO3_STROBE_SED),$(ECO3_CLEAR_RUN),$(ECO3_STROBE_FAIL))
-	$(call eco3_bench_bad,$(ECO3_BENCH)/busy-bad,reg_file.sv,$(ECO3_BUSY_SED),$(ECO3_STATUS_RUN),$(ECO3_STATUS_FAIL))
+	$(call eco3_bench_bad,$(ECO3_BENCH)/pending-bad,train_accum.sv,$(ECO3_PENDING_SED),$(ECO3_RUN),$(ECO3_CLEAR_FAIL))
+	$(call eco3_bench_bad,$(ECO3_BENCH)/strobe-bad,reg_file.sv,$(ECO3_STROBE_SED),$(ECO3_RUN),$(ECO3_STROBE_FAIL))
+	$(call eco3_bench_bad,$(ECO3_BENCH)/busy-bad,reg_file.sv,$(ECO3_BUSY_SED),$(ECO3_RUN),$(ECO3_STATUS_FAIL))

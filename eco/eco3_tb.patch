@@ -131,9 +131,9 @@
 +        // rst_n a few cycles after the clear is acknowledged
 +        start_blocking_pixel(taken);
 +        reg_read(REG_STATUS, status);
-+        if (status != 32'(1 << STATUS_TRAIN_BUSY))
-+            fail($sformatf("no training pixel seen before the clear: STATUS %h, expected %h", status,
-+                           32'(1 << STATUS_TRAIN_BUSY)));
++        // the engine fields keep the outcome of any factor run before this test
++        if (!status[STATUS_TRAIN_BUSY] || status[0])
++            fail($sformatf("no training pixel seen before the clear: STATUS %h, expected TRAIN_BUSY alone busy", status));
 +        fork
 +            reg_write(REG_COMMAND, CLEAR_COMMAND);
 +            begin
@@ -311,12 +311,16 @@
      initial begin
          band_count = BANDS;
          errors = 0;
-@@ -3151,6 +3448,8 @@
+@@ -3151,6 +3448,12 @@
              "flag_change": test_flag_change();
              "reject_count": test_reject_count();
              "read_clear": test_read_clear();
 +            "clear_reset": test_clear_reset();
 +            "engine_status": test_engine_status();
++            "reset_status": begin
++                test_engine_status();
++                test_clear_reset();
++            end
              default: fail({"unknown test ", test_name});
          endcase
          finish_bench();

@@ -60,12 +60,10 @@
       "+test=resets +seed=6",
       "+test=reset_banks +seed=7",
       "+test=review +seed=8",
-      "+test=accuracy +seed=9",
       "+test=flag_change +seed=10",
       "+test=reject_count +seed=11",
       "+test=read_clear +seed=12",
-      "+test=clear_reset +seed=13",
-      "+test=engine_status +seed=14"
+      "+test=reset_status +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
