@@ -409,9 +409,10 @@ Requests that meet
        beginning in the cycle in which the clear is performed
      - from ECO 3 on: the clear is kept and performed after the reset,
        ahead of the next training pixel, so the bank's count word reads 0.
-       A register-port reset alone keeps it too, and only both resets
-       asserted at once cancel it. With ECO 2 and before the core reset
-       cancels the clear
+       With ECO 2 and before the core reset cancels the clear
+   * - register-port reset while a clear command waits
+     - from ECO 3 on: the clear is cancelled, as any pending access, and
+       the bank keeps its sums. With ECO 2 and before it stays waiting
    * - ``CLASS_EN`` write or factor-engine enable change in mid-pixel
      - takes effect at the next frame start
    * - software write of ``CLASS_EN`` in the cycle of an engine enable change

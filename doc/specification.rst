@@ -248,7 +248,8 @@ synchronisers are bypassed and the pins drive the resets directly.
        that meet)
    * - ``rrst_n``
      - 4 ``rclk`` cycles and 8 ``clk`` cycles
-     - the register port on both clocks, ``STATUS.ABORT``
+     - the register port on both clocks, ``STATUS.ABORT``, and from ECO 3
+       on the command strobe and the clear commands that wait
      - everything in the core
 
 The minimum lengths cover the three synchroniser stages and the deepest
@@ -290,7 +291,8 @@ A register-port reset alone:
   has entered the row completes there (a write is performed) and its result
   is discarded. The next window access is held until the row holds no
   window access;
-* changes nothing in the core registers.
+* from ECO 3 on cancels a clear command that waits for a training pixel;
+* changes nothing else in the core registers.
 
 Operating modes
 ---------------
@@ -530,19 +532,20 @@ and ECO 1's patches alone still build ECO 1. The sign-off configuration
 that it belongs to, in the register table and the table of requests that
 meet.
 
-ECO 3 keeps a clear command that waits for a training pixel through a reset
-of either side alone, and holds ``STATUS.ENGINE_BUSY`` until the outcome of
-a run is loaded. In ECO 2's revision a core reset cancels such a clear
-although its write was acknowledged, so the next pixels of the class are
-added to the old sums, and a ``STATUS`` read in the one cycle before the
-outcome is loaded shows the engine idle with the outcome of the command
-before. The command strobe is reset by the register port alone, so a clear
-performed in the cycle in which a core reset begins is kept too. The waiting
-clears are cancelled only when both resets are asserted at once, as at
-power-up. The revision in ``ID`` stays 3, and nothing else changes. The RTL
-change is a patch applied after ECO 2's (``eco/eco3_rtl.patch``), and the
-sign-off configuration ``signoff/gunnison_eco3.toml`` takes ECO 3 as a
-change in metal alone on ECO 2's final database.
+ECO 3 keeps a clear command that waits for a training pixel through a core
+reset, and holds ``STATUS.ENGINE_BUSY`` until the outcome of a run is
+loaded. In ECO 2's revision a core reset cancels such a clear although its
+write was acknowledged, so the next pixels of the class are added to the old
+sums, and a ``STATUS`` read in the one cycle before the outcome is loaded
+shows the engine idle with the outcome of the command before. The command
+strobe and the waiting clears are reset by the register port alone, as the
+requests of the port that they are, so a clear performed in the cycle in
+which a core reset begins is kept too. A register-port reset cancels a
+waiting clear, as it cancels any pending access. The revision in ``ID``
+stays 3, and nothing else changes. The RTL change is a patch applied after
+ECO 2's (``eco/eco3_rtl.patch``), and the sign-off configuration
+``signoff/gunnison_eco3.toml`` takes ECO 3 as a change in metal alone on ECO
+2's final database.
 
 The speed grade changes the RTL in four places, as a patch applied after
 ECO 2's (``grade/fast_rtl.patch``), so release 1.6's levels build as

@@ -92,9 +92,9 @@ Runs
    * - ``reset_status`` (seed 13, ECO 3 only)
      - ``engine_status`` and then ``clear_reset`` in one run: ``STATUS``
        polled back to back around the end of 384 factor runs, and a clear
-       command waiting behind a training pixel of another class, met by
-       ``rst_n`` at each cycle around its write, by ``rrst_n`` alone and by
-       both resets together
+       command waiting behind a training pixel of another class, kept by
+       ``rst_n`` at each cycle around its write and cancelled by ``rrst_n``
+       alone and by both resets together
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -199,10 +199,11 @@ factor engine that no ECO changes and runs on the frozen RTL with
 starts a pixel of class 0, writes ``COMMAND`` to clear class 1 while that
 pixel is in progress, and applies a reset. After ``rst_n`` alone, falling
 at each cycle from 8 cycles before the request is sampled on ``clk`` to 6
-cycles past the end of its handshake, and after ``rrst_n`` alone, at 0 to 7 ``rclk`` edges past
-the acknowledge, class 1's count word must read 0, and one more pixel must
-restart its sums (count word 1, a cross product and a band sum against the
-model). After both resets together the count word must keep its count.
+cycles past the end of its handshake, class 1's count word must read 0, and
+one more pixel must restart its sums (count word 1, a cross product and a
+band sum against the model). After ``rrst_n`` alone, at 0 to 7 ``rclk``
+edges past the acknowledge, and after both resets together, the count word
+must keep its count, and the next pixel must add to it.
 
 In ``engine_status`` every variance and band sum of training banks 0 and 1
 is written 0, and each run sets one variance to 0xFFFFFFFF, writes count 31
@@ -213,7 +214,7 @@ show result 5 and the class of that run. Since one band's runs take the same
 time, the 64 first-read positions cover every cycle around the run's end.
 
 ``make eco3-bench-bad`` builds three damaged copies of the ECO 3 RTL. In the
-first either reset cancels a waiting clear, in the second the command strobe
+first the core reset cancels a waiting clear, in the second the command strobe
 is reset by the core reset, and in the third ``ENGINE_BUSY`` falls before
 the outcome is loaded. ``reset_status`` must fail on its cause alone in
 each.

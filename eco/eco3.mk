@@ -35,9 +35,9 @@ eco3-bench: $(ECO3_BENCH)/obj/bench
 	@grep -E '^(note|BENCH)' $(ECO3_BENCH)/reset_status.log
 	@tail -n 5 $(ECO3_BENCH)/reset_status.log | grep -q '^BENCH PASS'
 
-# Damaged copies of the ECO 3 RTL, each of which must fail its run on its cause alone: the waiting clears cleared
-# by either reset, the command strobe reset by the core reset again, which loses a clear performed in the cycle in
-# which a core reset begins, and ENGINE_BUSY read without the outcome's cycle. $(1) folder, $(2) file, $(3) sed
+# Damaged copies of the ECO 3 RTL, each of which must fail its run on its cause alone: the waiting clears reset
+# by the core reset again, the command strobe reset by the core reset again, which loses a clear performed in the
+# cycle in which a core reset begins, and ENGINE_BUSY read without the outcome's cycle. $(1) folder, $(2) file, $(3) sed
 # script, $(4) run, $(5) the failure that the run must give.
 define eco3_bench_bad
 	@rm -rf $(1) && mkdir -p $(1)/rtl
@@ -49,7 +49,7 @@ define eco3_bench_bad
 	$(call bench_fails,$(1)/run.log,$(5))
 endef
 
-ECO3_PENDING_SED = "s/if (!rst_n \&\& !port_rst_n) begin/if (!rst_n || !port_rst_n) begin/"
+ECO3_PENDING_SED = "s/negedge port_rst_n) begin/negedge rst_n) begin/; s/if (!port_rst_n) begin/if (!rst_n) begin/"
 ECO3_STROBE_SED = "/The strobe and its fields are reset/,/cmd_valid <= 1'b0;/s/port_rst_n/rst_n/g"
 ECO3_BUSY_SED = "s/assign status_busy = engine_busy || engine_done;/assign status_busy = engine_busy;/"
 ECO3_CLEAR_FAIL = ^BENCH FAIL class 1 count word reads [0-9a-f]{8} after a (core|port) reset

@@ -67,10 +67,10 @@
 +        end
 +    end
 +
-+    // A waiting clear is kept through a reset of either side alone and performed after it, because the command was
-+    // acknowledged. Only both resets at once cancel it, as at power-up.
-+    always_ff @(posedge gated_clk) begin
-+        if (!rst_n && !port_rst_n) begin
++    // A waiting clear belongs to the register port's requests, so a core reset keeps it, to be performed after
++    // the reset, and a register-port reset cancels it.
++    always_ff @(posedge gated_clk or negedge port_rst_n) begin
++        if (!port_rst_n) begin
 +            pending <= '0;
 +        end else begin
              for (int c = 0; c < NUM_CLASSES; c++) begin

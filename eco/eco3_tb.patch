@@ -8,7 +8,7 @@
      localparam int RESULT_REFUSED = 6;
  
      localparam int FACTOR_BANK = 0;
-@@ -3048,6 +3049,302 @@
+@@ -3048,6 +3049,309 @@
          note($sformatf("%0d labels in all, %0d cycles", label_total, cycle));
      endtask
  
@@ -82,6 +82,16 @@
 +            fail($sformatf("class %0d count word reads %h after %s, expected 00000000", CLEAR_CLASS, data, text));
 +            train_model[CLEAR_CLASS * WORDS + COUNT_WORD] = data;
 +        end
++    endtask
++
++    // a clear cancelled by a register-port reset leaves the count as it was
++    task automatic expect_clear_cancelled(input logic [31:0] kept, input string text);
++        logic [31:0] data;
++        window_read(TRAIN_BANK, CLEAR_CLASS, COUNT_WORD, data);
++        if (data != kept)
++            fail($sformatf("class %0d count word reads %h after %s, expected %h as before", CLEAR_CLASS, data, text,
++                           kept));
++        train_model[CLEAR_CLASS * WORDS + COUNT_WORD] = data;
 +    endtask
 +
 +    // one more pixel of class 1, which restarts the sums after a clear
@@ -170,9 +180,10 @@
 +        note($sformatf("rst_n from cycle %0d to %0d of a clear's write, counted from the clk edge %s",
 +                       FIRST_RESET_OFFSET, last, "before reg_req is sampled"));
 +
-+        // rrst_n alone, from the acknowledge to after the handshake
++        // rrst_n alone cancels the clear, from the acknowledge to after the handshake
 +        for (int edges = 0; edges < 8; edges++) begin
 +            start_blocking_pixel(taken);
++            kept = train_model[CLEAR_CLASS * WORDS + COUNT_WORD];
 +            text = $sformatf("a port reset %0d rclk edges past the clear's acknowledge", edges);
 +            fork
 +                access_at_edge(1'b1, REG_COMMAND, CLEAR_COMMAND, taken + CLEAR_LEAD, ignored, completed);
@@ -184,7 +195,7 @@
 +                end
 +            join
 +            wait_train_idle(text);
-+            expect_clear_done(text);
++            expect_clear_cancelled(kept, text);
 +            train_after_clear(text);
 +        end
 +
@@ -203,11 +214,7 @@
 +                join
 +            end
 +        join
-+        window_read(TRAIN_BANK, CLEAR_CLASS, COUNT_WORD, data);
-+        if (data != kept)
-+            fail($sformatf("class %0d count word reads %h after both resets met its clear, expected %h as before",
-+                           CLEAR_CLASS, data, kept));
-+        train_model[CLEAR_CLASS * WORDS + COUNT_WORD] = data;
++        expect_clear_cancelled(kept, "both resets");
 +        reg_write(REG_CTRL, CTRL_STREAM | CTRL_TRAIN);
 +        train_after_clear("both resets");
 +        note($sformatf("%0d pixels of class 1 by cycle %0d", clear_pixels, cycle));
@@ -311,7 +318,7 @@
      initial begin
          band_count = BANDS;
          errors = 0;
-@@ -3151,6 +3448,12 @@
+@@ -3151,6 +3455,12 @@
              "flag_change": test_flag_change();
              "reject_count": test_reject_count();
              "read_clear": test_read_clear();
