@@ -441,6 +441,21 @@ Skew is 0.399, 0.244 and 0.160 ns at the slow, typical and fast corners
 flight revision with ECO 1 gives the same figures within 1 ps, and skew
 0.400 ns at the slow corner (``make flight-eco1-clock-report``).
 
+ECO 3
+-----
+
+ECO 3 changes no port, pin, clock or constraint of the block.
+A clear command that waits for a training pixel is kept through a core reset
+and cancelled by a register-port reset, and ``STATUS.ENGINE_BUSY`` falls in
+the cycle in which the outcome of a run is loaded (:doc:`interface`). ``ID``
+still reads revision 3, so software cannot tell ECO 3's revision from ECO
+2's by that register. ``make eco3`` builds the base with ECO 3 in
+``build/eco3`` from ECO 2's final database, and ``make flight-eco3`` the
+flight revision in ``build/flight_eco3`` from the flight's final database
+with ECO 2. ``make flight-eco3-views`` writes the flight revision's views.
+Their sign-off configurations are ``signoff/gunnison_eco3.toml`` and
+``signoff/gunnison_flight_eco3.toml``, with the limits of release 1.3.
+
 Speed grade
 -----------
 

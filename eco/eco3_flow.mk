@@ -167,10 +167,10 @@ define eco3_patch_fails
 endef
 
 # The list without its first spare gate, which resets the pending clears from the register port, must fail the
-# check on the pending clears alone, and ECO 2's netlist given as the reference must fail as a reference that the
-# list does not reach.
+# check on the pending clears alone, ECO 2's netlist given as the reference must fail as a reference that the
+# list does not reach, and the list resolved on the routed netlist with a fanout limit of 4 must fail on fanout.
 ECO3_PATCH_BAD = $(ECO3_DEV)/bad
-eco3-patch-bad: $(ECO3_SYNTH)/1_synth.v $(ECO3_OUT)/1_synth.v
+eco3-patch-bad: $(ECO3_SYNTH)/1_synth.v $(ECO3_OUT)/1_synth.v $(ECO3_START)/6_final.odb
 	@rm -rf $(ECO3_PATCH_BAD) && mkdir -p $(ECO3_PATCH_BAD)
 	$(PYTHON) -c 'import json, sys; changes = json.load(open(sys.argv[1])); first = changes["new_gates"].pop(0); \
 		assert all(load.endswith("/RESET_B") for load in first["loads"]), first; json.dump(changes, sys.stdout, indent=1)' \
@@ -185,6 +185,10 @@ eco3-patch-bad: $(ECO3_SYNTH)/1_synth.v $(ECO3_OUT)/1_synth.v
 		--report $(ECO3_PATCH_BAD)/same.txt > $(ECO3_PATCH_BAD)/same.log 2>&1; then \
 		echo "eco3_patch passed ECO 2's netlist as its reference"; exit 1; fi
 	$(call eco3_patch_fails,$(ECO3_PATCH_BAD)/same.log,^FAIL vectors: the input does not differ from the reference at )
+	@if $(ECO3_PATCH_RUN) --input $(ECO3_START)/6_final.v --def $(ECO3_START)/6_final.def --max-fanout 4 \
+		--json $(ECO3_PATCH_BAD)/fanout_out.json --report $(ECO3_PATCH_BAD)/fanout.txt > $(ECO3_PATCH_BAD)/fanout.log 2>&1; then \
+		echo "eco3_patch passed a fanout limit of 4"; exit 1; fi
+	$(call eco3_patch_fails,$(ECO3_PATCH_BAD)/fanout.log,^FAIL fanout: )
 
 # own checks of both revisions with ECO 3, which leaves ECO 1's chains, scan order and clock tree as they are
 ECO3_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 OUT=$(ECO3_OUT) FLIGHT_OUT=$(FLIGHT_ECO3_OUT) ECO1_BASE=$(ECO1_BASE)

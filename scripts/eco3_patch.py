@@ -167,7 +167,13 @@ def resolve(changes, netlist, design, placed, max_fanout):
                 entry["inputs"][pin] = tie
                 entry.setdefault("tied", []).append(pin)
             elif source.startswith("from:"):
-                entry["inputs"][pin] = pin_driver(design, source[5:])
+                name, _, out = source[5:].rpartition("/")
+                if name not in design.by_name:
+                    raise Failure("input", f"no instance {name}")
+                root = driver_name(design, design.instances[design.by_name[name]].pins[out])
+                if root is None:
+                    raise Failure("input", f"{source[5:]} is not driven by a cell")
+                entry["inputs"][pin] = nearest(root, point, moved)
             elif source.startswith("gate:"):
                 entry["inputs"][pin] = source
             else:
@@ -177,6 +183,33 @@ def resolve(changes, netlist, design, placed, max_fanout):
                 touched.append((design.instances[design.by_name[name]].pins[out], f"{PREFIX}{gate['name']}/{pin}"))
         touched.extend((net, f"{PREFIX}{gate['name']} load") for net in moved)
         resolved["new_gates"].append(entry)
+
+    # Every driver that gains a pin stays within the fanout limit.
+    if places is not None:
+        def net_of_output(reference):
+            name, _, out = reference.rpartition("/")
+            return design.instances[design.by_name[name]].pins[out]
+
+        def net_of_input(reference):
+            name, _, pin = reference.rpartition("/")
+            return design.instances[design.by_name[name]].pins[pin]
+
+        delta = {}
+        for entry in resolved["reconnections"]:
+            for net, step in ((net_of_output(entry["new_driver"]), 1), (net_of_input(f"{entry['inst']}/{entry['pin']}"), -1)):
+                delta[net] = delta.get(net, 0) + step
+        for entry in resolved["new_gates"]:
+            for pin, source in entry["inputs"].items():
+                if not source.startswith("gate:") and pin not in entry.get("tied", []):
+                    net = net_of_output(source)
+                    delta[net] = delta.get(net, 0) + 1
+            for load in entry["loads"]:
+                net = net_of_input(load)
+                delta[net] = delta.get(net, 0) - 1
+        for net, step in sorted(delta.items()):
+            total = len(design.loads[net]) + step
+            if step > 0 and total > max_fanout:
+                raise Failure("fanout", f"{design.names[net]} would drive {total} pins, over the limit of {max_fanout}")
 
     # Every net that gains or loses a pin is routed again or trimmed on the layers below Via4.
     for net, what in touched:
