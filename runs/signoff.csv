@@ -50,6 +50,23 @@ gunnison_eco2,setup_slack_ns,0.491857
 gunnison_eco2,synth_cells,42095
 gunnison_eco2,timed_endpoints,30868
 gunnison_eco2,wire_length_um,2.68617e+06
+gunnison_eco3,bench_label_latency_cycles,531
+gunnison_eco3,bench_pixel_interval_cycles,525
+gunnison_eco3,bench_stream_end_ns,2.09861e+06
+gunnison_eco3,bench_stream_start_ns,1.80612e+06
+gunnison_eco3,cell_area_um2,827303
+gunnison_eco3,core_area_um2,2.53914e+06
+gunnison_eco3,die_area_um2,2.61051e+06
+gunnison_eco3,excepted_endpoints,10338
+gunnison_eco3,exceptions,14
+gunnison_eco3,hold_slack_ns,0.064808
+gunnison_eco3,max_delays_ns,28.7
+gunnison_eco3,period_ns,8.7
+gunnison_eco3,power_mw,48.6398
+gunnison_eco3,setup_slack_ns,0.491821
+gunnison_eco3,synth_cells,42100
+gunnison_eco3,timed_endpoints,30868
+gunnison_eco3,wire_length_um,2.68871e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
@@ -105,3 +122,20 @@ gunnison_flight_eco2,setup_slack_ns,0.398964
 gunnison_flight_eco2,synth_cells,42095
 gunnison_flight_eco2,timed_endpoints,30868
 gunnison_flight_eco2,wire_length_um,2.68739e+06
+gunnison_flight_eco3,bench_label_latency_cycles,531
+gunnison_flight_eco3,bench_pixel_interval_cycles,525
+gunnison_flight_eco3,bench_stream_end_ns,2.09861e+06
+gunnison_flight_eco3,bench_stream_start_ns,1.80612e+06
+gunnison_flight_eco3,cell_area_um2,827700
+gunnison_flight_eco3,core_area_um2,2.53914e+06
+gunnison_flight_eco3,die_area_um2,2.61051e+06
+gunnison_flight_eco3,excepted_endpoints,10338
+gunnison_flight_eco3,exceptions,14
+gunnison_flight_eco3,hold_slack_ns,0.044808
+gunnison_flight_eco3,max_delays_ns,28.7
+gunnison_flight_eco3,period_ns,8.7
+gunnison_flight_eco3,power_mw,48.6452
+gunnison_flight_eco3,setup_slack_ns,0.398964
+gunnison_flight_eco3,synth_cells,42100
+gunnison_flight_eco3,timed_endpoints,30868
+gunnison_flight_eco3,wire_length_um,2.68994e+06

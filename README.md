@@ -23,6 +23,27 @@ corner.
 
 ## Status
 
+**ECO 3 is made on both revisions and passes every sign-off check but
+`record`, so it is not signed off yet.** It mends two faults of ECO 2's
+revision: a clear command that waited for a training pixel was lost in a
+core reset, and `STATUS.ENGINE_BUSY` fell one cycle before the outcome of a
+run was loaded (specification, section Design freeze). It is made in metal
+alone on ECO 2's final databases, as levels `gunnison_eco3` and
+`gunnison_flight_eco3`, with 6 pin reconnections and 5 spare cells, and
+changes the same 7 masks as ECO 2. `signoff run` passed 30 checks on each
+level (setup +0.492 and +0.399 ns, hold +0.065 and +0.045 ns) and failed
+`record`, because `runs/signoff.csv` held no row for either new level. A
+run of `bench`, `size`, `placement`, `routing`, `power`, `slack`,
+`exceptions` and `constrained` with `--record` on each level then wrote
+those rows (17 figures each, the base's `constrained` in a run of its
+own). The full `signoff run` that would give SIGNOFF PASS against
+them has not run. Every own check of both levels passed, and every `-bad`
+run failed as required (section ECO 3 against ECO 2). These runs started
+from release 1.6's databases, rebuilt on this machine by `make finish`,
+`eco1`, `eco2`, `flight-eco1` and `flight-eco2` at the release's thread
+counts, and used the stage scripts of commit bea7494. No `make signoff` has
+run since ECO 3 joined it, so no release carries it.
+
 **The speed grade at 7.50 ns is not signed off yet, and release 1.7 is not
 made.** Its first closing trial met setup and hold at sign-off on the base
 (`slack` PASS, +0.059 ns and +0.061 ns, 27 checks passing) and failed
@@ -60,6 +81,11 @@ each (31 checks). Releases 1.5 and 1.3 stay signed off.**
 - Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
   fa96be5, 17 steps in 17.3 min, the ECO 2 bench, coverage and mutants
   among them.
+- `.ci/run` now runs ECO 3's bench, coverage and mutants, and ECO 1's and
+  ECO 2's bench without coverage and mutants. Its steps for ECO 3 ran one
+  by one in this session (`make eco3-src`, `signoff run --only
+  lock,design,bench,coverage,mutants` on `gunnison_eco3`, `make
+  eco3-bench-bad`, `make released-inputs`), and the whole script did not.
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
@@ -258,6 +284,27 @@ ECO 2 against its start, on both revisions:
 | run time, wall clock | 10.1 min at 3 threads from its patched sources to its final database, against ECO 1's 35.5 min at 6 threads | 9.0 min at 3 threads, against the flight ECO's 25.6 min at 4 threads |
 | sign-off time | 92.5 min at 3 threads | 92.9 min at 3 threads |
 
+## ECO 3 against ECO 2
+
+From the runs of ECO 3 on this machine, with the stage scripts of commit
+bea7494 (run record "ECO 3"). Sign-off figures are those of `signoff run`,
+the rest come from the stage reports and own checks of the same runs.
+
+| figure | ECO 3 on ECO 2's revision | ECO 3 on the flight with ECO 2 |
+| --- | --- | --- |
+| change | the clear pins of the command strobe (`cmd_valid`, `cmd_op`, `cmd_class`) moved from the core reset to the register-port reset (6 reconnections); a spare buffer on the register-port reset drives the clear pins of the six pending clears; a spare buffer copies the engine's done pulse and takes two of its loads, and two `nand2` and an `inv` form the `STATUS` read term with the done pulse read as busy (`tests/cases/eco3_changes.json`, resolved by `scripts/eco3_patch.py`) | the same list, resolved on the flight's netlist to the same drivers |
+| spares used | `spare_c13_buf_0`, `spare_c19_buf_0`, `spare_c19_nand2_0`, `spare_c19_nand2_1`, `spare_c19_inv_0` | the same five |
+| nets with changed wires | 23, no clock net; two route rounds of 16 iterations, 0 router, antenna and rule-check violations | the same |
+| cells added, removed, resized or moved | none (sign-off `frozen`, with the held layers Via4 to TopMetal1 unchanged) | none |
+| masks changed (`make eco3-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 3 shapes (0.09 um2); nothing below Metal1 and nothing from Via4 up | the same 7 |
+| spare report (`make eco3-spare-report`) | every unused spare tied and open; with the seven spares of ECO 2 and ECO 3 gone, the register file's nearest complete cluster is 108.9 um away and the largest distance 245.5 um (216.4 um with ECO 2), noted | the same |
+| setup, hold (sign-off) | +0.492 ns, +0.065 ns, as ECO 2's revision | +0.399 ns, +0.045 ns (60 ps), as the flight with ECO 2 |
+| compare points on random simulation (`rtl`) | 67 of 16,988, against 66 with ECO 2 | 67 of 16,988 |
+| clock insertion, skew (`make eco3-clock-report`) | 2.319 ns; 0.382, 0.244, 0.159 ns, as with ECO 2 | 2.319 ns; 0.382, 0.244, 0.159 ns |
+| bench | the run `reset_status` (seed 13) fails on ECO 2's RTL with 74 errors (8 on `STATUS` reads, 66 on count words) and passes on ECO 3's; sign-off `bench` 16 of 16 with 12 runs, `accuracy` left out of ECO 3's list (testbench document, section Bench with ECO 3) | the same RTL |
+| run time, wall clock | 10.1 min at 5 threads from the change list to the final database, beside the flight | 10.1 min at 5 threads |
+| sign-off time | 72.1 min at 6 threads | 77.7 min at 5 threads, beside the base's |
+
 ## Targets
 
 This table gives release 1.3's two levels. Every figure comes from one
@@ -300,10 +347,18 @@ same run.
 
 Releases 1.3, 1.5 and 1.6 have no open item in the pending list
 (`tb/pending`, which is empty and the project's one list). These remain,
-from release 1.6's run, the speed grade's trials and the repository since:
+from release 1.6's run, the speed grade's trials, ECO 3's runs and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
+| ECO 3 signed off | both levels pass 30 checks and failed `record` for want of a row, which a partial run with `--record` then wrote; no full `signoff run` has given SIGNOFF PASS on either, and no `make signoff` has run with ECO 3's branches. From release 1.6's step times and ECO 3's, the serial chain of `make signoff` through the flight with ECO 3 comes to about 5 h 40 min (47.1 + 35.5 + 25.6 + 9.0 + 117.2 min to the end of the flight's branch with ECO 2, then 10.1 + 77.7 + about 20 min), within its six hours by about 20 min | "ECO 3", section Runs |
+| ECO 3 in the speed grade | the grade's sources are ECO 2's with the grade's patch, so both faults that ECO 3 mends remain in the grade until its sources take ECO 3's patch | specification, section Design freeze |
+| `ID` revision | ECO 3 leaves `ID` at revision 3, so software cannot tell ECO 3's revision from ECO 2's by that register | integration notes, section ECO 3 |
+| waiting clears and the register-port reset | from ECO 3 on a register-port reset cancels a waiting clear, as it cancels any pending access; a core reset keeps it. The first design, which kept it through either reset alone, needed seven `mux2` spares whose pins the cluster ties blocked, and its route stayed at 36 to 52 violations | "ECO 3", section First design |
+| factor command met by a core reset | a factor command performed in the cycle in which a core reset begins is stopped with no result (`ENGINE_RESULT` 0 after the reset), as a core reset stops a factor run; in every revision, and no row of the requests that meet names it | specification, section Resets |
+| leaving test mode | the exit in four steps (specification, section Test) is specified, and no bench run loads scan state and then leaves test mode | design review, DR-11 |
+| ECO 3's bench list | the sign-off takes at most 12 runs, so ECO 3's list holds `reset_status` in place of `accuracy`, which runs on the frozen RTL (`make accuracy`); CI runs coverage and mutants on ECO 3's level and the bench alone on ECO 1's and ECO 2's | testbench document, section Bench with ECO 3; `.ci/run` |
+| spare reach after ECO 3 | with the seven spares of ECO 2 and ECO 3 used, the register file's nearest complete cluster is 108.9 um away (target 50 um) and the largest distance 245.5 um (target 150 um) | `make eco3-spare-report` |
 | speed grade signed off | not yet: the first closing trial failed sign-off `equiv` and `rtl` on four bank clocks and the own clock report's skew; the second closing trial, with both causes fixed, was not signed off in full; release 1.7 is not made | "Speed grade at 7.50 ns" |
 | grade's setup margin | +0.059 ns at sign-off on the first closing trial and +0.008 ns on the second, against the +0.05 ns set from the flight trial; the flights of the two closing trials cost 0.000 and 0.004 ns of setup on the flow's judge. On the first the factor engine's divider was the closest path, on the second bank 0's read data into `rdata_q[31]` (+0.008 ns, with the bank's clock 0.029 ns late), then lane 2's Booth multiply (+0.113 ns) | "Speed grade at 7.50 ns", sections Flight trial, First and Second closing trial |
 | bank clocks and skew on the routed grade | the bank clock stage works on placement estimates, which moved a bank by up to 0.16 ns against the extraction. On the second closing trial `make clock-report` read 0.609 ns of skew at the slow corner (limit 0.6 ns), from lane 3's bank at 1.887 ns to a factor-engine register behind a gate at 2.496 ns, and the bank clock report read bank 0's clock 0.029 ns after its earliest read-data register at the slow corner and 0.006 ns at the typical one. The next step is a bank clock adjustment on the routed database with its extraction, after the rounds | floorplan reference, section Bank clocks; "Speed grade at 7.50 ns", section Second closing trial |
@@ -367,7 +422,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
 | `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl` with its one repeater, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
 | `make eco2`, `make flight-eco2` | ECO 2 in metal only on the final databases of both revisions with ECO 1, into `build/eco2/` and `build/flight_eco2/`: patched sources, the synthesis of the ECO 2 RTL, the change list (`scripts/eco2_patch.py`) and the patched netlist, `eco/eco2.tcl`, finish |
-| `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3) and each level's sign-off and own checks in a branch of its own (5, 4, 3 and 3 threads), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
+| `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3, each ECO 3 at 5 once ECO 2's branch of its revision has ended) and each level's sign-off and own checks in a branch of its own (5, 4, 3, 3, 5 and 5 threads), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
 | `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the SPEF tolerance's failure on a SPEF without every 20th net (`eco1-spef-bad`), the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
@@ -379,6 +434,9 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco2-src`, `make eco2-bench`, `make eco2-bench-bad`, `make eco2-model` | the RTL, bench and model with ECO 1's and ECO 2's patches under `build/eco2/src/`, the bench run `read_clear`, its three damaged copies, and the patched model's self-check |
 | `make flight-checks` | the flight revision's own checks: moves, hold-buffer area, clock transition, clock report, macros and grid (each with a `-bad` run), read data and clock layers; `make four-state-flight` runs after it |
 | `make clock-report-grt`, `make read-data-grt`, `make wire-walk`, `make fit-layer-rc` | diagnostics: the clock report and the read-data capacitance on global-route parasitics, the router's reading of every stored wire (with `wire-walk-bad`), and the layer RC fitted to an extraction |
+| `make eco3`, `make flight-eco3` | ECO 3 in metal only on the final databases of both revisions with ECO 2, into `build/eco3/` and `build/flight_eco3/`: patched sources, the synthesis of the ECO 3 RTL, the hand-written change list (`tests/cases/eco3_changes.json`) resolved on each revision's routed netlist by `scripts/eco3_patch.py`, ECO 2's stage script through `eco/eco3.tcl`, finish |
+| `make eco3-checks`, `make flight-eco3-all-checks` | the own checks of both revisions with ECO 3, as for ECO 2: the stage report and its failure on a route stopped after one iteration, the mask list, the spare report with the spares of ECO 2 and ECO 3, the change list's failure on damaged inputs (`eco3-patch-bad`), floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `reset_status` and its damaged copies, and the flight checks and views |
+| `make eco3-src`, `make eco3-bench`, `make eco3-bench-bad` | the RTL and bench with the patches of ECO 1, ECO 2 and ECO 3 under `build/eco3/src/`, the bench run `reset_status`, and its three damaged copies of the RTL |
 | `make signoff-fast` | both levels of the speed grade from scratch: the grade's flow to its final database at 8 threads, then the flight ECO at 6 threads beside the grade's sign-off and own checks at 5, then the flight's sign-off and own checks at 6 (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_fast_times.txt` |
 | `make fast-place`, `make fast-cts`, `make fast-global-route`, `make fast-finish`, `make flight-fast` | the speed grade's stages into `build/fast/` (patched sources, the grade's synthesis, the released floorplan and placement, the repair on the placement, the spare array, the tree, the bank clock stage, the repair after the tree, routing and the rounds, finish) and its flight into `build/flight_fast/` |
 | `make fast-paths`, `make fast-congestion`, `make fast-map` | the grade's trial reports on its placement: the worst path of each unit and bank at the slow corner with the bank clocks' planned lead (with `fast-paths-bad`), the congestion map of a trial global route, and the placed picture |
@@ -398,12 +456,12 @@ Each stage is redone only when the content of its inputs changes. Set
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench (locked) and the pending list |
 | `model/` | the reference model and the vector generators |
-| `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and a hand-written change list of ECO 2 |
+| `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and hand-written change lists of ECO 2 and ECO 3 |
 | `constraints/` | SDC by mode, for the base and the flight revision, and for both revisions of the speed grade (written by `scripts/make_grade.py`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `grade/` | the speed grade's make rules, stage scripts and wrappers, its RTL patch, and the design description and synthesis script that `scripts/make_grade.py` writes |
-| `eco/` | the flight revision's ECO settings, ECO 1's and ECO 2's patches, stage scripts and design descriptions, the spare-cell array, and their make rules |
+| `eco/` | the flight revision's ECO settings, the patches, stage scripts and design descriptions of ECO 1, ECO 2 and ECO 3, the spare-cell array, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
-| `signoff/` | sign-off configurations of both revisions, of both with ECO 1 and with ECO 2, and of both revisions of the speed grade, the locked limits and the flights' limits |
+| `signoff/` | sign-off configurations of both revisions, of both with ECO 1, ECO 2 and ECO 3, and of both revisions of the speed grade, the locked limits and the flights' limits |
 | `doc/` | specification, interface, row, factoring, floorplan, integration, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
