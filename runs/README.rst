@@ -744,7 +744,7 @@ the record "Channel blockage trial".
      -
    * - :doc:`eco3`, ECO 3 on ECO 2's revision
      - ECO 2's netlist, 6 reconnections and 5 spares
-     - GDS; SIGNOFF FAIL, 30 checks pass and ``record`` had no row
+     - GDS; SIGNOFF PASS (a first run failed ``record`` alone, for want of a row)
      - +0.492
      - 0
      - +0.065
@@ -753,7 +753,7 @@ the record "Channel blockage trial".
      -
    * - :doc:`eco3`, ECO 3 on the flight with ECO 2
      - the flight's netlist, 6 reconnections and 5 spares
-     - GDS; SIGNOFF FAIL, 30 checks pass and ``record`` had no row
+     - GDS; SIGNOFF PASS (a first run failed ``record`` alone, for want of a row)
      - +0.399
      - 0
      - +0.045 (60 ps uncertainty)

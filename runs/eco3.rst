@@ -182,8 +182,19 @@ A run of ``bench``, ``size``, ``placement``, ``routing``, ``power``,
 ``slack``, ``exceptions``, ``constrained`` and ``record`` with
 ``--record`` on each level (the base's ``constrained`` in a run of its
 own) then wrote its 17 figures into ``runs/signoff.csv``, equal to those of
-the full runs. A full run against those
-rows was not made in this session.
+the full runs.
+
+A full ``signoff run`` of each level against those rows followed, on the
+same databases, side by side at 7 threads each. Both gave SIGNOFF PASS in
+51.4 min, with the figures above; ``drc`` took 3,083 and 3,094 s of it::
+
+    PASS  slack        39 of 39 items passed, 171 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  slack        39 of 39 items passed, 170 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_flight_eco3: 31 passed; not applicable: rebuilt, levels, faults
 
 Not checked
 -----------

@@ -23,26 +23,23 @@ corner.
 
 ## Status
 
-**ECO 3 is made on both revisions and passes every sign-off check but
-`record`, so it is not signed off yet.** It mends two faults of ECO 2's
-revision: a clear command that waited for a training pixel was lost in a
-core reset, and `STATUS.ENGINE_BUSY` fell one cycle before the outcome of a
-run was loaded (specification, section Design freeze). It is made in metal
-alone on ECO 2's final databases, as levels `gunnison_eco3` and
-`gunnison_flight_eco3`, with 6 pin reconnections and 5 spare cells, and
-changes the same 7 masks as ECO 2. `signoff run` passed 30 checks on each
-level (setup +0.492 and +0.399 ns, hold +0.065 and +0.045 ns) and failed
-`record`, because `runs/signoff.csv` held no row for either new level. A
-run of `bench`, `size`, `placement`, `routing`, `power`, `slack`,
-`exceptions` and `constrained` with `--record` on each level then wrote
-those rows (17 figures each, the base's `constrained` in a run of its
-own). The full `signoff run` that would give SIGNOFF PASS against
-them has not run. Every own check of both levels passed, and every `-bad`
-run failed as required (section ECO 3 against ECO 2). These runs started
-from release 1.6's databases, rebuilt on this machine by `make finish`,
-`eco1`, `eco2`, `flight-eco1` and `flight-eco2` at the release's thread
-counts, and used the stage scripts of commit bea7494. No `make signoff` has
-run since ECO 3 joined it, so no release carries it.
+**ECO 3 is signed off on both revisions: `signoff run` gave SIGNOFF PASS
+on `gunnison_eco3` and `gunnison_flight_eco3` (31 checks each).** It mends
+two faults of ECO 2's revision: a clear command that waited for a training
+pixel was lost in a core reset, and `STATUS.ENGINE_BUSY` fell one cycle
+before the outcome of a run was loaded (specification, section Design
+freeze). It is made in metal alone on ECO 2's final databases, with 6 pin
+reconnections and 5 spare cells, and changes the same 7 masks as ECO 2.
+Setup slack is +0.492 ns on the base and +0.399 ns on the flight, hold
+slack +0.065 ns and +0.045 ns, as with ECO 2. The two sign-offs ran side
+by side at 7 threads each, in 51.4 min, against the rows of
+`runs/signoff.csv` for both levels. Every own check of both levels passed,
+and every `-bad` run failed as required (section ECO 3 against ECO 2).
+These runs started from release 1.6's databases, rebuilt on this machine
+by `make finish`, `eco1`, `eco2`, `flight-eco1` and `flight-eco2` at the
+release's thread counts, and used the stage scripts of commit bea7494,
+which the figures' commit 8a3a6dd leaves unchanged. No `make signoff` has
+run since ECO 3 joined it, so no release carries ECO 3.
 
 **The speed grade at 7.50 ns is not signed off yet, and release 1.7 is not
 made.** Its first closing trial met setup and hold at sign-off on the base
@@ -82,10 +79,8 @@ each (31 checks). Releases 1.5 and 1.3 stay signed off.**
   fa96be5, 17 steps in 17.3 min, the ECO 2 bench, coverage and mutants
   among them.
 - `.ci/run` now runs ECO 3's bench, coverage and mutants, and ECO 1's and
-  ECO 2's bench without coverage and mutants. Its steps for ECO 3 ran one
-  by one in this session (`make eco3-src`, `signoff run --only
-  lock,design,bench,coverage,mutants` on `gunnison_eco3`, `make
-  eco3-bench-bad`, `make released-inputs`), and the whole script did not.
+  ECO 2's bench without coverage and mutants. CI passed with it at
+  8a3a6dd, in 24.9 min.
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
@@ -303,7 +298,7 @@ the rest come from the stage reports and own checks of the same runs.
 | clock insertion, skew (`make eco3-clock-report`) | 2.319 ns; 0.382, 0.244, 0.159 ns, as with ECO 2 | 2.319 ns; 0.382, 0.244, 0.159 ns |
 | bench | the run `reset_status` (seed 13) fails on ECO 2's RTL with 74 errors (8 on `STATUS` reads, 66 on count words) and passes on ECO 3's; sign-off `bench` 16 of 16 with 12 runs, `accuracy` left out of ECO 3's list (testbench document, section Bench with ECO 3) | the same RTL |
 | run time, wall clock | 10.1 min at 5 threads from the change list to the final database, beside the flight | 10.1 min at 5 threads |
-| sign-off time | 72.1 min at 6 threads | 77.7 min at 5 threads, beside the base's |
+| sign-off (`signoff run`) | SIGNOFF PASS, 31 checks, 51.4 min at 7 threads beside the flight's | SIGNOFF PASS, 31 checks, 51.4 min at 7 threads beside the base's |
 
 ## Targets
 
@@ -351,7 +346,7 @@ from release 1.6's run, the speed grade's trials, ECO 3's runs and the repositor
 
 | item | figure | record |
 | --- | --- | --- |
-| ECO 3 signed off | both levels pass 30 checks and failed `record` for want of a row, which a partial run with `--record` then wrote; no full `signoff run` has given SIGNOFF PASS on either, and no `make signoff` has run with ECO 3's branches. From release 1.6's step times and ECO 3's, the serial chain of `make signoff` through the flight with ECO 3 comes to about 5 h 40 min (47.1 + 35.5 + 25.6 + 9.0 + 117.2 min to the end of the flight's branch with ECO 2, then 10.1 + 77.7 + about 20 min), within its six hours by about 20 min | "ECO 3", section Runs |
+| ECO 3 in a release | both levels are signed off by `signoff run` on the databases of `make eco3` and `make flight-eco3`; no `make signoff` has run with ECO 3's branches, so no release carries ECO 3. From release 1.6's step times and ECO 3's, the serial chain of `make signoff` through the flight with ECO 3 comes to about 5 h 40 min (47.1 + 35.5 + 25.6 + 9.0 + 117.2 min to the end of the flight's branch with ECO 2, then 10.1 + 77.7 + about 20 min), within its six hours by about 20 min | "ECO 3", section Runs |
 | ECO 3 in the speed grade | the grade's sources are ECO 2's with the grade's patch, so both faults that ECO 3 mends remain in the grade until its sources take ECO 3's patch | specification, section Design freeze |
 | `ID` revision | ECO 3 leaves `ID` at revision 3, so software cannot tell ECO 3's revision from ECO 2's by that register | integration notes, section ECO 3 |
 | waiting clears and the register-port reset | from ECO 3 on a register-port reset cancels a waiting clear, as it cancels any pending access; a core reset keeps it. The first design, which kept it through either reset alone, needed seven `mux2` spares whose pins the cluster ties blocked, and its route stayed at 36 to 52 violations | "ECO 3", section First design |
