@@ -196,6 +196,11 @@ same databases, side by side at 7 threads each. Both gave SIGNOFF PASS in
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS gunnison_flight_eco3: 31 passed; not applicable: rebuilt, levels, faults
 
+``signoff run --release`` on each level, side by side at 7 threads, then
+gave SIGNOFF PASS in 23.4 min, 31 checks each. It leaves the kit's extra
+DRC rules out, with the note "the kit's extra rules were not run: this is a
+release of over 10,000 cells".
+
 Not checked
 -----------
 

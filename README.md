@@ -33,7 +33,9 @@ reconnections and 5 spare cells, and changes the same 7 masks as ECO 2.
 Setup slack is +0.492 ns on the base and +0.399 ns on the flight, hold
 slack +0.065 ns and +0.045 ns, as with ECO 2. The two sign-offs ran side
 by side at 7 threads each, in 51.4 min, against the rows of
-`runs/signoff.csv` for both levels. Every own check of both levels passed,
+`runs/signoff.csv` for both levels, and `signoff run --release` then gave
+SIGNOFF PASS on each (31 checks, 23.4 min side by side; the release bars
+leave the kit's extra DRC rules out above 10,000 cells). Every own check of both levels passed,
 and every `-bad` run failed as required (section ECO 3 against ECO 2).
 These runs started from release 1.6's databases, rebuilt on this machine
 by `make finish`, `eco1`, `eco2`, `flight-eco1` and `flight-eco2` at the
