@@ -55,11 +55,12 @@ route: $(OUT)/5_route.odb
 eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
 
-# A level with an ECO (build/eco1, build/flight_eco1 and the same for ECO 2 and ECO 3) is made only by the ECO's
-# own make file in eco/. Its own checks run in a make with ECO_LEVEL set, which leaves the rules of
+# A level with an ECO (build/eco1, build/flight_eco1 and the same for ECO 2, ECO 3 and ECO 4) is made only by the
+# ECO's own make file in eco/. Its own checks run in a make with ECO_LEVEL set, which leaves the rules of
 # the base flow and of the flight ECO out, so that no rule can rebuild such a folder from a synthesis of the
 # released RTL.
-ECO_FOLDERS = build/eco1 build/flight_eco1 build/eco2 build/flight_eco2 build/eco3 build/flight_eco3
+ECO_FOLDERS = build/eco1 build/flight_eco1 build/eco2 build/flight_eco2 build/eco3 build/flight_eco3 build/eco4 \
+	build/flight_eco4
 FLIGHT_OUT ?= build/flight
 FLIGHT_SDC ?= constraints/gunnison_flight_func.sdc constraints/gunnison_flight_shift.sdc \
 	constraints/gunnison_func.sdc constraints/gunnison_shift.sdc
@@ -172,6 +173,8 @@ include eco/eco2_patch.mk
 include eco/eco2_flow.mk
 include eco/eco3.mk
 include eco/eco3_flow.mk
+include eco/eco4.mk
+include eco/eco4_flow.mk
 include grade/fast.mk
 include flow/released.mk
 
@@ -470,20 +473,24 @@ OWN_CHECKS += four-state-routed four-state-routed-bad
 #                       flight's branch with ECO 1 its 4
 #   flight-eco3-db      ECO 3 on the flight's final database with ECO 2 (5), once branch-flight-eco2 and eco3-db
 #                       have ended, since it reads ECO 3's synthesis
+#   eco4-db             ECO 4 on ECO 3's final database (5)
+#   flight-eco4-db      ECO 4 on the flight's final database with ECO 3 (5), once flight-eco3-db and eco4-db have
+#                       ended, since it reads ECO 4's synthesis
 #   branch-eco1         sign-off and own checks of gunnison_eco1 (5)
 #   branch-flight-eco1  the same for gunnison_flight_eco1 (4)
 #   branch-eco2         the same for gunnison_eco2 (3)
 #   branch-flight-eco2  the same for gunnison_flight_eco2 (3)
-#   branch-eco3         the same for gunnison_eco3 (5)
-#   branch-flight-eco3  the same for gunnison_flight_eco3 (5)
+#   branch-eco4         the same for gunnison_eco4 (5)
+#   branch-flight-eco4  the same for gunnison_flight_eco4 (5)
 #   branch-release13    release 1.3's sign-offs, checks and views, once branch-eco1 has ended and freed its 5
 # SIGNOFF_RELEASE13=0 leaves the last branch out: the base is then built as ECO 1's start and not signed off.
+# ECO 3's levels are built as ECO 4's start and not signed off here.
 # Every step runs, whatever another gave, and records its name, start, end and status in build/signoff_times.txt,
 # and the target fails if any step failed. SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_RELEASE13 ?= 1
 SIGNOFF_TIMES = build/signoff_times.txt
-SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 branch-eco2 branch-flight-eco2 branch-eco3 branch-flight-eco3 \
+SIGNOFF_BRANCHES = branch-eco1 branch-flight-eco1 branch-eco2 branch-flight-eco2 branch-eco4 branch-flight-eco4 \
 	$(if $(filter 1,$(SIGNOFF_RELEASE13)),branch-release13)
 
 # Runs step $(1), the command $(2), and appends its name, start, end and status to the times file.
@@ -499,15 +506,15 @@ define signoff_branch
 	$(call timed,$(6),$(MAKE) --no-print-directory THREADS=$(2) $(5)) || true
 endef
 
-.PHONY: eco1-db flight-eco1-db eco2-db flight-eco2-db eco3-db flight-eco3-db branch-eco1 branch-flight-eco1 branch-eco2 \
-	branch-flight-eco2 branch-eco3 branch-flight-eco3 branch-release13
+.PHONY: eco1-db flight-eco1-db eco2-db flight-eco2-db eco3-db flight-eco3-db eco4-db flight-eco4-db branch-eco1 \
+	branch-flight-eco1 branch-eco2 branch-flight-eco2 branch-eco4 branch-flight-eco4 branch-release13
 
 signoff:
 	@mkdir -p build && : > $(SIGNOFF_TIMES)
 	@$(call timed,base,$(MAKE) --no-print-directory finish) || { cat $(SIGNOFF_TIMES); exit 1; }
 	@$(MAKE) --no-print-directory -k -j 8 $(SIGNOFF_BRANCHES) || true
 	@for log in $(ECO1_LOGS)/signoff.log $(FLIGHT_ECO1_LOGS)/signoff.log $(ECO2_OUT)/logs/signoff.log \
-		$(FLIGHT_ECO2_OUT)/logs/signoff.log $(ECO3_OUT)/logs/signoff.log $(FLIGHT_ECO3_OUT)/logs/signoff.log $(if $(filter 1,$(SIGNOFF_RELEASE13)),$(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log); do \
+		$(FLIGHT_ECO2_OUT)/logs/signoff.log $(ECO4_OUT)/logs/signoff.log $(FLIGHT_ECO4_OUT)/logs/signoff.log $(if $(filter 1,$(SIGNOFF_RELEASE13)),$(LOGS)/signoff.log $(FLIGHT_LOGS)/signoff.log); do \
 		echo "=== $$log"; tail -n 30 $$log; done
 	@cat $(SIGNOFF_TIMES)
 	@awk '$$4 != 0 { print "FAIL step " $$1; failed = 1 } END { exit failed }' $(SIGNOFF_TIMES)
@@ -531,6 +538,12 @@ eco3-db: branch-eco2 branch-flight-eco1
 flight-eco3-db: branch-flight-eco2 eco3-db
 	@$(call timed,flight-eco3,$(MAKE) --no-print-directory THREADS=5 flight-eco3)
 
+eco4-db: eco3-db
+	@$(call timed,eco4,$(MAKE) --no-print-directory THREADS=5 eco4)
+
+flight-eco4-db: flight-eco3-db eco4-db
+	@$(call timed,flight-eco4,$(MAKE) --no-print-directory THREADS=5 flight-eco4)
+
 branch-eco1: eco1-db
 	$(call signoff_branch,gunnison_eco1,5,$(ECO1_LOGS)/signoff.log,signoff-eco1,eco1-checks,eco1-checks)
 
@@ -543,11 +556,11 @@ branch-eco2: eco2-db
 branch-flight-eco2: flight-eco2-db
 	$(call signoff_branch,gunnison_flight_eco2,3,$(FLIGHT_ECO2_OUT)/logs/signoff.log,signoff-flight-eco2,flight-eco2-all-checks,flight-eco2-checks)
 
-branch-eco3: eco3-db
-	$(call signoff_branch,gunnison_eco3,5,$(ECO3_OUT)/logs/signoff.log,signoff-eco3,eco3-checks,eco3-checks)
+branch-eco4: eco4-db
+	$(call signoff_branch,gunnison_eco4,5,$(ECO4_OUT)/logs/signoff.log,signoff-eco4,eco4-checks,eco4-checks)
 
-branch-flight-eco3: flight-eco3-db
-	$(call signoff_branch,gunnison_flight_eco3,5,$(FLIGHT_ECO3_OUT)/logs/signoff.log,signoff-flight-eco3,flight-eco3-all-checks,flight-eco3-checks)
+branch-flight-eco4: flight-eco4-db
+	$(call signoff_branch,gunnison_flight_eco4,5,$(FLIGHT_ECO4_OUT)/logs/signoff.log,signoff-flight-eco4,flight-eco4-all-checks,flight-eco4-checks)
 
 # A failed step of the base's own checks or of its flight is recorded as the step "release13-checks".
 branch-release13: branch-eco1

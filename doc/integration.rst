@@ -456,6 +456,24 @@ with ECO 2. ``make flight-eco3-views`` writes the flight revision's views.
 Their sign-off configurations are ``signoff/gunnison_eco3.toml`` and
 ``signoff/gunnison_flight_eco3.toml``, with the limits of release 1.3.
 
+ECO 4
+-----
+
+ECO 4 changes no port, pin, clock or constraint of the block. Once a
+``COMMAND`` clear has been acknowledged, a reset of either side alone no
+longer loses it: it is written after the reset, ahead of the next training
+pixel. Both resets together cancel a clear that waits, as at power-up
+(:doc:`interface`, Requests that meet). A clear takes one ``clk`` cycle more
+than before. ``ID`` still reads revision 3. ``make eco4`` builds the base
+with ECO 4 in ``build/eco4`` from ECO 3's final database, and
+``make flight-eco4`` the flight revision in ``build/flight_eco4`` from the
+flight's final database with ECO 3. ``make flight-eco4-views`` writes the
+flight revision's views. Their sign-off configurations are
+``signoff/gunnison_eco4.toml`` and ``signoff/gunnison_flight_eco4.toml``,
+with the limits of release 1.3. The new register ``clear_issued`` is a
+spare flop on a leaf of the accumulator's gated clock, outside the scan
+chains.
+
 Speed grade
 -----------
 

@@ -405,14 +405,18 @@ Requests that meet
      - refused, ``STATUS.CLEAR_REFUSED`` set
    * - clear command during a training pixel of that class
      - performed after that pixel
-   * - core reset while a clear command waits for a training pixel, or
-       beginning in the cycle in which the clear is performed
-     - from ECO 3 on: the clear is kept and performed after the reset,
-       ahead of the next training pixel, so the bank's count word reads 0.
-       With ECO 2 and before the core reset cancels the clear
-   * - register-port reset while a clear command waits
-     - from ECO 3 on: the clear is cancelled, as any pending access, and
-       the bank keeps its sums. With ECO 2 and before it stays waiting
+   * - core reset alone, from the cycle in which a clear command is
+       performed until its count word is written
+     - from ECO 4 on: the clear is kept and written after the reset, ahead
+       of the next training pixel, so the bank's count word reads 0. ECO 3
+       keeps a clear that waits for a training pixel but loses one whose
+       write is in flight when the reset takes effect, and ECO 2 and
+       before cancel a waiting clear
+   * - register-port reset alone while a clear command waits
+     - from ECO 4 on: the clear is kept and performed as if no reset had
+       come. ECO 3 cancels it, and ECO 2 and before keep it
+   * - both resets together while a clear command waits
+     - the clear is cancelled, as at power-up, and the bank keeps its sums
    * - ``CLASS_EN`` write or factor-engine enable change in mid-pixel
      - takes effect at the next frame start
    * - software write of ``CLASS_EN`` in the cycle of an engine enable change

@@ -244,18 +244,23 @@ synchronisers are bypassed and the pins drive the resets directly.
      - pixel buffers, row, lanes, label output, training accumulator,
        factor engine, ``CTRL``, ``THRESHOLD``, ``CLASS_EN``, counters
      - factor and training bank contents, the register-port crossing, and
-       from ECO 3 on a clear command that waits (:doc:`interface`, Requests
-       that meet)
+       from ECO 4 on an acknowledged clear command until its count word is
+       written (:doc:`interface`, Requests that meet)
    * - ``rrst_n``
      - 4 ``rclk`` cycles and 8 ``clk`` cycles
      - the register port on both clocks, ``STATUS.ABORT``, and from ECO 3
-       on the command strobe and the clear commands that wait
-     - everything in the core
+       on the command strobe
+     - everything else in the core, from ECO 4 on the clear commands that
+       wait too
 
 The minimum lengths cover the three synchroniser stages and the deepest
 handshake that each reset must clear. Both clocks must run during a reset,
 and ``test_mode`` and ``scan_en`` must be low, except ``test_mode`` while
-test mode is left (Test).
+test mode is left (Test). From ECO 4 on the clear commands that wait are
+reset only while both synchronised resets are asserted at once, as at
+power-up. A reset of one side that ends at the ``clk`` edge at which the
+other side's takes effect may still cancel a waiting clear, because the two
+can overlap for a moment there.
 
 The control outputs are ``pix_ready`` and ``lbl_valid`` on ``clk`` and
 ``reg_ack`` on ``rclk``. Each goes low at the third edge of its clock after
@@ -291,7 +296,7 @@ A register-port reset alone:
   has entered the row completes there (a write is performed) and its result
   is discarded. The next window access is held until the row holds no
   window access;
-* from ECO 3 on cancels a clear command that waits for a training pixel;
+* keeps a clear command that waits, from ECO 4 on (ECO 3 cancels it);
 * changes nothing else in the core registers.
 
 Operating modes
@@ -546,6 +551,26 @@ stays 3, and nothing else changes. The RTL change is a patch applied after
 ECO 2's (``eco/eco3_rtl.patch``), and the sign-off configuration
 ``signoff/gunnison_eco3.toml`` takes ECO 3 as a change in metal alone on ECO
 2's final database.
+
+ECO 4 keeps an acknowledged clear command until its count word is written,
+through a reset of either side alone. ECO 3 cleared a waiting clear's bit at
+the edge that handed its write to the request register, and a core reset
+that took effect at that edge emptied the register before the write reached
+the bank's pin registers, so the clear was lost. ECO 3 also cancelled a
+waiting clear in a register-port reset, although its write had been
+acknowledged. In ECO 4 the bit falls one edge later, at the edge that loads
+the pin registers, marked by the new register ``clear_issued``. A core reset
+before that edge clears ``clear_issued`` with the request register, so the
+clear is written again after the reset. The sequence holds its state while
+``clear_issued`` is set, so that no other clear and no training pixel starts
+before the bit has fallen. A clear command taken in the cycle in which a
+clear is issued may change which class waits first, so ``clear_issued`` is
+then left clear and the issued clear is written once more. The waiting
+clears are reset only by both resets together. The revision in ``ID``
+stays 3, and nothing else changes. The RTL change is a patch applied after
+ECO 3's (``eco/eco4_rtl.patch``), and the sign-off configuration
+``signoff/gunnison_eco4.toml`` takes ECO 4 as a change in metal alone on ECO
+3's final database.
 
 The speed grade changes the RTL in four places, as a patch applied after
 ECO 2's (``grade/fast_rtl.patch``), so release 1.6's levels build as

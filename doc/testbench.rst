@@ -76,25 +76,24 @@ Runs
        addresses, classes beyond ``NUM_CLASSES``, dropped pixels, a full
        class, window reads in every write slot, labels held for several
        frames, and ``test_mode``
-   * - ``accuracy`` (seed 9, every level but ECO 3)
+   * - ``accuracy`` (seed 9, every level but ECO 3 and ECO 4)
      - factor accuracy on the near-copy scene (specification, Factor
        accuracy)
    * - ``flag_change`` (seed 10)
      - label order and label credits with a source that breaks the hold
        rule on band 29
-   * - ``reject_count`` (seed 11, ECO 1 and ECO 2)
+   * - ``reject_count`` (seed 11, ECO 1 on)
      - ``REJECT_COUNT`` against the patched model, with threshold writes,
        held labels, both resets and a clear in the cycle of a label
-   * - ``read_clear`` (seed 12, ECO 2 only)
+   * - ``read_clear`` (seed 12, ECO 2 on)
      - ``LABEL_COUNT`` and ``REJECT_COUNT`` cleared by reads, against the
        patched model, with a read in the cycle of a label, a write after a
        read, both resets during a clearing read and revision 3 in ``ID``
-   * - ``reset_status`` (seed 13, ECO 3 only)
+   * - ``reset_status`` (seed 13, ECO 3 and ECO 4)
      - ``engine_status`` and then ``clear_reset`` in one run: ``STATUS``
-       polled back to back around the end of 384 factor runs, and a clear
-       command waiting behind a training pixel of another class, kept by
-       ``rst_n`` at each cycle around its write and cancelled by ``rrst_n``
-       alone and by both resets together
+       polled back to back around the end of 384 factor runs, and clear
+       commands met by ``rst_n`` alone, ``rrst_n`` alone and both resets
+       (sections Bench with ECO 3 and Bench with ECO 4)
 
 Factor accuracy
 ~~~~~~~~~~~~~~~
@@ -218,6 +217,48 @@ first the core reset cancels a waiting clear, in the second the command strobe
 is reset by the core reset, and in the third ``ENGINE_BUSY`` falls before
 the outcome is loaded. ``reset_status`` must fail on its cause alone in
 each.
+
+Bench with ECO 4
+~~~~~~~~~~~~~~~~
+
+ECO 4's bench patch (``eco/eco4_tb.patch``) follows ECO 3's and extends
+``clear_reset`` within the same run ``reset_status``. A register-port reset
+of its minimum length now keeps a clear that waits behind a pixel of class
+0. It falls at 0 to 7 ``rclk`` edges past the acknowledge, every 16 edges up
+to 184, and at each edge from 200 to 216, which covers the cycles in which
+the clear is performed after the pixel. Class 1's count word must then read
+0, and the next pixel must restart it. With ``CTRL`` at 0 and every count
+word at 3, a core reset of its minimum length falls at each half cycle from
+24 before the ``clk`` edge that precedes the sampling of ``reg_req`` to
+about 50 cycles past the clear's write, 140 points in all, for a class that
+moves round the classes. The cleared class must read 0 and every other
+class 3. In a last part a clear of class 3 waits behind a pixel, and a clear
+of class 1 or 2 is requested at 13 offsets around the cycle in which class 3
+is performed, so that at offset 0 its command is taken in that ``CLEAR``
+cycle. Both classes must read 0, the others keep their counts, and one more
+pixel restarts each. Every reset that the run applies is checked against
+its minimum length, and ECO 3's parts now release ``rst_n`` at the same
+phase of ``clk`` at which it fell, where they held it up to 6.7 ns short of
+8 cycles before. The run takes about 2 s.
+
+``make eco4-bench-bad`` builds four damaged copies of the ECO 4 RTL. In the
+first the waiting clears are reset by the register port alone, as in ECO 3,
+in the second the state is not held while ``clear_issued`` is set, in the
+third a waiting clear's bit falls at the ``CLEAR`` edge, as in ECO 3, and in
+the fourth ``clear_issued`` is set in a ``CLEAR`` cycle that takes another
+clear command. ``reset_status`` must fail on its cause alone in each. ECO
+3's RTL fails the run with 32 errors, 30 at the register-port resets and 2
+at the core resets that meet the edge at which the write enters the request
+register.
+
+Not covered: only the count words are checked after a clear, not the rest
+of the bank. A register-port reset before the acknowledge and a clear of
+the same or a higher class taken in a ``CLEAR`` cycle are not run. The
+window of ``rrst_n`` edges around the clear's performance is set for the
+8.70 ns clock. From reading the code, not from a run, the ``resets`` run of
+the frozen bench and the ``read_clear`` run of ECO 2's patch can start an
+``rrst_n`` pulse at any phase of ``rclk``, so that it may last a little over
+3 ``rclk`` cycles instead of 4.
 
 Four-state bench
 ----------------

@@ -162,8 +162,8 @@ flight-eco3-spare-report: $(FLIGHT_ECO3_OUT)/6_final.odb
 
 # Requires the run of $(1) to fail with exactly one FAIL line, and that line to match $(2).
 define eco3_patch_fails
-	@grep -E '^FAIL' $(1) || { tail -n 20 $(1); echo "eco3_patch gave no FAIL line"; exit 1; }
-	@test "$$(grep -c '^FAIL' $(1))" = 1 && grep -qE '$(2)' $(1) || { echo "eco3_patch failed, but not on its intended cause alone"; exit 1; }
+	@grep -E '^FAIL' $(1) || { tail -n 20 $(1); echo "$(1): no FAIL line"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(1))" = 1 && grep -qE '$(2)' $(1) || { echo "$(1): the run failed, but not on its intended cause alone"; exit 1; }
 endef
 
 # The list without its first spare gate, which resets the pending clears from the register port, must fail the

@@ -14,29 +14,20 @@ from eco_patch import Design, Library, PatchError, default_liberty, table, unit_
 from eco2_patch import (SPARE_KINDS, Failure, RegisterFile, Vectors, apply_changes, compare, driver_name, grouped,
                         load, logical_driver, pack, popcount, register_value, simulate)
 
-GENERATOR = "scripts/eco3_patch.py"
-PREFIX = "eco3_"
 ADDR_STATUS = 0x04
-
-# The registers whose functions the change list must change, and no others.
-EXPECTED = [
-    r"u_train_accum\.pending\[\d+\]_reg",
-    r"u_reg_file\.cmd_(valid|op\[\d+\]|class\[\d+\])_reg",
-    r"u_reg_file\.rdata_core\[0\]_reg",
-]
 
 
 # sources of the hand-written list
-# "tie:1" is the netlist's constant one, "from:INST/PIN" the driver of that input pin before the change, and
-# "gate:NAME" another gate of the list. Any other source is an output pin of the input netlist.
+# "tie:1" and "tie:0" are the netlist's constants, "from:INST/PIN" the driver of that input pin before the change,
+# and "gate:NAME" another gate of the list. Any other source is an output pin of the input netlist.
 
-def tie_one(netlist):
+def tie_cell(netlist, constant):
     for name, cell, pins in sorted(netlist.instances, key=lambda entry: entry[0]):
-        if cell.kind == "tie" and cell.constant:
+        if cell.kind == "tie" and cell.constant == constant:
             for pin in cell.outputs:
                 if pin in pins:
                     return f"{name}/{pin}"
-    raise Failure("input", f"{netlist.path} has no tie-high cell")
+    raise Failure("input", f"{netlist.path} has no tie-{'high' if constant else 'low'} cell")
 
 
 def pin_driver(design, reference):
@@ -104,8 +95,13 @@ def tree_outputs(design, root):
     return outputs
 
 
-def resolve(changes, netlist, design, placed, max_fanout):
-    tie = tie_one(netlist)
+def resolve(changes, netlist, design, placed, max_fanout, prefix):
+    ties = {}
+
+    def tie(source):
+        if source not in ties:
+            ties[source] = tie_cell(netlist, source == "tie:1")
+        return ties[source]
     resolved = {"reconnections": [], "new_gates": []}
     added = {}
     places, held = placed if placed else (None, {})
@@ -145,8 +141,8 @@ def resolve(changes, netlist, design, placed, max_fanout):
     for change in changes["reconnections"]:
         entry = dict(change)
         for key in ("old_driver", "new_driver"):
-            if entry[key] == "tie:1":
-                entry[key] = tie
+            if entry[key] in ("tie:0", "tie:1"):
+                entry[key] = tie(entry[key])
         found = driver_name(design, design.instances[design.by_name[entry["inst"]]].pins[entry["pin"]]) \
             if entry["inst"] in design.by_name else None
         if found != entry["old_driver"]:
@@ -163,8 +159,8 @@ def resolve(changes, netlist, design, placed, max_fanout):
         moved = [design.instances[design.by_name[name]].pins[pin]
                  for name, _, pin in (load.rpartition("/") for load in gate["loads"])]
         for pin, source in gate["inputs"].items():
-            if source == "tie:1":
-                entry["inputs"][pin] = tie
+            if source in ("tie:0", "tie:1"):
+                entry["inputs"][pin] = tie(source)
                 entry.setdefault("tied", []).append(pin)
             elif source.startswith("from:"):
                 name, _, out = source[5:].rpartition("/")
@@ -180,8 +176,8 @@ def resolve(changes, netlist, design, placed, max_fanout):
                 entry["inputs"][pin] = nearest(source, point, moved)
             if not entry["inputs"][pin].startswith("gate:") and pin not in entry.get("tied", []):
                 name, _, out = entry["inputs"][pin].rpartition("/")
-                touched.append((design.instances[design.by_name[name]].pins[out], f"{PREFIX}{gate['name']}/{pin}"))
-        touched.extend((net, f"{PREFIX}{gate['name']} load") for net in moved)
+                touched.append((design.instances[design.by_name[name]].pins[out], f"{prefix}{gate['name']}/{pin}"))
+        touched.extend((net, f"{prefix}{gate['name']} load") for net in moved)
         resolved["new_gates"].append(entry)
 
     # Every driver that gains a pin stays within the fanout limit.
@@ -221,9 +217,9 @@ def resolve(changes, netlist, design, placed, max_fanout):
 
 
 # The rules of eco2_patch.apply_changes name added cells and nets eco2_NAME; they are renamed here.
-def rename(instances, gates):
-    names = {f"eco2_{gate['name']}": PREFIX + gate["name"] for gate in gates}
-    nets = {f"eco2_{gate['name']}_{gate['output_pin'].lower()}": f"{PREFIX}{gate['name']}_{gate['output_pin'].lower()}"
+def rename(instances, gates, prefix):
+    names = {f"eco2_{gate['name']}": prefix + gate["name"] for gate in gates}
+    nets = {f"eco2_{gate['name']}_{gate['output_pin'].lower()}": f"{prefix}{gate['name']}_{gate['output_pin'].lower()}"
             for gate in gates}
     return [(names.get(name, name), cell, {pin: nets.get(net, net) for pin, net in pins.items()})
             for name, cell, pins in instances]
@@ -249,7 +245,35 @@ def differing(left, right, skip):
     return sorted({failure.split()[0] for failure in compare(left, right, skip)})
 
 
-def run(arguments, log):
+# what sets one ECO's run apart: its name, the registers that its list must change, its targeted vectors and the
+# rule that adds its gates to a netlist
+class Eco:
+    def __init__(self, title, tag, expected):
+        self.title = title
+        self.tag = tag
+        self.prefix = tag + "_"
+        self.generator = f"scripts/{tag}_patch.py"
+        self.expected = expected
+        self.kinds = ("buf", "nor2", "mux2", "inv", "nand2")
+
+    # The STATUS read is seldom met by random vectors, so a quarter of them hold the register file's access in
+    # one state with STATUS addressed.
+    def vectors(self, design, seed, words):
+        view = RegisterFile(design, "u_reg_file")
+        return Vectors(seed, words, status_rows(seed, words // 4, view))
+
+    def apply(self, netlist, design, library, changes):
+        return rename(apply_changes(netlist, design, library, changes), changes["new_gates"], self.prefix)
+
+
+ECO3 = Eco("ECO 3", "eco3", [
+    r"u_train_accum\.pending\[\d+\]_reg",
+    r"u_reg_file\.cmd_(valid|op\[\d+\]|class\[\d+\])_reg",
+    r"u_reg_file\.rdata_core\[0\]_reg",
+])
+
+
+def run(arguments, log, eco):
     start = time.monotonic()
     liberty = arguments.liberty or default_liberty()
     for path in liberty:
@@ -259,7 +283,7 @@ def run(arguments, log):
         library = Library(liberty)
     except PatchError as error:
         raise Failure("parse", str(error))
-    for gate in ("buf", "nor2", "mux2", "inv", "nand2"):
+    for gate in eco.kinds:
         if SPARE_KINDS[gate][0] not in library.cells:
             raise Failure("input", f"spare master {SPARE_KINDS[gate][0]} is not in the Liberty")
 
@@ -275,30 +299,27 @@ def run(arguments, log):
             raise Failure("input", f"{arguments.changes} has no {key}")
     placed = read_def(arguments.def_file) if arguments.def_file else None
     places = placed[0] if placed else None
-    changes = resolve(hand, netlist, design, placed, arguments.max_fanout)
+    changes = resolve(hand, netlist, design, placed, arguments.max_fanout, eco.prefix)
     log(f"change list {arguments.changes}: {len(changes['reconnections'])} reconnections, "
         f"{len(changes['new_gates'])} spare gates" + (f", drivers taken from the nearest buffer ({arguments.def_file})"
                                                        if places else ""))
 
-    # The STATUS read is seldom met by random vectors, so a quarter of them hold the register file's access in one
-    # state with STATUS addressed.
-    view = RegisterFile(design, "u_reg_file")
-    vectors = Vectors(arguments.check_seed, arguments.words, status_rows(arguments.check_seed, arguments.words // 4, view))
+    vectors = eco.vectors(design, arguments.check_seed, arguments.words)
     leaves = {}
     reference_sim = simulate(reference, vectors, leaves)
     input_sim = simulate(design, vectors, leaves)
     before = differing(input_sim, reference_sim, arguments.skip_port)
-    unexpected = [name for name in before if not any(re.fullmatch(pattern, name) for pattern in EXPECTED)]
+    unexpected = [name for name in before if not any(re.fullmatch(pattern, name) for pattern in eco.expected)]
     if unexpected:
         raise Failure("input", f"{len(unexpected)} registers or outputs of the input differ from the reference "
                                f"outside the change: {grouped(unexpected)}")
-    missing = [pattern for pattern in EXPECTED if not any(re.fullmatch(pattern, name) for name in before)]
+    missing = [pattern for pattern in eco.expected if not any(re.fullmatch(pattern, name) for name in before)]
     if missing:
         raise Failure("vectors", f"the input does not differ from the reference at {', '.join(missing)}, so the "
                                  f"vectors do not show the change")
     log(f"input against the reference: {len(before)} registers differ, {grouped(before)}")
 
-    instances = rename(apply_changes(netlist, design, library, changes), changes["new_gates"])
+    instances = eco.apply(netlist, design, library, changes)
     try:
         patched = Design("patched", netlist.ports, netlist.directions, instances, netlist.assigns)
     except PatchError as error:
@@ -312,7 +333,8 @@ def run(arguments, log):
                                f"{grouped(failure.split()[0] for failure in failures)}")
     check = (f"{len(reference.registers())} registers, every macro input and every output but "
              f"{', '.join(arguments.skip_port)} equal to the reference on {vectors.words * 64} vectors "
-             f"(seed {arguments.check_seed}, {vectors.targeted_words * 64} with STATUS addressed); "
+             f"(seed {arguments.check_seed}"
+             + (f", {vectors.targeted_words * 64} with STATUS addressed" if vectors.targeted_words else "") + "); "
              f"before the change {len(before)} registers differed: {grouped(before)}")
     log("check: " + check)
 
@@ -324,7 +346,7 @@ def run(arguments, log):
         with open(arguments.write_netlist) as handle:
             text = handle.read()
         with open(arguments.write_netlist, "w") as handle:
-            handle.write(f"// Generated by {GENERATOR} from {arguments.input} with {arguments.changes} applied.\n")
+            handle.write(f"// Generated by {eco.generator} from {arguments.input} with {arguments.changes} applied.\n")
             handle.write(text)
         _, written = load(arguments.write_netlist, library, "written")
         if differing(simulate(written, vectors, leaves), reference_sim, arguments.skip_port):
@@ -337,7 +359,7 @@ def run(arguments, log):
         gates = [dict(gate, inputs={pin: source for pin, source in gate["inputs"].items()
                                     if pin not in gate.get("tied", [])}) for gate in gates]
     seconds = time.monotonic() - start
-    result = {"generator": GENERATOR, "input": arguments.input, "reference": arguments.reference,
+    result = {"generator": eco.generator, "input": arguments.input, "reference": arguments.reference,
               "changes": arguments.changes, "placed": bool(places),
               "reconnections": changes["reconnections"], "new_gates": gates,
               "check": check, "seconds": round(seconds, 1)}
@@ -352,11 +374,11 @@ def run(arguments, log):
         for pin, source in sorted(gate["inputs"].items()):
             if places and pin in gate.get("tied", []):
                 source = "the spare's own tie"
-            rows.append([gate["unit"], f"{gate['kind']} input", PREFIX + gate["name"], pin, "spare tie", source])
+            rows.append([gate["unit"], f"{gate['kind']} input", eco.prefix + gate["name"], pin, "spare tie", source])
         for load_pin in gate["loads"]:
             name, _, pin = load_pin.rpartition("/")
-            rows.append([gate["unit"], "load moved", name, pin, pin_driver(design, load_pin), PREFIX + gate["name"]])
-    lines = [f"ECO 3 metal-only patch, generated by {GENERATOR}", f"input {arguments.input}",
+            rows.append([gate["unit"], "load moved", name, pin, pin_driver(design, load_pin), eco.prefix + gate["name"]])
+    lines = [f"{eco.title} metal-only patch, generated by {eco.generator}", f"input {arguments.input}",
              f"reference {arguments.reference}", f"change list {arguments.changes}", ""]
     lines.append(f"Pin reconnections: {len(changes['reconnections'])}. Spare gates: {len(changes['new_gates'])}.")
     lines.append("")
@@ -364,21 +386,21 @@ def run(arguments, log):
     lines.append("")
     lines.append("Reasons")
     for entry in changes["reconnections"] + changes["new_gates"]:
-        lines.append(f"  {entry.get('inst', PREFIX + entry.get('name', ''))}: {entry['reason']}")
+        lines.append(f"  {entry.get('inst', eco.prefix + entry.get('name', ''))}: {entry['reason']}")
     lines.append("")
     lines.append(f"Check: {check}.")
     lines.append(f"Run time: {seconds:.1f} s.")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    log(f"PASS eco3 patch: {len(changes['reconnections'])} pin reconnections and {len(changes['new_gates'])} spare "
+    log(f"PASS {eco.tag} patch: {len(changes['reconnections'])} pin reconnections and {len(changes['new_gates'])} spare "
         f"gates in {seconds:.1f} s")
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Apply and check ECO 3's metal-only change list.")
-    parser.add_argument("--input", required=True, help="ECO 2 netlist, routed or synthesized")
-    parser.add_argument("--reference", required=True, help="synthesized netlist of the ECO 3 RTL")
+def main(eco=ECO3, start="ECO 2"):
+    parser = argparse.ArgumentParser(description=f"Apply and check {eco.title}'s metal-only change list.")
+    parser.add_argument("--input", required=True, help=f"{start} netlist, routed or synthesized")
+    parser.add_argument("--reference", required=True, help=f"synthesized netlist of the {eco.title} RTL")
     parser.add_argument("--changes", required=True, help="the hand-written change list")
     parser.add_argument("--def", dest="def_file", help="placed DEF of the input: take each driver from its nearest buffer")
     parser.add_argument("--liberty", action="extend", nargs="+", help="Liberty files (default: slow corner)")
@@ -399,7 +421,7 @@ def main():
         print(message, flush=True)
 
     try:
-        return run(arguments, log)
+        return run(arguments, log, eco)
     except Failure as failure:
         print(f"FAIL {failure.stage}: {failure}", flush=True)
         return 1
