@@ -419,7 +419,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views` | the hand-off views of both revisions (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, standalone SDC) in `views/` of each build folder, then `make check-views` and `make compare-sdc` |
 | `make eco1`, `make flight-eco1` | ECO 1 on release 1.3's final base database into `build/eco1/` (patched sources, their synthesis, the netlist patch, `eco/eco1.tcl` with its one repeater, two repair rounds, finish), and the flight ECO on a copy of its final database into `build/flight_eco1/` |
 | `make eco2`, `make flight-eco2` | ECO 2 in metal only on the final databases of both revisions with ECO 1, into `build/eco2/` and `build/flight_eco2/`: patched sources, the synthesis of the ECO 2 RTL, the change list (`scripts/eco2_patch.py`) and the patched netlist, `eco/eco2.tcl`, finish |
-| `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3, each ECO 3 at 5 once ECO 2's branch of its revision has ended) and each level's sign-off and own checks in a branch of its own (5, 4, 3, 3, 5 and 5 threads), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
+| `make signoff` | every level from scratch: the base, then each database as soon as its start exists (ECO 1 at 6 threads, the flight ECO at 4, each ECO 2 at 3, each ECO 3 at 5 once ECO 2's branch of its revision has ended, each ECO 4 at 5 on its ECO 3) and each level's sign-off and own checks in a branch of its own (5, 4, 3 and 3 threads for ECO 1 and ECO 2, 5 and 5 for ECO 4; ECO 3's levels are built as ECO 4's start and not signed off), and release 1.3's two levels with their sign-offs once ECO 1's branch has ended (left out with `SIGNOFF_RELEASE13=0`), every own check and the views (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_times.txt` |
 | `make ci-flow` | the flow through global placement with the placed-design checks and `signoff run --early` |
 | `make check-floorplan`, `make scan-shift`, `make four-state`, `make four-state-netlist`, `make four-state-routed`, `make clock-report`, `make clock-layers`, `make read-data`, `make eco-budget` | the base's own checks in `make signoff`, each with a `-bad` run that must fail |
 | `make eco1-checks`, `make flight-eco1-all-checks` | the own checks of both revisions with ECO 1: the ECO report (cells, moves, rerouted nets, the reject event's route), the route-violation failure of the stage, the SPEF tolerance's failure on a SPEF without every 20th net (`eco1-spef-bad`), the congestion report of each incremental route (`eco1-overflow`, `flight-eco1-overflow`, from the router's GCell grid in each database), floorplan and chain lengths, clock report with the new registers' latency, clock layers, scan shift, four-state, ECO budget, read data, and the flight checks and views, with `-bad` runs |
@@ -434,6 +434,9 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco3`, `make flight-eco3` | ECO 3 in metal only on the final databases of both revisions with ECO 2, into `build/eco3/` and `build/flight_eco3/`: patched sources, the synthesis of the ECO 3 RTL, the hand-written change list (`tests/cases/eco3_changes.json`) resolved on each revision's routed netlist by `scripts/eco3_patch.py`, ECO 2's stage script through `eco/eco3.tcl`, finish |
 | `make eco3-checks`, `make flight-eco3-all-checks` | the own checks of both revisions with ECO 3, as for ECO 2: the stage report and its failure on a route stopped after one iteration, the mask list, the spare report with the spares of ECO 2 and ECO 3, the change list's failure on damaged inputs (`eco3-patch-bad`), floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `reset_status` and its damaged copies, and the flight checks and views |
 | `make eco3-src`, `make eco3-bench`, `make eco3-bench-bad` | the RTL and bench with the patches of ECO 1, ECO 2 and ECO 3 under `build/eco3/src/`, the bench run `reset_status`, and its three damaged copies of the RTL |
+| `make eco4`, `make flight-eco4` | ECO 4 in metal only on the final databases of both revisions with ECO 3, into `build/eco4/` and `build/flight_eco4/`: patched sources, the synthesis of the ECO 4 RTL, the hand-written change list (`tests/cases/eco4_changes.json`) resolved on each revision's routed netlist by `scripts/eco4_patch.py`, ECO 2's stage script through `eco/eco4.tcl` with the spares of `ECO4_SPARE_EXCLUDE` left out, finish |
+| `make eco4-checks`, `make flight-eco4-all-checks` | the own checks of both revisions with ECO 4, as for ECO 3, with the spares of ECO 2, ECO 3 and ECO 4 counted as used |
+| `make eco4-src`, `make eco4-bench`, `make eco4-bench-bad` | the RTL and bench with the patches of ECO 1 to ECO 4 under `build/eco4/src/`, the bench run `reset_status`, and its four damaged copies of the RTL |
 | `make signoff-fast` | both levels of the speed grade from scratch: the grade's flow to its final database at 8 threads, then the flight ECO at 6 threads beside the grade's sign-off and own checks at 5, then the flight's sign-off and own checks at 6 (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_fast_times.txt` |
 | `make fast-place`, `make fast-cts`, `make fast-global-route`, `make fast-finish`, `make flight-fast` | the speed grade's stages into `build/fast/` (patched sources, the grade's synthesis, the released floorplan and placement, the repair on the placement, the spare array, the tree, the bank clock stage, the repair after the tree, routing and the rounds, finish) and its flight into `build/flight_fast/` |
 | `make fast-paths`, `make fast-congestion`, `make fast-map` | the grade's trial reports on its placement: the worst path of each unit and bank at the slow corner with the bank clocks' planned lead (with `fast-paths-bad`), the congestion map of a trial global route, and the placed picture |
@@ -453,12 +456,12 @@ Each stage is redone only when the content of its inputs changes. Set
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench (locked) and the pending list |
 | `model/` | the reference model and the vector generators |
-| `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and hand-written change lists of ECO 2 and ECO 3 |
+| `tests/cases/` | vectors written by `model/make_cases.py`, `model/make_copy_case.py` and the ECO patches' generators, a ports-and-banks netlist, and hand-written change lists of ECO 2, ECO 3 and ECO 4 |
 | `constraints/` | SDC by mode, for the base and the flight revision, and for both revisions of the speed grade (written by `scripts/make_grade.py`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
 | `grade/` | the speed grade's make rules, stage scripts and wrappers, its RTL patch, and the design description and synthesis script that `scripts/make_grade.py` writes |
-| `eco/` | the flight revision's ECO settings, the patches, stage scripts and design descriptions of ECO 1, ECO 2 and ECO 3, the spare-cell array, and their make rules |
+| `eco/` | the flight revision's ECO settings, the patches, stage scripts and design descriptions of ECO 1 to ECO 4, the spare-cell array, and their make rules |
 | `scripts/` | the project's own checks and diagnostics |
-| `signoff/` | sign-off configurations of both revisions, of both with ECO 1, ECO 2 and ECO 3, and of both revisions of the speed grade, the locked limits and the flights' limits |
+| `signoff/` | sign-off configurations of both revisions, of both with ECO 1 to ECO 4, and of both revisions of the speed grade, the locked limits and the flights' limits |
 | `doc/` | specification, interface, row, factoring, floorplan, integration, crossings, model, testbench and design review |
 | `runs/` | run table, run records and pictures |
