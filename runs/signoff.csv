@@ -67,6 +67,23 @@ gunnison_eco3,setup_slack_ns,0.491821
 gunnison_eco3,synth_cells,42100
 gunnison_eco3,timed_endpoints,30868
 gunnison_eco3,wire_length_um,2.68871e+06
+gunnison_eco4,bench_label_latency_cycles,531
+gunnison_eco4,bench_pixel_interval_cycles,525
+gunnison_eco4,bench_stream_end_ns,2.09861e+06
+gunnison_eco4,bench_stream_start_ns,1.80612e+06
+gunnison_eco4,cell_area_um2,827303
+gunnison_eco4,core_area_um2,2.53914e+06
+gunnison_eco4,die_area_um2,2.61051e+06
+gunnison_eco4,excepted_endpoints,10340
+gunnison_eco4,exceptions,14
+gunnison_eco4,hold_slack_ns,0.064806
+gunnison_eco4,max_delays_ns,28.7
+gunnison_eco4,period_ns,8.7
+gunnison_eco4,power_mw,48.6397
+gunnison_eco4,setup_slack_ns,0.491804
+gunnison_eco4,synth_cells,42108
+gunnison_eco4,timed_endpoints,30872
+gunnison_eco4,wire_length_um,2.69028e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
@@ -139,3 +156,20 @@ gunnison_flight_eco3,setup_slack_ns,0.398964
 gunnison_flight_eco3,synth_cells,42100
 gunnison_flight_eco3,timed_endpoints,30868
 gunnison_flight_eco3,wire_length_um,2.68994e+06
+gunnison_flight_eco4,bench_label_latency_cycles,531
+gunnison_flight_eco4,bench_pixel_interval_cycles,525
+gunnison_flight_eco4,bench_stream_end_ns,2.09861e+06
+gunnison_flight_eco4,bench_stream_start_ns,1.80612e+06
+gunnison_flight_eco4,cell_area_um2,827700
+gunnison_flight_eco4,core_area_um2,2.53914e+06
+gunnison_flight_eco4,die_area_um2,2.61051e+06
+gunnison_flight_eco4,excepted_endpoints,10340
+gunnison_flight_eco4,exceptions,14
+gunnison_flight_eco4,hold_slack_ns,0.044806
+gunnison_flight_eco4,max_delays_ns,28.7
+gunnison_flight_eco4,period_ns,8.7
+gunnison_flight_eco4,power_mw,48.6451
+gunnison_flight_eco4,setup_slack_ns,0.398964
+gunnison_flight_eco4,synth_cells,42108
+gunnison_flight_eco4,timed_endpoints,30872
+gunnison_flight_eco4,wire_length_um,2.69151e+06
