@@ -16,8 +16,8 @@ the same pictures of both revisions with ECO 1, from release 1.5's run
 (record "ECO 1"). ``gunnison_eco1_spares.png`` is the spare array on
 ECO 1's final database in release 1.6's run, drawn by ``make spare-map``
 (``scripts/spare_map.py``) and reduced in the same way (record "Spare
-cells and ECO 2"). ``gunnison_eco3_routed.png`` is the same picture of the base with ECO 3
-(record "ECO 3"). ``gunnison_fast_placed.png`` and
+cells and ECO 2"). ``gunnison_eco3_routed.png`` and ``gunnison_eco4_routed.png`` are the same
+picture of the base with ECO 3 and with ECO 4 (records "ECO 3" and "ECO 4"). ``gunnison_fast_placed.png`` and
 ``gunnison_fast_congestion.png`` are the speed grade's placed picture and
 congestion map of its trial at placement, drawn by ``make fast-map`` and
 ``make fast-congestion``, and ``gunnison_fast_routed.png`` is the picture
@@ -754,6 +754,33 @@ the record "Channel blockage trial".
    * - :doc:`eco3`, ECO 3 on the flight with ECO 2
      - the flight's netlist, 6 reconnections and 5 spares
      - GDS; SIGNOFF PASS (a first run failed ``record`` alone, for want of a row)
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco4`, first sign-off, ECO 4 on the flight with ECO 3
+     - the flight's netlist, 8 spares
+     - GDS; SIGNOFF FAIL, ``electrical`` alone (3 pins at 1.008 ns)
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco4`, ECO 4 on ECO 3's revision
+     - ECO 3's netlist, 8 spares
+     - GDS; SIGNOFF PASS
+     - +0.492
+     - 0
+     - +0.065
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco4`, ECO 4 on the flight with ECO 3
+     - the flight's netlist, 8 spares
+     - GDS; SIGNOFF PASS
      - +0.399
      - 0
      - +0.045 (60 ps uncertainty)

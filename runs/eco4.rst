@@ -64,8 +64,199 @@ database is written.
        the six bits move to ``clear_issued`` (two) and to its inverse (one,
        through a spare ``inv``)
    * - state held while ``clear_issued`` is set
-     - an ``inv`` and a ``nor2`` gate the update enable of ``state[1]`` and
-       ``state[2]``, and a ``mux2`` holds ``state[0]``
+     - an ``a21oi`` with its inputs joined inverts the update enable of
+       ``state[1]`` and ``state[2]``, a ``nor2`` of that and
+       ``clear_issued`` takes its place, and a ``mux2`` holds ``state[0]``
    * - waiting clears reset by both resets together
-     - a ``mux2`` that selects the core reset while it is released and the
-       register-port reset while it is asserted drives the six clear pins
+     - an ``a21oi`` with two inputs joined forms the NOR of both resets,
+       and a ``nand2`` with its inputs joined inverts it onto the six clear
+       pins
+
+The change needs eight spares and no reconnection of an existing pin. The
+list was checked against the synthesis before any route, and it passed on
+the first resolution, equal on all 5,122 registers.
+
+Spares and route
+----------------
+
+The stage binds each gate to the nearest free spare of its kind within
+150 um, and only the wires of changed nets are routed, every other net
+held. After the stop on the clock leaf, ten more runs of the stage on
+each revision were needed, nine of them with a route, before both routed
+clean and passed sign-off. They are grouped here by what stopped them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - what stopped them
+     - change for the next
+   * - 1
+     - 7 violations: the outputs of ``spare_c13_nor2_1``, ``spare_c13_inv_1``
+       and ``spare_c19_mux2_0`` shorted to held Metal2 wires of a clock
+       leaf, ``u_factor_engine.op_a[14]`` and ``net10987``
+     - those three spares left out (``ECO4_SPARE_EXCLUDE``)
+   * - 2
+     - no free inverter within 150 um for the pending clears' reset
+     - the reset's OR as a ``mux2`` (``core ? core : port``)
+   * - 3
+     - 1 violation: the rerouted tie net ``spare_c13_tie1`` too close to
+       ``spare_c13_tie0`` once ``spare_c13_inv_0`` had left it
+     - ``spare_c13_inv_0`` left out; the route then passed with 0
+       violations, but the ``mux2`` OR has a static hazard when the core
+       reset falls, which can pulse the clear pins low, so it was replaced
+       by a ``nor2`` and an inverting ``nand2`` before any sign-off
+   * - 4
+     - 1 violation between two tie nets of cluster c13, then, with an
+       ``a21oi`` and an ``o21ai`` in their place, 2 at the ``o21ai``'s
+       output under a clock net, and with ``spare_c19_o21ai_0`` 2 under
+       ``net17800``
+     - both ``o21ai`` spares left out, the inverse taken by
+       ``spare_c19_a21oi_0`` with its inputs joined; 0 violations
+   * - 5
+     - the flight's first sign-off failed ``electrical`` alone: the state
+       enable's ``nor4_1`` drove the inverter ``spare_c00_inv_1``, 120 um
+       away, at 1.008 ns on three pins against the flight's 1.0 ns
+     - the enable's inverse from ``spare_c19_a21oi_0`` with its inputs
+       joined (a first try with ``B1`` left tied shorted to the tie's
+       wire over the output), the clears' inverse from
+       ``spare_c13_nand2_0``; 0 violations on both revisions
+
+Each stage stops its first round after 16 iterations, and the second round
+routes the nets that the first left beside lost pins afresh, as ECO 3's
+does. In the last trial the base's first round fell from 98 violations to
+21, and the second ended at 0, with 23 nets routed, 7 trimmed and 30 nets
+with changed wires, one of them the clock leaf
+``clknet_1_1__leaf_u_train_accum.bank[0].u_sram.clk_11``. The flight gave
+the same counts. The spares bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+   * - ``clear_issued``
+     - ``spare_c19_flop_0``
+   * - ``issue`` (its data)
+     - ``spare_c19_nor2_0``
+   * - ``clear_issued_n``
+     - ``spare_c19_inv_1``
+   * - ``state_enable_n``
+     - ``spare_c19_a21oi_0``
+   * - ``state_enable``
+     - ``spare_c19_nor2_1``
+   * - ``state_hold``
+     - ``spare_c00_mux2_0``
+   * - ``both_resets``
+     - ``spare_c13_a21oi_0``
+   * - ``pending_reset``
+     - ``spare_c13_nand2_0``
+
+Bench
+-----
+
+The run ``reset_status`` of ECO 4's bench patch fails on ECO 3's RTL with
+32 errors and passes on ECO 4's in about 2 s::
+
+    BENCH FAIL class 1 count word reads 00000001 after a port reset 0 rclk edges past the clear's acknowledge, expected 00000000
+    BENCH FAIL class 2 count word reads 00000003 after a core reset at half cycle 8 of the clear, expected 00000000
+
+The 30 register-port resets are the first case of the fault, and half
+cycles 8 and 9, the edge that hands the write to the request register, the
+second. ``make eco4-bench-bad`` gave 30, 139, 2 and 2 errors on its four
+damaged copies, each on its own cause (testbench document, section Bench
+with ECO 4).
+
+Runs
+----
+
+Both revisions were built from ECO 3's final databases on this machine,
+whose build folder held the databases of the runs in record "ECO 3". ECO 3's
+resolved change lists, written again by the reworked ``eco3_patch.py``,
+equal the earlier ones but for their run time, and the earlier files were
+kept, so ECO 3's stages did not run again. In the last trial each revision
+took about 6.5 min at 5 threads from the resolved list to its final
+database, the two side by side. ``make eco4-checks`` and
+``make flight-eco4-all-checks`` passed at 3 threads beside the sign-offs,
+with every ``-bad`` run failing as required (``eco4-route-bad`` with 19
+violations, ``eco4-patch-bad`` on its three causes).
+
+Sign-off
+--------
+
+The first sign-off, side by side at 6 threads with ``--record``, passed
+the base (30 checks) and failed the flight on ``electrical`` alone::
+
+    FAIL  electrical   17 of 19 items passed, 149 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst spare_c00_inv_1/A 1.008 ns (at most 1), _71199_/A1 1.008 ns (at most 1)
+
+After the last change of the list both levels were signed off again the same way
+in 46.6 min, with the rows of ``runs/signoff.csv`` written anew. ``drc``
+took 2,779 and 2,797 s of it::
+
+    SIGNOFF PASS gunnison_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gunnison_flight_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release`` on each level, side by side at 5 threads, then
+gave SIGNOFF PASS in 31.4 min, 31 checks each, with ``record`` against the
+new rows. It leaves the kit's extra DRC rules out, with the note "the kit's
+extra rules were not run: this is a release of over 10,000 cells"::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_flight_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+A local run of ``.ci/run`` from a clean clone of 372d273 passed its 25
+steps in 24.6 min at 4 threads beside these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 3's revision
+     - ECO 4 on it
+     - flight with ECO 3
+     - ECO 4 on it
+   * - setup slack, slow corner
+     - +0.492 ns
+     - +0.492 ns
+     - +0.399 ns
+     - +0.399 ns
+   * - hold slack
+     - +0.065 ns
+     - +0.065 ns
+     - +0.045 ns
+     - +0.045 ns
+   * - cell area
+     - 827,300 um2
+     - 827,300 um2
+     - 827,700 um2
+     - 827,700 um2
+   * - wire length
+     - 2,688,710 um
+     - 2,690,280 um
+     - 2,689,940 um
+     - 2,691,510 um
+   * - power at the workload
+     - 48.64 mW
+     - 48.64 mW
+     - 48.65 mW
+     - 48.65 mW
+   * - compare points on random simulation (``rtl``)
+     - 67 of 16,988
+     - 69 of 16,988
+     - 67 of 16,988
+     - 69 of 16,988
+
+Not checked
+-----------
+
+- No ``make signoff`` has run with ECO 4's branches, and ECO 3's levels
+  are built there only as ECO 4's start.
+- The OR of both resets can pulse when one reset ends at the ``clk`` edge
+  at which the other takes effect. The sign-off does not judge glitches,
+  and no bench run places the two resets so.
+- Which spares held wires block was found one route at a time. No check
+  predicts it before the stage.

@@ -23,25 +23,43 @@ corner.
 
 ## Status
 
-**ECO 3 is signed off on both revisions: `signoff run` gave SIGNOFF PASS
-on `gunnison_eco3` and `gunnison_flight_eco3` (31 checks each).** It mends
-two faults of ECO 2's revision: a clear command that waited for a training
-pixel was lost in a core reset, and `STATUS.ENGINE_BUSY` fell one cycle
-before the outcome of a run was loaded (specification, section Design
-freeze). It is made in metal alone on ECO 2's final databases, with 6 pin
-reconnections and 5 spare cells, and changes the same 7 masks as ECO 2.
-Setup slack is +0.492 ns on the base and +0.399 ns on the flight, hold
-slack +0.065 ns and +0.045 ns, as with ECO 2. The two sign-offs ran side
-by side at 7 threads each, in 51.4 min, against the rows of
-`runs/signoff.csv` for both levels, and `signoff run --release` then gave
-SIGNOFF PASS on each (31 checks, 23.4 min side by side; the release bars
-leave the kit's extra DRC rules out above 10,000 cells). Every own check of both levels passed,
-and every `-bad` run failed as required (section ECO 3 against ECO 2).
-These runs started from release 1.6's databases, rebuilt on this machine
-by `make finish`, `eco1`, `eco2`, `flight-eco1` and `flight-eco2` at the
-release's thread counts, and used the stage scripts of commit bea7494,
-which the figures' commit 8a3a6dd leaves unchanged. No `make signoff` has
-run since ECO 3 joined it, so no release carries ECO 3.
+**ECO 4 is signed off on both revisions: `signoff run --release` gave
+SIGNOFF PASS on `gunnison_eco4` and `gunnison_flight_eco4` (31 checks
+each).** It mends a fault that ECO 3 left in the clear command: an
+acknowledged clear was lost when a register-port reset alone met it while
+it waited, or when a core reset took effect at the edge that handed its
+count-word write to the request register. From ECO 4 on, a reset of either
+side alone keeps an acknowledged clear until its count word is written,
+and only both resets together cancel it (specification, sections Resets
+and Design freeze; interface, Requests that meet). ECO 4 is made in metal
+alone on ECO 3's final databases, with 8 spare cells, one of them a flop
+that becomes the register `clear_issued` on a leaf of the accumulator's
+gated clock, and changes the same 7 masks as ECO 2 and ECO 3. Setup slack
+is +0.492 ns on the base and +0.399 ns on the flight, hold slack +0.065 ns
+and +0.045 ns, as with ECO 3.
+
+The two levels were signed off side by side at 6 threads each with
+`--record`, which wrote their rows into `runs/signoff.csv`, in 46.6 min
+(SIGNOFF PASS, 30 checks each, `record` not compared). `signoff run
+--release` then gave SIGNOFF PASS on each, 31 checks with `record` against
+those rows, in 31.4 min side by side at 5 threads (the release bars leave
+the kit's extra DRC rules out above 10,000 cells). A first sign-off of the
+same kind failed the flight on `electrical` alone, 3 pins at 1.008 ns
+against 1.0 ns behind a spare inverter 120 um from its driver, and the
+change list now takes a nearer spare. Every own check of both levels
+passed, and every `-bad` run failed as required (section ECO 4 against ECO
+3). These figures come from the databases of `make eco4` and
+`make flight-eco4` built with the scripts and change list of commit
+7526860. No `make signoff` has run since ECO 4 joined it, so no release
+carries ECO 4.
+
+ECO 3 (commit 37567dd) is signed off on both revisions by the runs given in
+section ECO 3 against ECO 2, and its levels are built by `make signoff` as
+ECO 4's start. Its sign-off configurations, own checks and damaged bench
+copies (`signoff/gunnison_eco3.toml`, `signoff/gunnison_flight_eco3.toml`,
+`make eco3-checks`, `make flight-eco3-all-checks`) stay in the tree but are
+no longer run by `make signoff` or CI. They last ran, and passed, at
+37567dd.
 
 **The speed grade at 7.50 ns is not signed off yet, and release 1.7 is not
 made.** Its first closing trial met setup and hold at sign-off on the base
@@ -80,9 +98,10 @@ each (31 checks). Releases 1.5 and 1.3 stay signed off.**
 - Local CI (`.ci/run` from a clean clone with an empty `HOME`) passed at
   fa96be5, 17 steps in 17.3 min, the ECO 2 bench, coverage and mutants
   among them.
-- `.ci/run` now runs ECO 3's bench, coverage and mutants, and ECO 1's and
-  ECO 2's bench without coverage and mutants. CI passed with it at
-  8a3a6dd, in 24.9 min.
+- `.ci/run` runs ECO 4's bench, coverage and mutants, and ECO 1's and
+  ECO 2's bench without coverage and mutants. ECO 3's bench left CI with
+  ECO 4's arrival. CI passed with ECO 3's steps at 8a3a6dd, in 24.9 min,
+  and a local run of `.ci/run` from a clean clone of 372d273 with an empty `HOME` passed 25 steps in 24.6 min at 4 threads, beside the release sign-offs (`lock` had no lock to compare there and said N/A).
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
@@ -302,6 +321,30 @@ the rest come from the stage reports and own checks of the same runs.
 | run time, wall clock | 10.1 min at 5 threads from the change list to the final database, beside the flight | 10.1 min at 5 threads |
 | sign-off (`signoff run`) | SIGNOFF PASS, 31 checks, 51.4 min at 7 threads beside the flight's | SIGNOFF PASS, 31 checks, 51.4 min at 7 threads beside the base's |
 
+## ECO 4 against ECO 3
+
+From the runs of ECO 4 on this machine, with the scripts and change list
+of commit 7526860 (run record "ECO 4"). Sign-off figures are those of
+`signoff run`, the rest come from the stage reports and own checks of the
+same runs.
+
+![routed base with ECO 4](runs/gunnison_eco4_routed.png)
+
+| figure | ECO 4 on ECO 3's revision | ECO 4 on the flight with ECO 3 |
+| --- | --- | --- |
+| change | the new register `clear_issued` from a spare flop, which lets each waiting clear's bit fall at the edge that loads the bank's pin registers (three pins of the clear terms move to it); the state held while it is set (two spares at the enable of `state[1]` and `state[2]`, a `mux2` at `state[0]`); the waiting clears reset by both resets together (two spares at their six clear pins) (`tests/cases/eco4_changes.json`, resolved by `scripts/eco4_patch.py`) | the same list, resolved on the flight's netlist to the same drivers |
+| spares used | `spare_c19_flop_0`, `spare_c19_nor2_0`, `spare_c19_inv_1`, `spare_c19_a21oi_0`, `spare_c19_nor2_1`, `spare_c00_mux2_0`, `spare_c13_a21oi_0`, `spare_c13_nand2_0`; six spares whose pins held wires cover are left out (`ECO4_SPARE_EXCLUDE`) | the same eight |
+| nets with changed wires | 30, one of them a clock leaf of the accumulator, which gains the new register; two route rounds of 16 iterations, 0 router, antenna and rule-check violations | the same |
+| cells added, removed, resized or moved | none; sign-off `frozen` passes with the new register listed as the one change to the clock tree | none |
+| masks changed (`make eco4-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 12 shapes (0.08 um2); nothing below Metal1 and nothing from Via4 up | the same 7 |
+| spare report (`make eco4-spare-report`) | every unused spare tied and open; with the 15 spares of ECO 2 to ECO 4 gone, the register file's nearest complete cluster is 108.9 um away and the largest distance 245.5 um, as with ECO 3 | the same |
+| setup, hold (sign-off) | +0.492 ns, +0.065 ns | +0.399 ns, +0.045 ns (60 ps) |
+| compare points on random simulation (`rtl`) | 69 of 16,988, against 67 with ECO 3 | 69 of 16,988 |
+| clock insertion, skew (`make eco4-clock-report`) | 2.319 ns; 0.381, 0.243, 0.159 ns | 2.319 ns; 0.381, 0.243, 0.159 ns |
+| bench | the run `reset_status` (seed 13) fails on ECO 3's RTL with 32 errors (30 register-port resets, 2 core resets at the edge that issues the write) and passes on ECO 4's in about 2 s; sign-off `bench` 16 of 16 with 12 runs (testbench document, section Bench with ECO 4) | the same RTL |
+| run time, wall clock | about 6.5 min at 5 threads from the change list to the final database, beside the flight | about 6 min at 5 threads |
+| sign-off (`signoff run`) | SIGNOFF PASS with `--release`, 31 checks, 31.4 min at 5 threads beside the flight's; with `--record` 30 checks in 46.6 min at 6 threads | SIGNOFF PASS with `--release`, 31 checks; with `--record` 30 checks. The first run of the change failed `electrical` alone (3 pins at 1.008 ns) |
+
 ## Targets
 
 This table gives release 1.3's two levels. Every figure comes from one
@@ -344,18 +387,20 @@ same run.
 
 Releases 1.3, 1.5 and 1.6 have no open item in the pending list
 (`tb/pending`, which is empty and the project's one list). These remain,
-from release 1.6's run, the speed grade's trials, ECO 3's runs and the repository since:
+from release 1.6's run, the speed grade's trials, the runs of ECO 3 and ECO 4 and the repository since:
 
 | item | figure | record |
 | --- | --- | --- |
-| ECO 3 in a release | both levels are signed off by `signoff run` on the databases of `make eco3` and `make flight-eco3`; no `make signoff` has run with ECO 3's branches, so no release carries ECO 3. From release 1.6's step times and ECO 3's, the serial chain of `make signoff` through the flight with ECO 3 comes to about 5 h 40 min (47.1 + 35.5 + 25.6 + 9.0 + 117.2 min to the end of the flight's branch with ECO 2, then 10.1 + 77.7 + about 20 min), within its six hours by about 20 min | "ECO 3", section Runs |
-| ECO 3 in the speed grade | the grade's sources are ECO 2's with the grade's patch, so both faults that ECO 3 mends remain in the grade until its sources take ECO 3's patch | specification, section Design freeze |
-| `ID` revision | ECO 3 leaves `ID` at revision 3, so software cannot tell ECO 3's revision from ECO 2's by that register | integration notes, section ECO 3 |
-| waiting clears and the register-port reset | from ECO 3 on a register-port reset cancels a waiting clear, as it cancels any pending access; a core reset keeps it. The first design, which kept it through either reset alone, needed seven `mux2` spares whose pins the cluster ties blocked, and its route stayed at 36 to 52 violations | "ECO 3", section First design |
+| ECO 4 in a release | both levels are signed off by `signoff run` on the databases of `make eco4` and `make flight-eco4`; no `make signoff` has run with ECO 4's branches, so no release carries ECO 4. From release 1.6's step times and those of ECO 3 and ECO 4, the serial chain of `make signoff` through the flight with ECO 4 comes to about 5 h 50 min (47.1 + 35.5 + 25.6 + 9.0 + 117.2 min to the end of the flight's branch with ECO 2, then 10.1 min for the flight's ECO 3, about 6 min for its ECO 4, about 78 min at 5 threads, as the flight's ECO 3 took, for its sign-off and about 20 min for its checks), within its six hours by about 10 min | "ECO 4", section Runs |
+| ECO 3 and ECO 4 in the speed grade | the grade's sources are ECO 2's with the grade's patch, so the faults that ECO 3 and ECO 4 mend remain in the grade until its sources take their patches | specification, section Design freeze |
+| `ID` revision | ECO 3 and ECO 4 leave `ID` at revision 3, so software cannot tell their revisions from ECO 2's by that register | integration notes, sections ECO 3 and ECO 4 |
+| a clear met by the other side's reset | the waiting clears are reset through the OR of both synchronised resets, so a reset of one side that ends at the `clk` edge at which the other's takes effect may pulse that OR low and cancel a waiting clear; the sign-off does not judge glitches, and no bench run places the two resets so | specification, section Resets |
+| a clear taken while another is issued | a clear command taken in the cycle in which another clear is issued leaves `clear_issued` clear, so the issued clear is written a second time, which changes nothing in the bank; the bench runs this for a lower class, not for the same or a higher one | run record "ECO 4", section Cause and fix; testbench document, section Bench with ECO 4 |
 | factor command met by a core reset | a factor command performed in the cycle in which a core reset begins is stopped with no result (`ENGINE_RESULT` 0 after the reset), as a core reset stops a factor run; in every revision, and no row of the requests that meet names it | specification, section Resets |
 | leaving test mode | the exit in four steps (specification, section Test) is specified, and no bench run loads scan state and then leaves test mode | design review, DR-11 |
-| ECO 3's bench list | the sign-off takes at most 12 runs, so ECO 3's list holds `reset_status` in place of `accuracy`, which runs on the frozen RTL (`make accuracy`); CI runs coverage and mutants on ECO 3's level and the bench alone on ECO 1's and ECO 2's | testbench document, section Bench with ECO 3; `.ci/run` |
-| spare reach after ECO 3 | with the seven spares of ECO 2 and ECO 3 used, the register file's nearest complete cluster is 108.9 um away (target 50 um) and the largest distance 245.5 um (target 150 um) | `make eco3-spare-report` |
+| ECO 4's bench list | the sign-off takes at most 12 runs, so the lists of ECO 3 and ECO 4 hold `reset_status` in place of `accuracy`, which runs on the frozen RTL (`make accuracy`); CI runs coverage and mutants on ECO 4's level and the bench alone on ECO 1's and ECO 2's | testbench document, sections Bench with ECO 3 and Bench with ECO 4; `.ci/run` |
+| reset lengths in other runs | from reading the code, not from a run, the `resets` run of the frozen bench and the `read_clear` run of ECO 2's patch can start an `rrst_n` pulse at any phase of `rclk`, so that it may last a little over 3 `rclk` cycles instead of 4; `reset_status` checks every reset that it applies against the minimum | testbench document, section Bench with ECO 4 |
+| spare reach after ECO 4 | with the 15 spares of ECO 2 to ECO 4 used, the register file's nearest complete cluster is 108.9 um away (target 50 um) and the largest distance 245.5 um (target 150 um); six spares near the accumulator were left out of ECO 4 because held wires cover their pins | `make eco4-spare-report`; run record "ECO 4", section Spares and route |
 | speed grade signed off | not yet: the first closing trial failed sign-off `equiv` and `rtl` on four bank clocks and the own clock report's skew; the second closing trial, with both causes fixed, was not signed off in full; release 1.7 is not made | "Speed grade at 7.50 ns" |
 | grade's setup margin | +0.059 ns at sign-off on the first closing trial and +0.008 ns on the second, against the +0.05 ns set from the flight trial; the flights of the two closing trials cost 0.000 and 0.004 ns of setup on the flow's judge. On the first the factor engine's divider was the closest path, on the second bank 0's read data into `rdata_q[31]` (+0.008 ns, with the bank's clock 0.029 ns late), then lane 2's Booth multiply (+0.113 ns) | "Speed grade at 7.50 ns", sections Flight trial, First and Second closing trial |
 | bank clocks and skew on the routed grade | the bank clock stage works on placement estimates, which moved a bank by up to 0.16 ns against the extraction. On the second closing trial `make clock-report` read 0.609 ns of skew at the slow corner (limit 0.6 ns), from lane 3's bank at 1.887 ns to a factor-engine register behind a gate at 2.496 ns, and the bank clock report read bank 0's clock 0.029 ns after its earliest read-data register at the slow corner and 0.006 ns at the typical one. The next step is a bank clock adjustment on the routed database with its extraction, after the rounds | floorplan reference, section Bank clocks; "Speed grade at 7.50 ns", section Second closing trial |
@@ -363,7 +408,7 @@ from release 1.6's run, the speed grade's trials, ECO 3's runs and the repositor
 | spare reach in front of bank 0 | the channel between the training rows in front of bank 0 takes no spare, so its cells are up to 275.7 um from a complete cluster (held to 300 um), against 150 um everywhere else | "Spare cells and ECO 2", sections Third trial and Release 1.6 run |
 | flight transition margin | with the array the flight's first round leaves bank 0's `rdata_q[17]` at 1.022 ns, and its second round repairs it; the read-data nets of bank 0 run about 550 um and sit near the 1.0 ns limit | "Spare cells and ECO 2", sections Fourth trial and Release 1.6 run |
 | ECO 1's rerouted nets | with the array ECO 1 changes the wires of 976 signal and 55 clock nets against release 1.3, where ECO 1 without it changed 656 and 33. `make eco1-clock-nets` lists the 55: the same 6 nets whose pins changed, 2 upper clock nets, and 47 with the start's pins and new wires; of the 26 clock nets that only the array's ECO 1 changes, 21 have a spare or a spare's tie cell within 10 um of a pin. That the router moved them round the array is read from that nearness alone; which segments moved is not shown | "Spare cells and ECO 2", section Clock nets that ECO 1 rewires; `runs/eco1_clock_nets.txt` |
-| ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in the trials or in release 1.6's run | "Spare cells and ECO 2", section Held wires |
+| ECO 2's stage | a net with wires on Via4 or above that gains a pin stops the stage, and a spare whose pins a held wire blocks must be left out by hand (`SPARE_EXCLUDE`); neither happened in release 1.6's run, and ECO 4, which runs the same stage, needed six spares left out, found one route at a time | "Spare cells and ECO 2", section Held wires; "ECO 4", section Spares and route |
 | ECO 2's patch check | `scripts/eco2_patch.py` checks its patch by simulation (12,288 vectors); sign-off `equiv` and `rtl` prove it | "Spare cells and ECO 2", section Patch at the roots |
 | patch size | the synthesis mapped the read mux anew, so 203 gates of the new read path replace 186 of the old one, beside the 132 of the counter | "ECO 1", section Netlist patch |
 | clock wires redrawn | ten upper clock nets are rerouted on purpose by every round of ECO 1 and of the flight ECO | "ECO legalization", section Clock wires |
