@@ -72,9 +72,21 @@ database is written.
        and a ``nand2`` with its inputs joined inverts it onto the six clear
        pins
 
-The change needs eight spares and no reconnection of an existing pin. The
-list was checked against the synthesis before any route, and it passed on
-the first resolution, equal on all 5,122 registers.
+The change needs eight spares and no reconnection of an existing pin.
+
+A first RTL cleared the bit of the class that the request register held
+(``op_valid`` and ``op_class``). Its resolution on the routed netlist
+failed, because the bank selects that decode ``op_class`` sit beside the
+banks, 700 um or more from the waiting clears, and reach them on Metal5, which the
+change must leave::
+
+    FAIL fanout: every copy of _70932_/Y drives 8 pins or more, or has held wires
+
+The RTL then took the class from the waiting clears themselves
+(``pending_class``), with the guard on a clear command in the ``CLEAR``
+cycle, so that the existing terms of the six bits serve with ``CLEAR``
+replaced by ``clear_issued``. That list passed the check against the
+synthesis on its first resolution, equal on all 5,122 registers.
 
 Spares and route
 ----------------
