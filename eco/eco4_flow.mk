@@ -189,22 +189,69 @@ eco4-patch-bad: $(ECO4_SYNTH)/1_synth.v $(ECO4_OUT)/1_synth.v $(ECO4_START)/6_fi
 		echo "eco4_patch passed a fanout limit of 4"; exit 1; fi
 	$(call eco3_patch_fails,$(ECO4_PATCH_BAD)/fanout.log,^FAIL fanout: )
 
-# own checks of both revisions with ECO 4, which leaves ECO 1's chains, scan order and clock tree as they are
+# ECO 4 links clear_issued into chain 1 between state[0] and state[2], so each revision's scan order is ECO 1's
+# with the spare that the stage took for it inserted there, and chain 1 is one flop longer than in ECO 1.
+ECO4_CHAIN_LENGTHS = 742 723 716 715 715 715 716 80
+ECO4_ORDER = $(ECO4_OUT)/reports/scan_chains_order.txt
+FLIGHT_ECO4_ORDER = $(FLIGHT_ECO4_OUT)/reports/scan_chains_order.txt
+
+$(ECO4_ORDER): $(ECO4_OUT)/6_final.odb $(ECO1_ORDER) $(ECO4_CHANGES) scripts/scan_order_eco.py
+	$(PYTHON) scripts/scan_order_eco.py --order $(ECO1_ORDER) --changes $(ECO4_CHANGES) \
+		--spares $(ECO4_OUT)/reports/spares_used.txt --out $@
+
+$(FLIGHT_ECO4_ORDER): $(FLIGHT_ECO4_OUT)/6_final.odb $(ECO1_ORDER) $(ECO4_CHANGES) scripts/scan_order_eco.py
+	$(PYTHON) scripts/scan_order_eco.py --order $(ECO1_ORDER) --changes $(ECO4_CHANGES) \
+		--spares $(FLIGHT_ECO4_OUT)/reports/spares_used.txt --out $@
+
+# own checks of both revisions with ECO 4, which leaves ECO 1's clock tree as it is and adds one flop to chain 1
 ECO4_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 OUT=$(ECO4_OUT) FLIGHT_OUT=$(FLIGHT_ECO4_OUT) ECO1_BASE=$(ECO1_BASE)
 ECO4_CLOCK_SPEF = SPEF_SLOW=$(ECO4_OUT)/6_final_slow.spef SPEF_TYP=$(ECO4_OUT)/6_final.spef SPEF_FAST=$(ECO4_OUT)/6_final_fast.spef
 FLIGHT_ECO4_CLOCK_SPEF = SPEF_SLOW=$(FLIGHT_ECO4_OUT)/6_final_slow.spef SPEF_TYP=$(FLIGHT_ECO4_OUT)/6_final.spef \
 	SPEF_FAST=$(FLIGHT_ECO4_OUT)/6_final_fast.spef SDC=constraints/gunnison_flight_func.sdc
 
 ECO4_CHECKS = eco4-route-report eco4-route-bad eco4-masks eco4-spare-report eco4-patch-bad eco4-bench eco4-bench-bad \
-	eco4-floorplan eco4-scan-shift eco4-clock-report eco4-clock-layers eco4-four-state eco4-four-state-bad eco4-read-data
-FLIGHT_ECO4_CHECKS = flight-eco4-route-report flight-eco4-masks flight-eco4-spare-report flight-eco4-checks flight-eco4-scan-shift \
+	eco4-floorplan eco4-scan-shift eco4-scan-bad eco4-clock-report eco4-clock-layers eco4-four-state eco4-four-state-bad eco4-read-data
+FLIGHT_ECO4_CHECKS = flight-eco4-route-report flight-eco4-masks flight-eco4-spare-report flight-eco4-checks flight-eco4-floorplan \
+	flight-eco4-scan-shift \
 	flight-eco4-clock-report flight-eco4-four-state flight-eco4-four-state-bad flight-eco4-views
 
 .PHONY: eco4-checks flight-eco4-all-checks $(ECO4_CHECKS) $(FLIGHT_ECO4_CHECKS)
 
 eco4-floorplan: $(ECO4_OUT)/6_final.odb
-	$(call run,env DB=$(ECO4_OUT)/6_final.odb CHAIN_LENGTHS='$(ECO1_CHAIN_LENGTHS)' $(CHECK_FLOORPLAN),$(ECO4_OUT)/logs/check_floorplan.log)
+	$(call run,env DB=$(ECO4_OUT)/6_final.odb CHAIN_LENGTHS='$(ECO4_CHAIN_LENGTHS)' $(CHECK_FLOORPLAN),$(ECO4_OUT)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL|note)' $(ECO4_OUT)/logs/check_floorplan.log
+
+flight-eco4-floorplan: $(FLIGHT_ECO4_OUT)/6_final.odb
+	$(call run,env DB=$(FLIGHT_ECO4_OUT)/6_final.odb CHAIN_LENGTHS='$(ECO4_CHAIN_LENGTHS)' $(CHECK_FLOORPLAN),$(FLIGHT_ECO4_OUT)/logs/check_floorplan.log)
+	@grep -E '^(PASS|FAIL|note)' $(FLIGHT_ECO4_OUT)/logs/check_floorplan.log
+
+# A copy of the base with clear_issued taken off chain 1 again, as a spare flop in use but on no chain, must fail
+# the floorplan and scan check on that flop alone, and the scan shift on chain 1 alone. ECO 1's order, which does
+# not list clear_issued, must fail the scan shift on the base itself before its simulation.
+ECO4_SCAN_BAD = $(ECO4_OUT)/scan-bad
+eco4-scan-bad: $(ECO4_OUT)/6_final.odb $(ECO4_ORDER)
+	@rm -rf $(ECO4_SCAN_BAD) && mkdir -p $(ECO4_SCAN_BAD)
+	$(call run,env IN=$(ECO4_OUT)/6_final.odb OUT=$(ECO4_SCAN_BAD)/6_final.odb NETLIST=$(ECO4_SCAN_BAD)/6_final.v \
+		INST=$$(awk '$$2 == "clear_issued" {print $$1}' $(ECO4_OUT)/reports/spares_used.txt) \
+		$(OPENROAD) scripts/unlink_scan_flop.tcl,$(ECO4_SCAN_BAD)/unlink.log)
+	@if env DB=$(ECO4_SCAN_BAD)/6_final.odb CHAIN_LENGTHS='$(ECO4_CHAIN_LENGTHS)' $(CHECK_FLOORPLAN) \
+		> $(ECO4_SCAN_BAD)/check_floorplan.log 2>&1; then echo "check_floorplan passed clear_issued off the chains"; exit 1; fi
+	@grep -E '^FAIL' $(ECO4_SCAN_BAD)/check_floorplan.log
+	@grep -Eq '^FAIL chains: 1 of 5122 scan flops on no chain: spare_c[0-9]+_flop_[0-9]+$$' $(ECO4_SCAN_BAD)/check_floorplan.log && \
+		grep -Eq '^FAIL chains: SCE pins off scan_en, 1 of 5122: spare_c[0-9]+_flop_[0-9]+$$' $(ECO4_SCAN_BAD)/check_floorplan.log && \
+		grep -Eq '^FAIL chains: chain lengths 742 722 716 715 715 715 716 80, where the ECO states ' $(ECO4_SCAN_BAD)/check_floorplan.log && \
+		test "$$(grep -Ec '^FAIL' $(ECO4_SCAN_BAD)/check_floorplan.log)" = 4 || \
+		{ echo "check_floorplan failed, but not on clear_issued alone"; exit 1; }
+	@if $(PYTHON) scripts/scan_shift.py $(ECO4_SCAN_BAD)/6_final.v $(ECO4_SCAN_BAD)/shift --order $(ECO4_ORDER) \
+		> $(ECO4_SCAN_BAD)/scan_shift.log 2>&1; then echo "scan shift passed clear_issued off the chains"; exit 1; fi
+	@grep -E '^FAIL' $(ECO4_SCAN_BAD)/scan_shift.log
+	@test "$$(grep -Ec '^FAIL chain' $(ECO4_SCAN_BAD)/scan_shift.log)" = 1 && grep -Eq '^FAIL chain 1:' $(ECO4_SCAN_BAD)/scan_shift.log || \
+		{ echo "scan shift failed, but not on chain 1 alone"; exit 1; }
+	@if $(PYTHON) scripts/scan_shift.py $(ECO4_OUT)/6_final.v $(ECO4_SCAN_BAD)/shift-order --order $(ECO1_ORDER) \
+		> $(ECO4_SCAN_BAD)/scan_shift_order.log 2>&1; then echo "scan shift passed ECO 1's order on ECO 4"; exit 1; fi
+	@grep -E '^FAIL' $(ECO4_SCAN_BAD)/scan_shift_order.log
+	@grep -Eq '^FAIL scan shift: \S+ lists 5121 flops, \S+ has 5122 scan flops$$' $(ECO4_SCAN_BAD)/scan_shift_order.log || \
+		{ echo "scan shift failed, but not on the order's count"; exit 1; }
 
 eco4-clock-report: $(ECO4_OUT)/6_final.odb
 	$(call clock_report,$(ECO4_OUT)/6_final.odb,$(ECO4_CLOCK_SPEF) NEW_REGISTERS='$(ECO1_NEW_REGISTERS)',$(ECO4_OUT)/logs/clock_report.log)
@@ -215,11 +262,11 @@ flight-eco4-clock-report: $(FLIGHT_ECO4_OUT)/6_final.odb
 eco4-clock-layers eco4-read-data: $(ECO4_OUT)/6_final.odb
 	@$(ECO4_MAKE) $(patsubst eco4-%,%,$@)
 
-eco4-scan-shift: $(ECO4_OUT)/6_final.odb
-	@$(ECO4_MAKE) SCAN_ORDER=$(ECO1_ORDER) scan-shift
+eco4-scan-shift: $(ECO4_OUT)/6_final.odb $(ECO4_ORDER)
+	@$(ECO4_MAKE) SCAN_ORDER=$(ECO4_ORDER) scan-shift
 
-flight-eco4-scan-shift: $(FLIGHT_ECO4_OUT)/6_final.odb
-	@$(MAKE) --no-print-directory ECO_LEVEL=1 OUT=$(FLIGHT_ECO4_OUT) SCAN_ORDER=$(ECO1_ORDER) scan-shift
+flight-eco4-scan-shift: $(FLIGHT_ECO4_OUT)/6_final.odb $(FLIGHT_ECO4_ORDER)
+	@$(MAKE) --no-print-directory ECO_LEVEL=1 OUT=$(FLIGHT_ECO4_OUT) SCAN_ORDER=$(FLIGHT_ECO4_ORDER) scan-shift
 
 eco4-four-state eco4-four-state-bad: $(ECO4_OUT)/6_final.odb
 	@$(ECO4_MAKE) $(patsubst eco4-four-state%,four-state-routed%,$@)

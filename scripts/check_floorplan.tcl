@@ -274,20 +274,56 @@ proc few {names} {
     return $shown
 }
 
-# Spare flops are left out. Every input of theirs is tied low, which the spare report checks.
+# A spare flop is left out while every signal input of it is on a tie-low cell, which is how the spare report
+# wants an unused spare. A spare that a change has put to use is judged like any other flop.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
+
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        if {![tied_low $iterm]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set scan_flops {}
 set spare_flops 0
+set used_spares {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-        if {[string match spare_* [$inst getName]]} {
+        if {[unused_spare $inst]} {
             incr spare_flops
             continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            lappend used_spares [$inst getName]
         }
         dict set scan_flops [$inst getName] $inst
     }
 }
 if {$spare_flops} {
-    puts "note: $spare_flops spare flops left out"
+    puts "note: $spare_flops unused spare flops left out"
+}
+if {[llength $used_spares]} {
+    puts "note: spare flops in use, judged as scan flops: [llength $used_spares] ([few $used_spares])"
 }
 
 # A database from before scan insertion, such as the ports-and-banks floorplan, is checked for having no chain at all.

@@ -108,7 +108,7 @@ def resolve(changes, netlist, design, placed, max_fanout, prefix):
     touched = []
 
     # The nearest copy that stays within the fanout limit with the loads that the list adds to it, less those
-    # that the gate being placed takes off it.
+    # that the list's gates take off it.
     def nearest(source, point, moved=()):
         if places is None or point is None:
             return source
@@ -151,13 +151,17 @@ def resolve(changes, netlist, design, placed, max_fanout, prefix):
         touched.append((design.instances[design.by_name[entry["inst"]]].pins[entry["pin"]], f"{entry['inst']}/{entry['pin']}"))
         resolved["reconnections"].append(entry)
 
+    def moved_nets(gate):
+        return [design.instances[design.by_name[name]].pins[pin]
+                for name, _, pin in (load.rpartition("/") for load in gate["loads"])]
+    taken_off = [net for gate in changes["new_gates"] for net in moved_nets(gate)]
+
     for gate in changes["new_gates"]:
         entry = dict(gate)
         entry["inputs"] = {}
         anchors = [load.rpartition("/")[0] for load in gate["loads"]] or [gate["near"]]
         point = point_of(anchors)
-        moved = [design.instances[design.by_name[name]].pins[pin]
-                 for name, _, pin in (load.rpartition("/") for load in gate["loads"])]
+        moved = moved_nets(gate)
         for pin, source in gate["inputs"].items():
             if source in ("tie:0", "tie:1"):
                 entry["inputs"][pin] = tie(source)
@@ -169,11 +173,11 @@ def resolve(changes, netlist, design, placed, max_fanout, prefix):
                 root = driver_name(design, design.instances[design.by_name[name]].pins[out])
                 if root is None:
                     raise Failure("input", f"{source[5:]} is not driven by a cell")
-                entry["inputs"][pin] = nearest(root, point, moved)
+                entry["inputs"][pin] = nearest(root, point, taken_off)
             elif source.startswith("gate:"):
                 entry["inputs"][pin] = source
             else:
-                entry["inputs"][pin] = nearest(source, point, moved)
+                entry["inputs"][pin] = nearest(source, point, taken_off)
             if not entry["inputs"][pin].startswith("gate:") and pin not in entry.get("tied", []):
                 name, _, out = entry["inputs"][pin].rpartition("/")
                 touched.append((design.instances[design.by_name[name]].pins[out], f"{prefix}{gate['name']}/{pin}"))
@@ -262,6 +266,10 @@ class Eco:
         view = RegisterFile(design, "u_reg_file")
         return Vectors(seed, words, status_rows(seed, words // 4, view))
 
+    # the hand-written list as this input takes it
+    def prepare(self, hand, design, log):
+        return hand
+
     def apply(self, netlist, design, library, changes):
         return rename(apply_changes(netlist, design, library, changes), changes["new_gates"], self.prefix)
 
@@ -299,6 +307,7 @@ def run(arguments, log, eco):
             raise Failure("input", f"{arguments.changes} has no {key}")
     placed = read_def(arguments.def_file) if arguments.def_file else None
     places = placed[0] if placed else None
+    hand = eco.prepare(hand, design, log)
     changes = resolve(hand, netlist, design, placed, arguments.max_fanout, eco.prefix)
     log(f"change list {arguments.changes}: {len(changes['reconnections'])} reconnections, "
         f"{len(changes['new_gates'])} spare gates" + (f", drivers taken from the nearest buffer ({arguments.def_file})"

@@ -13,7 +13,11 @@ TESTBENCH = REPOSITORY / "tb" / "scan_shift_tb.sv"
 CHAINS = 8
 EXTRA_CYCLES = 256
 SRAM_MASTERS = ("RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")
-SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s+\\?(\S+)", re.MULTILINE)
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s+\\?(\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+TIE_LOW = re.compile(r"^\s*sg13g2_tielo_?\w*\s+\S+\s*\(\s*\.L_LO\(\s*([^()]*?)\s*\)\s*\);", re.MULTILINE)
+FLOP_INPUTS = {"CLK", "D", "RESET_B", "SCD", "SCE"}
+FLOP_OUTPUTS = {"Q", "Q_N"}
 
 
 def fail(message):
@@ -75,18 +79,26 @@ def main():
     for port in ("input [7:0] scan_in", "output [7:0] scan_out"):
         if not re.search(r"^\s*" + re.escape(port) + r"\s*;", text, re.MULTILINE):
             fail(f"{args.netlist} declares no '{port}'")
-    # Spare flops are left out. Every input of theirs is tied low, which the spare report checks.
-    flop_names = SCAN_FLOP.findall(text)
-    spare_flops = sum(1 for name in flop_names if name.startswith("spare_"))
-    scan_flops = len(flop_names) - spare_flops
-    if spare_flops:
-        print(f"note: {spare_flops} spare flops left out")
+    # A spare flop is left out while every input of it is on a tie-low cell, which is how the spare report wants
+    # an unused spare. A spare that a change has put to use is counted like any other flop.
+    tied_low = set(TIE_LOW.findall(text))
+    flops = [(name, dict(PIN.findall(pins))) for name, pins in SCAN_FLOP.findall(text)]
+    unused = [name for name, pins in flops if name.startswith("spare_") and
+              all(net in tied_low for pin, net in pins.items() if pin not in FLOP_OUTPUTS) and
+              set(pins) - FLOP_OUTPUTS == FLOP_INPUTS]
+    used = [name for name, _ in flops if name.startswith("spare_") and name not in unused]
+    scan_flops = len(flops) - len(unused)
+    if unused:
+        print(f"note: {len(unused)} unused spare flops left out")
+    if used:
+        print(f"note: spare flops in use, counted as scan flops: {len(used)} ({', '.join(used[:3])}"
+              + (f" and {len(used) - 3} more" if len(used) > 3 else "") + ")")
     srams = sum(len(re.findall(r"^\s*" + master + r"\s", text, re.MULTILINE)) for master in SRAM_MASTERS)
     if scan_flops == 0:
         fail(f"{args.netlist} holds no scan flop")
     lengths = read_order(args.order) if args.order else [0] * CHAINS
     if args.order and sum(lengths) != scan_flops:
-        print(f"note: {args.order} lists {sum(lengths)} flops, {args.netlist} has {scan_flops}")
+        fail(f"{args.order} lists {sum(lengths)} flops, {args.netlist} has {scan_flops} scan flops")
     cycles = scan_flops + EXTRA_CYCLES
     print(f"netlist {args.netlist}: {scan_flops} scan flops, {srams} SRAMs, {cycles} shift cycles", flush=True)
 
