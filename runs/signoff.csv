@@ -79,11 +79,11 @@ gunnison_eco4,exceptions,14
 gunnison_eco4,hold_slack_ns,0.064806
 gunnison_eco4,max_delays_ns,28.7
 gunnison_eco4,period_ns,8.7
-gunnison_eco4,power_mw,48.6397
-gunnison_eco4,setup_slack_ns,0.491804
+gunnison_eco4,power_mw,48.6398
+gunnison_eco4,setup_slack_ns,0.491807
 gunnison_eco4,synth_cells,42108
-gunnison_eco4,timed_endpoints,30872
-gunnison_eco4,wire_length_um,2.69028e+06
+gunnison_eco4,timed_endpoints,30874
+gunnison_eco4,wire_length_um,2.69036e+06
 gunnison_flight,bench_label_latency_cycles,531
 gunnison_flight,bench_pixel_interval_cycles,525
 gunnison_flight,bench_stream_end_ns,2.09861e+06
@@ -168,8 +168,8 @@ gunnison_flight_eco4,exceptions,14
 gunnison_flight_eco4,hold_slack_ns,0.044806
 gunnison_flight_eco4,max_delays_ns,28.7
 gunnison_flight_eco4,period_ns,8.7
-gunnison_flight_eco4,power_mw,48.6451
+gunnison_flight_eco4,power_mw,48.6452
 gunnison_flight_eco4,setup_slack_ns,0.398964
 gunnison_flight_eco4,synth_cells,42108
-gunnison_flight_eco4,timed_endpoints,30872
-gunnison_flight_eco4,wire_length_um,2.69151e+06
+gunnison_flight_eco4,timed_endpoints,30874
+gunnison_flight_eco4,wire_length_um,2.69159e+06
