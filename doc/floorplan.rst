@@ -232,10 +232,13 @@ uses it.
 The spare flop is the design's scan flop with reset. Its clock, data, scan
 and reset pins are tied, so it stays off the clock tree and off the scan
 chains, and their lengths do not change. A fix that uses one joins it to a
-leaf of the tree nearby. The floorplan and scan check and the scan shift
-simulation leave out the cells named ``spare_*`` and print their count, and
-the sign-off of ECO 1's revision lists the spare flops as exceptions to its
-frozen clock tree.
+leaf of the tree nearby and to a chain of its clock, with its ``SCE`` on
+``scan_en``. The floorplan and scan check and the scan shift simulation
+leave out a spare flop whose inputs are all on tie-low cells, and print
+their count. A spare flop with any input elsewhere is in use and is judged
+like every other flop: it must be on a chain of its clock with its ``SCE``
+on ``scan_en``, and the scan order must list it. The sign-off of ECO 1's
+revision lists the spare flops as exceptions to its frozen clock tree.
 
 The clusters follow a grid over the core. Grid rows are 125 um apart, a
 target stands every 250 um along a row, and every second row is offset by
@@ -661,21 +664,58 @@ cells behind ``scan_out`` are removed and the last ``Q`` of each chain
 drives its port. ``scan_chains.txt`` and ``scan_chains_order.txt`` in the
 reports list the chains.
 
-.. list-table:: chains of the current netlist (4,818 scan flops)
+.. list-table:: chains of each level, from ``make check-floorplan``,
+   ``make eco1-floorplan`` and ``make eco4-floorplan`` run at commit
+   ff928c4; the flight revisions have the same chains
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
-   * - 0 to 5
+     - base
+     - ECO 1 to ECO 3
+     - ECO 4
+   * - 0
      - ``clk``
-     - 677 each
+     - 716
+     - 742
+     - 742
+   * - 1
+     - ``clk``
+     - 716
+     - 722
+     - 723, with ``clear_issued`` between ``state[0]`` and ``state[2]`` of
+       the accumulator
+   * - 2
+     - ``clk``
+     - 716
+     - 716
+     - 716
+   * - 3 to 5
+     - ``clk``
+     - 715 each
+     - 715 each
+     - 715 each
    * - 6
      - ``clk``
-     - 676
+     - 715
+     - 716
+     - 716
    * - 7
      - ``rclk``
      - 80
+     - 80
+     - 80
+   * - all
+     -
+     - 5,088
+     - 5,121
+     - 5,122
+
+ECO 1 joined its new registers to the chains of their bands, and ECO 4
+links its one register into chain 1 in metal. The order of each level with
+an ECO is in its build folder's ``reports/scan_chains_order.txt``; ECO 4's
+is ECO 1's with the spare that holds ``clear_issued`` inserted
+(``scripts/scan_order_eco.py``).
 
 Placement
 ---------

@@ -471,8 +471,12 @@ flight's final database with ECO 3. ``make flight-eco4-views`` writes the
 flight revision's views. Their sign-off configurations are
 ``signoff/gunnison_eco4.toml`` and ``signoff/gunnison_flight_eco4.toml``,
 with the limits of release 1.3. The new register ``clear_issued`` is a
-spare flop on a leaf of the accumulator's gated clock, outside the scan
-chains.
+spare flop on a leaf of the accumulator's gated clock and a scan flop on
+chain 1, between ``state[0]`` and ``state[2]`` of the accumulator. Chain 1
+is one flop longer than with ECO 1 (742, 723, 716, 715, 715, 715, 716 and
+80 flops), and the tester's patterns must follow the order that
+``build/eco4/reports/scan_chains_order.txt`` and
+``build/flight_eco4/reports/scan_chains_order.txt`` list.
 
 Speed grade
 -----------

@@ -17,7 +17,7 @@ the same pictures of both revisions with ECO 1, from release 1.5's run
 ECO 1's final database in release 1.6's run, drawn by ``make spare-map``
 (``scripts/spare_map.py``) and reduced in the same way (record "Spare
 cells and ECO 2"). ``gunnison_eco3_routed.png`` and ``gunnison_eco4_routed.png`` are the same
-picture of the base with ECO 3 and with ECO 4 (records "ECO 3" and "ECO 4"). ``gunnison_fast_placed.png`` and
+picture of the base with ECO 3 and with ECO 4, the latter from the databases of ff928c4 (records "ECO 3" and "ECO 4"). ``gunnison_fast_placed.png`` and
 ``gunnison_fast_congestion.png`` are the speed grade's placed picture and
 congestion map of its trial at placement, drawn by ``make fast-map`` and
 ``make fast-congestion``, and ``gunnison_fast_routed.png`` is the picture
@@ -769,7 +769,7 @@ the record "Channel blockage trial".
      -
      - 0 (sign-off decks)
      -
-   * - :doc:`eco4`, ECO 4 on ECO 3's revision
+   * - :doc:`eco4`, ECO 4 on ECO 3's revision, ``clear_issued`` off the chains (7526860)
      - ECO 3's netlist, 8 spares
      - GDS; SIGNOFF PASS
      - +0.492
@@ -778,7 +778,25 @@ the record "Channel blockage trial".
      -
      - 0 (sign-off decks)
      -
-   * - :doc:`eco4`, ECO 4 on the flight with ECO 3
+   * - :doc:`eco4`, ECO 4 on the flight with ECO 3, ``clear_issued`` off the chains (7526860)
+     - the flight's netlist, 8 spares
+     - GDS; SIGNOFF PASS
+     - +0.399
+     - 0
+     - +0.045 (60 ps uncertainty)
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco4`, ECO 4 on ECO 3's revision, ``clear_issued`` on chain 1 (ff928c4)
+     - ECO 3's netlist, 8 spares
+     - GDS; SIGNOFF PASS
+     - +0.492
+     - 0
+     - +0.065
+     -
+     - 0 (sign-off decks)
+     -
+   * - :doc:`eco4`, ECO 4 on the flight with ECO 3, ``clear_issued`` on chain 1 (ff928c4)
      - the flight's netlist, 8 spares
      - GDS; SIGNOFF PASS
      - +0.399

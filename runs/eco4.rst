@@ -262,11 +262,121 @@ steps in 24.6 min at 4 threads beside these runs.
      - 67 of 16,988
      - 69 of 16,988
 
+Full scan
+---------
+
+The change list above left the spare flop's ``SCD`` and ``SCE`` on their
+ties, so ``clear_issued`` was a functional register off the scan chains and
+its select was not ``scan_en``. The requirements ask for full scan in
+eight chains, and ECO 1 had joined each of its 33 new registers to a chain.
+The floorplan and scan check and the scan shift simulation left out every
+cell named ``spare_*``, a spare in use too, so both passed on that
+revision. Run on its final databases with the rule below, the floorplan
+and scan check fails on both revisions::
+
+    note: spare flops in use, judged as scan flops: 1 (spare_c19_flop_0)
+    FAIL chains: 1 of 5122 scan flops on no chain: spare_c19_flop_0
+    FAIL chains: SCE pins off scan_en, 1 of 5122: spare_c19_flop_0
+
+and the scan shift fails before its simulation, since ECO 1's order lists
+5,121 flops and the netlist holds 5,122 scan flops. The databases of that
+layout were built with the change list of commit 7526860, and its own
+checks and sign-off ran at 6c43173.
+
+The checks now leave out only a spare flop whose inputs are all on tie-low
+cells, as the spare report wants an unused spare. A spare with any input
+elsewhere is judged like every other flop: on a chain of its clock, with
+its ``SCE`` on ``scan_en``, and listed by the scan order. The scan shift
+now fails when the order and the netlist count their flops differently,
+where it printed a note before.
+
+In the change list, ``clear_issued`` gains a ``scan`` entry: it joins
+chain 1 between ``u_train_accum.state[0]_reg`` and
+``u_train_accum.state[2]_reg``, whose link ran 50 um from the spare and
+whose two flops hang on the spare's own clock leaf
+(``clknet_1_1__leaf_u_train_accum.bank[0].u_sram.clk_11``), so the new
+scan paths see no skew between leaves. On a netlist with chains,
+``scripts/eco4_patch.py`` checks that the ``SCD`` of ``state[2]`` is driven
+by the ``Q`` of ``state[0]``, gives the spare that ``SCD`` source, moves the
+``SCD`` of ``state[2]`` to the spare's ``Q``, and takes the spare's ``SCE``
+from the top of the scan enable tree that feeds ``state[2]``, resolved to
+the nearest buffer with room. On the synthesized netlist, which has no
+chains, the flop keeps its tied ``SCD`` and ``SCE``, so the netlist that
+sign-off compares with the RTL is unchanged. The scan ports stay out of the
+functional check, as before, and the scan enable is held at 0 there.
+
+The first resolution stopped on the fanout limit: ``state[0]``'s ``Q``
+already drove 7 pins, ``state_hold`` adds one and the spare's ``SCD`` a
+second, while the link's move of ``state[2]``'s ``SCD`` takes one off. The
+nearest-copy rule of ``scripts/eco3_patch.py`` counted only the loads that
+the gate being placed takes off, so ``state_hold`` saw 8 pins. It now
+counts the loads that every gate of the list takes off; the final fanout
+check of each driver is unchanged. ECO 3's resolved lists, written again
+with the new rule, are equal to the earlier ones but for their run time.
+They stamp ECO 3's stage by content, so that stage ran again on both
+revisions and wrote byte-identical routed databases (same checksum of
+``5_1_eco3.odb`` as the earlier run); ECO 3's finished databases were not
+written again.
+
+Resolved on the routed netlists, the spare's ``SCD`` comes from
+``u_train_accum.state[0]_reg/Q`` and its ``SCE`` from ``place14269/X`` on
+both revisions. Both revisions were routed again from ECO 3's final
+databases, side by side at 5 threads, each in about 6 min to its final
+database. On each the first round fell from 115 violations to 21 after 16
+iterations, and the second from 87 to 0. 24 nets were routed and 7
+trimmed, 31 nets have changed wires against 30 before (``net14269`` gains
+the ``SCE``), and the spares bound are the same eight. The same 7 masks
+change, Metal1 by 13 shapes (0.11 um2). The scan order of
+each revision is ECO 1's with the spare inserted as flop 258 of chain 1
+(``scripts/scan_order_eco.py``, into
+``build/eco4/reports/scan_chains_order.txt`` and the flight's
+counterpart).
+
+On both revisions the floorplan and scan check passes with chains of 742,
+723, 716, 715, 715, 715, 716 and 80 flops and 5,122 ``SCE`` pins on
+``scan_en``, and the scan shift passes every chain with 5,378 bits shifted.
+``make eco4-scan-bad`` takes the spare off chain 1 again on a copy of the
+base (``scripts/unlink_scan_flop.tcl``) and fails the floorplan and scan
+check on that flop alone, the scan shift on chain 1 alone, and the scan
+shift with ECO 1's order on the order's count.
+
+Both levels were then signed off afresh, side by side at 6 threads with
+``--record``, which wrote their rows of ``runs/signoff.csv`` anew. The base
+took 44.6 min and the flight 48.8 min, each with own checks at 3 threads
+beside it::
+
+    SIGNOFF PASS gunnison_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gunnison_flight_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold slack are as before (+0.492 and +0.065 ns on the base,
++0.399 and +0.045 ns on the flight), power 48.64 and 48.65 mW. The rows
+differ from the earlier ones in 2 more timed endpoints (30,874), 80 um more
+wire on each revision, and the last digits of the base's setup slack and
+of both powers. The two scan
+links hold by +0.271 ns (``clear_issued`` to ``state[2]``) and +0.278 ns
+(``state[0]`` to ``clear_issued``) at the fast corner on the flight, in
+both modes, and their setup slack in ``shift`` is over 39 ns.
+``signoff run --release`` then gave SIGNOFF PASS on each, 31 checks with
+``record`` against the new rows, in 27.8 min for the base and 26.8 min for
+the flight, side by side at 6 threads, with the local CI run beside them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gunnison_flight_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+The local CI run, ``.ci/run`` from a clean clone of 56eee15 with an empty
+``HOME`` at 3 threads, passed its 25 steps in 25.5 min.
+
 Not checked
 -----------
 
 - No ``make signoff`` has run with ECO 4's branches, and ECO 3's levels
   are built there only as ECO 4's start.
+- The tester's patterns for ECO 4's chains are not written here; the scan
+  shift simulation shifts random bits through every chain of the netlist
+  without delays, and sign-off times the ``shift`` mode.
 - The OR of both resets can pulse when one reset ends at the ``clk`` edge
   at which the other takes effect. The sign-off does not judge glitches,
   and no bench run places the two resets so.

@@ -34,24 +34,29 @@ and only both resets together cancel it (specification, sections Resets
 and Design freeze; interface, Requests that meet). ECO 4 is made in metal
 alone on ECO 3's final databases, with 8 spare cells, one of them a flop
 that becomes the register `clear_issued` on a leaf of the accumulator's
-gated clock, and changes the same 7 masks as ECO 2 and ECO 3. Setup slack
-is +0.492 ns on the base and +0.399 ns on the flight, hold slack +0.065 ns
-and +0.045 ns, as with ECO 3.
+gated clock and a scan flop on chain 1 with its select on `scan_en`, so
+both revisions have full scan in eight chains (742, 723, 716, 715, 715,
+715, 716 and 80 flops). It changes the same 7 masks as ECO 2 and ECO 3.
+Setup slack is +0.492 ns on the base and +0.399 ns on the flight, hold
+slack +0.065 ns and +0.045 ns.
 
 The two levels were signed off side by side at 6 threads each with
-`--record`, which wrote their rows into `runs/signoff.csv`, in 46.6 min
+`--record`, which wrote their rows into `runs/signoff.csv`, in 44.6 and 48.8 min
 (SIGNOFF PASS, 30 checks each, `record` not compared). `signoff run
 --release` then gave SIGNOFF PASS on each, 31 checks with `record` against
-those rows, in 31.4 min side by side at 5 threads (the release bars leave
-the kit's extra DRC rules out above 10,000 cells). A first sign-off of the
-same kind failed the flight on `electrical` alone, 3 pins at 1.008 ns
-against 1.0 ns behind a spare inverter 120 um from its driver, and the
-change list now takes a nearer spare. Every own check of both levels
-passed, and every `-bad` run failed as required (section ECO 4 against ECO
-3). These figures come from the databases of `make eco4` and
+those rows, in 27.8 and 26.8 min side by side at 6 threads (the release bars leave the kit's
+extra DRC rules out above 10,000 cells). Every own check of both levels
+passed, the floorplan and scan check and the scan shift with `clear_issued`
+on chain 1, and every `-bad` run failed as required (section ECO 4 against
+ECO 3). These figures come from the databases of `make eco4` and
 `make flight-eco4` built with the scripts and change list of commit
-7526860. No `make signoff` has run since ECO 4 joined it, so no release
+ff928c4. No `make signoff` has run since ECO 4 joined it, so no release
 carries ECO 4.
+
+ECO 4's first layout, with `clear_issued` off the chains, was built from
+the change list of commit 7526860 and signed off at 6c43173. The present
+floorplan and scan check and scan shift fail on it (run record "ECO 4",
+section Full scan).
 
 ECO 3 (commit 37567dd) is signed off on both revisions by the runs given in
 section ECO 3 against ECO 2, and its levels are built by `make signoff` as
@@ -101,7 +106,7 @@ each (31 checks). Releases 1.5 and 1.3 stay signed off.**
 - `.ci/run` runs ECO 4's bench, coverage and mutants, and ECO 1's and
   ECO 2's bench without coverage and mutants. ECO 3's bench left CI with
   ECO 4's arrival. CI passed with ECO 3's steps at 8a3a6dd, in 24.9 min,
-  and a local run of `.ci/run` from a clean clone of 372d273 with an empty `HOME` passed 25 steps in 24.6 min at 4 threads, beside the release sign-offs (`lock` had no lock to compare there and said N/A).
+  and a local run of `.ci/run` from a clean clone of 56eee15 with an empty `HOME` passed 25 steps in 25.5 min at 3 threads, beside ECO 4's release sign-offs (`lock` had no lock to compare there and said N/A).
 
 Release 1.6's figures come from one `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit fbdc874 into an
@@ -324,7 +329,8 @@ the rest come from the stage reports and own checks of the same runs.
 ## ECO 4 against ECO 3
 
 From the runs of ECO 4 on this machine, with the scripts and change list
-of commit 7526860 (run record "ECO 4"). Sign-off figures are those of
+of commit ff928c4 (run record "ECO 4", sections Spares and route, Sign-off
+and Full scan). Sign-off figures are those of
 `signoff run`, the rest come from the stage reports and own checks of the
 same runs.
 
@@ -332,18 +338,19 @@ same runs.
 
 | figure | ECO 4 on ECO 3's revision | ECO 4 on the flight with ECO 3 |
 | --- | --- | --- |
-| change | the new register `clear_issued` from a spare flop, which lets each waiting clear's bit fall at the edge that loads the bank's pin registers (three pins of the clear terms move to it); the state held while it is set (two spares at the enable of `state[1]` and `state[2]`, a `mux2` at `state[0]`); the waiting clears reset by both resets together (two spares at their six clear pins) (`tests/cases/eco4_changes.json`, resolved by `scripts/eco4_patch.py`) | the same list, resolved on the flight's netlist to the same drivers |
+| change | the new register `clear_issued` from a spare flop, which lets each waiting clear's bit fall at the edge that loads the bank's pin registers (three pins of the clear terms move to it); the state held while it is set (two spares at the enable of `state[1]` and `state[2]`, a `mux2` at `state[0]`); the waiting clears reset by both resets together (two spares at their six clear pins); `clear_issued` on scan chain 1 between `state[0]` and `state[2]`, with its `SCE` on `scan_en` (`tests/cases/eco4_changes.json`, resolved by `scripts/eco4_patch.py`) | the same list, resolved on the flight's netlist to the same drivers |
 | spares used | `spare_c19_flop_0`, `spare_c19_nor2_0`, `spare_c19_inv_1`, `spare_c19_a21oi_0`, `spare_c19_nor2_1`, `spare_c00_mux2_0`, `spare_c13_a21oi_0`, `spare_c13_nand2_0`; six spares whose pins held wires cover are left out (`ECO4_SPARE_EXCLUDE`) | the same eight |
-| nets with changed wires | 30, one of them a clock leaf of the accumulator, which gains the new register; two route rounds of 16 iterations, 0 router, antenna and rule-check violations | the same |
+| nets with changed wires | 31, one of them a clock leaf of the accumulator, which gains the new register, and one a scan enable net, which gains its `SCE`; two route rounds of 16 iterations, 0 router, antenna and rule-check violations; `make eco4-route-bad` fails with 15 violations | the same |
+| scan chains (`make eco4-floorplan`, `make eco4-scan-shift`) | 742, 723, 716, 715, 715, 715, 716 and 80 flops, 5,122 `SCE` pins on `scan_en`, every chain shifted; order in `build/eco4/reports/scan_chains_order.txt`; `make eco4-scan-bad` fails both checks with `clear_issued` unlinked | the same (`make flight-eco4-floorplan`, `make flight-eco4-scan-shift`) |
 | cells added, removed, resized or moved | none; sign-off `frozen` passes with the new register listed as the one change to the clock tree | none |
-| masks changed (`make eco4-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 12 shapes (0.08 um2); nothing below Metal1 and nothing from Via4 up | the same 7 |
+| masks changed (`make eco4-masks`) | 7: Metal1 to Metal4 and Via1 to Via3; Metal1 by 13 shapes (0.11 um2); nothing below Metal1 and nothing from Via4 up | the same 7 |
 | spare report (`make eco4-spare-report`) | every unused spare tied and open; with the 15 spares of ECO 2 to ECO 4 gone, the register file's nearest complete cluster is 108.9 um away and the largest distance 245.5 um, as with ECO 3 | the same |
 | setup, hold (sign-off) | +0.492 ns, +0.065 ns | +0.399 ns, +0.045 ns (60 ps) |
 | compare points on random simulation (`rtl`) | 69 of 16,988, against 67 with ECO 3 | 69 of 16,988 |
 | clock insertion, skew (`make eco4-clock-report`) | 2.319 ns; 0.381, 0.243, 0.159 ns | 2.319 ns; 0.381, 0.243, 0.159 ns |
 | bench | the run `reset_status` (seed 13) fails on ECO 3's RTL with 32 errors (30 register-port resets, 2 core resets at the edge that issues the write) and passes on ECO 4's in about 2 s; sign-off `bench` 16 of 16 with 12 runs (testbench document, section Bench with ECO 4) | the same RTL |
-| run time, wall clock | about 6.5 min at 5 threads from the change list to the final database, beside the flight | about 6 min at 5 threads |
-| sign-off (`signoff run`) | SIGNOFF PASS with `--release`, 31 checks, 31.4 min at 5 threads beside the flight's; with `--record` 30 checks in 46.6 min at 6 threads | SIGNOFF PASS with `--release`, 31 checks; with `--record` 30 checks. The first run of the change failed `electrical` alone (3 pins at 1.008 ns) |
+| run time, wall clock | about 6 min at 5 threads from the change list to the final database, beside the flight | about 6 min at 5 threads |
+| sign-off (`signoff run`) | SIGNOFF PASS with `--release`, 31 checks, 27.8 min at 6 threads beside the flight's; with `--record` 30 checks in 44.6 min at 6 threads beside the flight's | SIGNOFF PASS with `--release`, 31 checks, 26.8 min at 6 threads; with `--record` 30 checks in 48.8 min at 6 threads |
 
 ## Targets
 
@@ -480,7 +487,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco3-checks`, `make flight-eco3-all-checks` | the own checks of both revisions with ECO 3, as for ECO 2: the stage report and its failure on a route stopped after one iteration, the mask list, the spare report with the spares of ECO 2 and ECO 3, the change list's failure on damaged inputs (`eco3-patch-bad`), floorplan and chain lengths, scan shift, clock report, clock layers, four-state, read data, the bench run `reset_status` and its damaged copies, and the flight checks and views |
 | `make eco3-src`, `make eco3-bench`, `make eco3-bench-bad` | the RTL and bench with the patches of ECO 1, ECO 2 and ECO 3 under `build/eco3/src/`, the bench run `reset_status`, and its three damaged copies of the RTL |
 | `make eco4`, `make flight-eco4` | ECO 4 in metal only on the final databases of both revisions with ECO 3, into `build/eco4/` and `build/flight_eco4/`: patched sources, the synthesis of the ECO 4 RTL, the hand-written change list (`tests/cases/eco4_changes.json`) resolved on each revision's routed netlist by `scripts/eco4_patch.py`, ECO 2's stage script through `eco/eco4.tcl` with the spares of `ECO4_SPARE_EXCLUDE` left out, finish |
-| `make eco4-checks`, `make flight-eco4-all-checks` | the own checks of both revisions with ECO 4, as for ECO 3, with the spares of ECO 2, ECO 3 and ECO 4 counted as used |
+| `make eco4-checks`, `make flight-eco4-all-checks` | the own checks of both revisions with ECO 4, as for ECO 3, with the spares of ECO 2, ECO 3 and ECO 4 counted as used, the chain lengths and scan order with `clear_issued` on chain 1 (`scripts/scan_order_eco.py`), the flight's floorplan and scan check, and `eco4-scan-bad`, which unlinks `clear_issued` on a copy of the base (`scripts/unlink_scan_flop.tcl`) and must fail the floorplan and scan check and the scan shift |
 | `make eco4-src`, `make eco4-bench`, `make eco4-bench-bad` | the RTL and bench with the patches of ECO 1 to ECO 4 under `build/eco4/src/`, the bench run `reset_status`, and its four damaged copies of the RTL |
 | `make signoff-fast` | both levels of the speed grade from scratch: the grade's flow to its final database at 8 threads, then the flight ECO at 6 threads beside the grade's sign-off and own checks at 5, then the flight's sign-off and own checks at 6 (`SIGNOFF_ARGS=--record` or `--release` passes through); step times go to `build/signoff_fast_times.txt` |
 | `make fast-place`, `make fast-cts`, `make fast-global-route`, `make fast-finish`, `make flight-fast` | the speed grade's stages into `build/fast/` (patched sources, the grade's synthesis, the released floorplan and placement, the repair on the placement, the spare array, the tree, the bank clock stage, the repair after the tree, routing and the rounds, finish) and its flight into `build/flight_fast/` |
