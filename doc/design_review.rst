@@ -304,12 +304,16 @@ release 1.5.
        chain lengths.
      - serious
      - Every spare is named ``spare_*``. The floorplan and scan check and
-       the scan shift simulation leave those cells out and print their
-       count. Their ``-bad`` runs are unchanged.
+       the scan shift simulation leave out a spare flop whose inputs are
+       all on tie-low cells and print their count. A spare flop that a
+       change puts to use is judged like every other flop. Their ``-bad``
+       runs are unchanged.
      - ``make eco1-floorplan``, ``make eco1-scan-shift``,
        ``make eco2-floorplan`` and ``make eco2-scan-shift`` with their
        ``-bad`` runs in release 1.6's run (record *Spare cells and ECO 2*,
-       section Release 1.6 run)
+       section Release 1.6 run); for a spare in use, ``make eco4-floorplan``,
+       ``make eco4-scan-shift`` and ``make eco4-scan-bad`` at ff928c4
+       (record *ECO 4*, section Full scan)
    * - DR-24
      - Sign-off's frozen ``clock_tree`` item records every cell with a
        clock pin, so ECO 1's configuration fails on every spare flop, and
